@@ -327,9 +327,12 @@ way 4.
 Pending-fill table
 ==================
 
-Every bank has a PFT of ``PFT_ENTRIES`` entries, 32 in this design (16 to 48
-were allowed, to be settled at trial synthesis). An entry names one outstanding
-flash read.
+Every bank has a PFT of ``PFT_ENTRIES`` entries, 48 in this design. The plan
+allowed 16 to 48, to be settled at trial synthesis against the estimate of
+22,000 cells a bank. The first synthesis gave 6,342, 7,525 and 8,870 mapped
+cells (before buffering and scan) at 16, 32 and 48 entries, so 48 comes nearest.
+The estimate counted far more logic than the pipeline needs, and no logic is
+added to reach it. An entry names one outstanding flash read.
 
 .. list-table::
    :header-rows: 1
@@ -357,15 +360,14 @@ flash read.
 
 A new entry always takes the lowest-numbered free entry. Four entries are held
 back for demand misses, so a probe allocates only when more than four are free,
-and at most 28 speculative reads are outstanding per bank. Every pending sector
+and at most 44 speculative reads are outstanding per bank. Every pending sector
 of a bank is named by exactly one live entry. The cancel state lives in the tag
 entry and not in the PFT, and a fill reads the tag entry in its own B2, after any
 hold, so it never acts on a stale copy.
 
-One entry is 42 flops, so the table is 1,344 flops at 32 entries (672 at 16 and
-2,016 at 48). With the 32-to-1 read mux for fills, the free-entry search and the
-free count, we expect it to take about a fifth of the bank's cells. This figure
-is set after the first synthesis.
+One entry is 42 flops, so the table is 2,016 flops at 48 entries. With the
+48-to-1 read mux for fills, the free-entry search and the free count, it is the
+largest part of the bank's logic.
 
 
 Tag operations

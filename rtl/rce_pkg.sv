@@ -2,7 +2,7 @@
 package rce_pkg;
 
   // sizing
-  localparam int PFT_ENTRIES = 32;
+  localparam int PFT_ENTRIES = 48;
   localparam int PFT_INDEX_BITS = 6;
   localparam int NUM_BANKS = 4;
   localparam int NUM_WAYS = 8;
