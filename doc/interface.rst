@@ -690,7 +690,7 @@ touches several sectors or ways.
      - invalidates that found their line present
    * - 6
      - CANCELS
-     - invalidates that set at least one cancelled bit
+     - invalidates whose sector mask meets at least one pending sector of their line, cancelled already or not
    * - 7
      - FILLS_DONE
      - completions applied

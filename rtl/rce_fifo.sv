@@ -1,0 +1,80 @@
+// Small queue with one-hot pointers and a clock gate per entry
+module rce_fifo #(
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             init_busy,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  input  logic             flush,
+  output logic [WIDTH-1:0] head,
+  output logic             empty,
+  output logic             full
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [DEPTH-1:0]            write_slot;
+  logic [DEPTH-1:0]            read_slot;
+  logic [COUNT_BITS-1:0]       count;
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
+
+  // storage
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    rce_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((push & write_slot[entry]) | !rst_n | init_busy),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
+    end
+
+    assign entries[entry] = value;
+  end
+
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head = head | (read_slot[entry] ? entries[entry] : '0);
+    end
+  end
+
+  // pointers and count
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      write_slot <= DEPTH'(1);
+      read_slot <= DEPTH'(1);
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+      end
+      if (pop) begin
+        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+      end
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  assign empty = count == '0;
+  assign full = count == COUNT_BITS'(DEPTH);
+
+  // overflow and underflow
+  always @(posedge clk) begin
+    if (rst_n && !flush) begin
+      assert (!(pop && empty)) else $error("rce_fifo: pop from an empty queue");
+      assert (!(push && full && !pop)) else $error("rce_fifo: push into a full queue");
+    end
+  end
+
+endmodule
