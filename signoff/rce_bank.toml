@@ -10,17 +10,14 @@ gds = "build/rce_bank/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rce_bank.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rce_bank.sdc"]
-vars = { MODE = "shift" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/rce_bank.sdc"]
-vars = { MODE = "mbist" }
 
 # memories
 [[macro]]
@@ -29,6 +26,11 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
+
+# the top's stream macros, needed where the bank is tested in place
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
 
 # scan
 [[inserted]]
@@ -39,3 +41,20 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 
 [power]
 workload = "test=peak"
+
+# port budgets of the bank (the project's own)
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.876]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.876]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -10,17 +10,14 @@ gds = "build/rce_top/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/rce_top.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rce_top.sdc"]
-vars = { MODE = "shift" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/rce_top.sdc"]
-vars = { MODE = "mbist" }
 
 # memories and the hardened bank
 [[macro]]
@@ -43,3 +40,34 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 
 [power]
 workload = "test=peak"
+
+[[macro]]
+name = "rce_bank"
+lef = "build/rce_bank/rce_bank.lef"
+gds = "build/rce_bank/6_final.gds"
+lib = { slow = "build/rce_bank/rce_bank_ss.lib", typical = "build/rce_bank/rce_bank_tt.lib", fast = "build/rce_bank/rce_bank_ff.lib" }
+
+# test ports: 40% of the core clock's period (the project's own)
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4444]
+
+# shift mode: test ports at 40% of 10 ns, functional ports as in func
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]

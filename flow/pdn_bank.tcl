@@ -1,0 +1,65 @@
+# Bank power grid: M1/M2 rails, M5/M6 straps, supply pins on M6
+source flow/kit.tcl
+read_db $out/2_floorplan.odb
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid
+# The M6 straps are the bank's supply pins, and the top's M7 straps land on
+# them.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# M5 straps keep clear of the macro edges and of the row ends 2 um beside
+# them, where a strap would only graze a macro's M4 bars or the rails and
+# lose its vias. A VDD/VSS pair spans 0.312 um, and its offset is the one, on
+# the M5 pitch, farthest from all of those edges.
+set block [ord::get_db_block]
+set core_x0 [lindex [ord::get_core_area] 0]
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    foreach x [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]] {
+      lappend edges [expr {$x - $core_x0}] [expr {$x - $core_x0 - 2.0}] [expr {$x - $core_x0 + 2.0}]
+    }
+  }
+}
+set best_offset 0
+set best_clearance -1
+for {set step 0} {$step < 112} {incr step} {
+  set offset [expr {$step * 0.048}]
+  set clearance 5.4
+  foreach edge $edges {
+    set position [expr {fmod(fmod($edge - $offset, 5.4) + 5.4, 5.4)}]
+    set gap [expr {$position <= 0.312 ? 0.0 : min($position - 0.312, 5.4 - $position)}]
+    set clearance [expr {min($clearance, $gap)}]
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set best_offset [format %.3f $offset]
+  }
+}
+puts "pdn_bank: M5 straps at offset $best_offset um, [format %.3f $best_clearance] um from every macro edge and row end"
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $best_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Macros: their M4 supply bars join the M5 straps that cross them
+define_pdn_grid -name macros -voltage_domains CORE -macro -default \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+global_connect
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out/3_pdn.odb
