@@ -803,12 +803,21 @@ The block relies on these rules, and the testbench keeps them as the controller.
 #. The controller finishes its DRAM reads for earlier responses before it writes
    new flash data into the same slot.
 #. The controller completes every entry that it was given, by ALLOC or by a
-   speculative read, exactly once per sector.
+   speculative read, exactly once per sector, and never repeats a completion.
+#. An OK completion is sent only after the DRAM writes of its sectors have
+   landed, and an ERROR completion only when no write for them can still land.
 
 Rule 1 keeps an old flash read from landing in a slot that was allocated again
 after the reset. The LA check catches most completions that break it, but not the
 DRAM write. Rule 2 protects the data of a HIT from a refill of its slot. Rule 3
-keeps every slot from being reserved for ever.
+keeps every slot from being reserved for ever. It also forbids repeats, because
+the bank cannot tell a repeat from a real completion once the entry has been
+given to the same line again. The Murphi message model found this case: a line
+is allocated, invalidated and completed, allocated again to the same entry, and
+the first completion is then delivered a second time. The second allocation's
+sector would turn valid before its own flash read has written DRAM. A generation
+bit in the fill id would catch it, but ``fill_data`` has no spare bit, so the rule
+stands in its place. Rule 4 is what makes a valid sector safe to read.
 
 
 Resets
