@@ -69,7 +69,8 @@
    "+test=mbist",
    "+test=ahb",
    "+test=resets"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/rce_model.py",

@@ -41,6 +41,8 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 
 [power]
 workload = "test=peak"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 # port budgets of the bank (the project's own)
 [[timing.port]]

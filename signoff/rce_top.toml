@@ -40,6 +40,8 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 
 [power]
 workload = "test=peak"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 [[macro]]
 name = "rce_bank"

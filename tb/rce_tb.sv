@@ -1,0 +1,2449 @@
+// Falsterbo-RCE top-level testbench
+`timescale 1ns / 1ps
+
+module rce_tb;
+  import rce_tb_model_pkg::*;
+  import rce_tb_sb_pkg::*;
+
+  localparam real HCLK_PERIOD_NS = 2.5;
+  localparam longint WATCHDOG_CYCLES = 80000;
+
+  // register map
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_CTRL = 12'h004;
+  localparam logic [11:0] A_STATUS = 12'h008;
+  localparam logic [11:0] A_BIST = 12'h00c;
+  localparam logic [11:0] A_SNAPSHOT = 12'h010;
+  localparam logic [11:0] A_COUNT = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h5243_4501;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_1025;
+  localparam logic [31:0] CTRL_MASK = 32'h0000_1f3f;
+
+  real period_ns;
+  string test_name;
+  longint cycle;
+  rce_tb_scoreboard sb;
+
+  // design ports
+  logic clk;
+  logic rst_n;
+  logic hclk;
+  logic hresetn;
+  logic lookup_valid;
+  logic lookup_ready;
+  logic [95:0] lookup_data;
+  logic resp_valid;
+  logic resp_ready;
+  logic [63:0] resp_data;
+  logic winv_valid;
+  logic winv_ready;
+  logic [47:0] winv_data;
+  logic fread_valid;
+  logic fread_ready;
+  logic [63:0] fread_data;
+  logic fill_valid;
+  logic fill_ready;
+  logic [39:0] fill_data;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic test_mode;
+  logic scan_en;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+  logic mbist_en;
+  logic mbist_done;
+  logic mbist_fail;
+
+  rce_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .lookup_valid(lookup_valid),
+    .lookup_ready(lookup_ready),
+    .lookup_data(lookup_data),
+    .resp_valid(resp_valid),
+    .resp_ready(resp_ready),
+    .resp_data(resp_data),
+    .winv_valid(winv_valid),
+    .winv_ready(winv_ready),
+    .winv_data(winv_data),
+    .fread_valid(fread_valid),
+    .fread_ready(fread_ready),
+    .fread_data(fread_data),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_data(fill_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_en(mbist_en),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  // single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  rce_tb_ahb_master u_ahb (
+    .hclk(hclk),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hwdata(ahb_hwdata),
+    .hreadyout(ahb_hreadyout),
+    .hrdata(ahb_hrdata),
+    .hresp(ahb_hresp)
+  );
+
+  // protocol checks
+  logic core_checks;
+  logic ahb_checks;
+  int resp_violations;
+  int fread_violations;
+  int ahb_violations;
+
+  rce_tb_handshake_check #(.WIDTH(64), .NAME("resp")) u_resp_check (
+    .clk(clk),
+    .active(core_checks),
+    .valid(resp_valid),
+    .ready(resp_ready),
+    .data(resp_data),
+    .violations(resp_violations)
+  );
+
+  rce_tb_handshake_check #(.WIDTH(64), .NAME("fread")) u_fread_check (
+    .clk(clk),
+    .active(core_checks),
+    .valid(fread_valid),
+    .ready(fread_ready),
+    .data(fread_data),
+    .violations(fread_violations)
+  );
+
+  rce_tb_ahb_check u_ahb_check (
+    .hclk(hclk),
+    .active(ahb_checks),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hready(ahb_hready),
+    .hreadyout(ahb_hreadyout),
+    .hresp(ahb_hresp),
+    .violations(ahb_violations)
+  );
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // hclk starts off the clk edges; 2.5 ns is no multiple of the clk period
+  initial begin
+    hclk = 1'b0;
+    #0.37;
+    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+  end
+
+  initial begin
+    #(period_ns * WATCHDOG_CYCLES);
+    $display("BENCH FAIL watchdog: run still going after %0d cycles", WATCHDOG_CYCLES);
+    $error("watchdog");
+    $finish;
+  end
+
+  // stimulus state
+  logic [95:0] lookup_q [$];
+  logic [47:0] winv_q [$];
+  logic [39:0] fill_q [$];
+  bit lookup_fire;
+  bit winv_fire;
+  bit fill_fire;
+  bit resp_fire;
+  bit fread_fire;
+  longint last_activity;
+  longint lookup_fires;
+  longint lookup_fire_cycle;
+  longint winv_fire_cycle;
+  bit ready_seen;
+  longint ready_cycle;
+  logic [23:0] next_id;
+
+  // link pacing
+  int resp_ready_pct;
+  int fread_ready_pct;
+  bit resp_hold;
+  bit fread_hold;
+
+  // flash controller
+  typedef struct {
+    obligation_t ob;
+    longint due;
+  } owed_t;
+
+  owed_t owed [$];
+  bit flash_auto;
+  int flash_delay_min;
+  int flash_delay_max;
+  int flash_split_pct;
+  int flash_error_pct;
+  int flash_stray_pct;
+  int flash_duplicate_pct;
+  int strays_sent;
+
+  // reset tracking
+  bit core_in_reset;
+  int core_reset_cycles;
+
+  // generators
+  typedef enum int {
+    G_NONE,
+    G_RANDOM,
+    G_WARM,
+    G_HITS,
+    G_SEQUENTIAL,
+    G_PEAK
+  } gen_e;
+
+  gen_e gen;
+  bit peak_expect_alloc;
+  int gen_interval;
+  int gen_phase;
+  bit gen_stop;
+
+  // line pools
+  typedef struct {
+    logic [33:0] la;
+    logic [5:0] ns;
+  } line_t;
+
+  line_t pool [$];
+  line_t warm [$];
+  line_t recent [$];
+
+  // sequential command state, one per namespace slot
+  typedef struct {
+    logic [33:0] la;
+    logic [5:0] ns;
+    int left;
+    int stride;
+    longint gap_until;
+  } command_t;
+
+  command_t commands [4];
+  int command_count;
+  int command_turn;
+  logic [33:0] region_base [4];
+  int region_span;
+
+  // helpers
+  function automatic int urange(int lo, int hi);
+    if (hi <= lo) return lo;
+    return lo + int'($urandom % (hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(int pct);
+    return int'($urandom % 100) < pct;
+  endfunction
+
+  function automatic logic [95:0] lookup_word(logic [33:0] la, logic [5:0] ns, logic [7:0] mask, logic [23:0] id,
+                                              logic [15:0] remaining, bit alloc, bit train);
+    logic [95:0] d;
+    d = '0;
+    d[33:0] = la;
+    d[39:34] = ns;
+    d[47:40] = mask;
+    d[71:48] = id;
+    d[87:72] = remaining;
+    d[88] = alloc;
+    d[89] = train;
+    d[95:90] = lookup_parity(d[89:0]);
+    return d;
+  endfunction
+
+  function automatic logic [47:0] winv_word(logic [33:0] la, logic [5:0] ns, logic [7:0] mask);
+    return {mask, ns, la};
+  endfunction
+
+  function automatic logic [39:0] fill_word(int bank_index, int entry, logic [7:0] sectors, logic [1:0] status,
+                                            logic [21:0] check);
+    logic [39:0] d;
+    d[1:0] = bank_index[1:0];
+    d[7:2] = entry[5:0];
+    d[15:8] = sectors;
+    d[17:16] = status;
+    d[39:18] = check;
+    return d;
+  endfunction
+
+  function automatic int bank_of(logic [33:0] la, logic [5:0] ns);
+    logic [9:0] h;
+    h = line_hash(la, ns);
+    return h[1:0];
+  endfunction
+
+  function automatic int set_of(logic [33:0] la, logic [5:0] ns);
+    logic [9:0] h;
+    h = line_hash(la, ns);
+    return h[9:2];
+  endfunction
+
+  // the line of this tag that lands in the given bank and set
+  function automatic logic [33:0] line_in(int bank_index, int set, logic [23:0] tag, logic [5:0] ns);
+    return line_address(bank_index[1:0], set[7:0], tag, ns);
+  endfunction
+
+  function automatic logic [23:0] new_id();
+    next_id = next_id + 1;
+    if (next_id[23]) next_id = 24'd1;
+    return next_id;
+  endfunction
+
+  function automatic logic [23:0] push_lookup(logic [33:0] la, logic [5:0] ns, logic [7:0] mask, bit alloc, bit train,
+                                              int remaining, int expect_status = -1);
+    logic [23:0] id;
+    id = new_id();
+    if (expect_status >= 0) sb.expected_status[int'(id)] = expect_status;
+    lookup_q.push_back(lookup_word(la, ns, mask, id, 16'(remaining), alloc, train));
+    return id;
+  endfunction
+
+  function automatic void push_winv(logic [33:0] la, logic [5:0] ns, logic [7:0] mask);
+    winv_q.push_back(winv_word(la, ns, mask));
+  endfunction
+
+  function automatic void push_fill(int bank_index, int entry, logic [7:0] sectors, logic [1:0] status,
+                                    logic [21:0] check);
+    fill_q.push_back(fill_word(bank_index, entry, sectors, status, check));
+  endfunction
+
+  // A set is closed to new host ops while a probe may still land in it: one the model predicts, or one that a
+  // trained lookup waiting at the port will ask for once it is accepted.
+  function automatic bit set_blocked(logic [33:0] la, logic [5:0] ns);
+    logic [33:0] target;
+    if (sb.probe_blocks(bank_of(la, ns), 8'(set_of(la, ns)))) return 1;
+    if (lookup_valid && lookup_data[89] &&
+        sb.peek_probe(lookup_data[33:0], lookup_data[39:34], lookup_data[87:72], target) &&
+        line_hash(target, lookup_data[39:34]) == line_hash(la, ns))
+      return 1;
+    foreach (lookup_q[i])
+      if (lookup_q[i][89] && sb.peek_probe(lookup_q[i][33:0], lookup_q[i][39:34], lookup_q[i][87:72], target) &&
+          line_hash(target, lookup_q[i][39:34]) == line_hash(la, ns))
+        return 1;
+    return 0;
+  endfunction
+
+  // A lookup of a line with cancelled sectors asks for allocation, because without it the answer would not
+  // tell whether a completion came first.
+  function automatic bit has_cancelled(logic [33:0] la, logic [5:0] ns);
+    int b;
+    int s;
+    int w;
+    b = bank_of(la, ns);
+    s = set_of(la, ns);
+    w = sb.bank[b].find(8'(s), la[33:10], ns);
+    return w >= 0 && sb.bank[b].ways[s][w].canc != 0;
+  endfunction
+
+  // a trained lookup is held back while its probe would meet an op in flight in the target set
+  function automatic bit probe_would_collide(logic [33:0] la, logic [5:0] ns, int remaining);
+    logic [33:0] target;
+    if (!sb.peek_probe(la, ns, 16'(remaining), target)) return 0;
+    if (bank_of(target, ns) == bank_of(la, ns) && set_of(target, ns) == set_of(la, ns)) return 1;
+    if (sb.host_blocks(bank_of(target, ns), 8'(set_of(target, ns)))) return 1;
+    if (sb.probe_blocks(bank_of(target, ns), 8'(set_of(target, ns)))) return 1;
+    foreach (lookup_q[i]) if (line_hash(lookup_q[i][33:0], lookup_q[i][39:34]) == line_hash(target, ns)) return 1;
+    foreach (winv_q[i]) if (line_hash(winv_q[i][33:0], winv_q[i][39:34]) == line_hash(target, ns)) return 1;
+    if (lookup_valid && line_hash(lookup_data[33:0], lookup_data[39:34]) == line_hash(target, ns)) return 1;
+    if (winv_valid && line_hash(winv_data[33:0], winv_data[39:34]) == line_hash(target, ns)) return 1;
+    return 0;
+  endfunction
+
+  // The stream prediction for a new trained lookup assumes every earlier one has been accepted.
+  function automatic bit trained_waiting();
+    if (lookup_valid && lookup_data[89] && !lookup_fire) return 1;
+    foreach (lookup_q[i]) if (lookup_q[i][89]) return 1;
+    return 0;
+  endfunction
+
+  function automatic void note(string msg);
+    $display("NOTE c=%0d %s", cycle, msg);
+  endfunction
+
+  function automatic void start_case(string name);
+    sb.context_name = name;
+    $display("CASE %s c=%0d", name, cycle);
+    $display("TXN case c=%0d name=%s", cycle, name);
+  endfunction
+
+  // monitor: every transfer of the cycle, in a fixed order
+  always @(posedge clk) begin
+    cycle++;
+    winv_fire = winv_valid && winv_ready;
+    lookup_fire = lookup_valid && lookup_ready;
+    fill_fire = fill_valid && fill_ready;
+    resp_fire = resp_valid && resp_ready;
+    fread_fire = fread_valid && fread_ready;
+
+    if (bist_quiesced && (winv_fire || lookup_fire)) bist_finished();
+    if (winv_fire) begin
+      $display("TXN winv c=%0d d=%012h", cycle, winv_data);
+      sb.on_winv(cycle, winv_data);
+      winv_fire_cycle = cycle;
+    end
+    if (lookup_fire) begin
+      $display("TXN lookup c=%0d d=%024h", cycle, lookup_data);
+      sb.on_lookup(cycle, lookup_data);
+      lookup_fires++;
+      lookup_fire_cycle = cycle;
+    end
+    if (fill_fire) begin
+      $display("TXN fill c=%0d d=%010h", cycle, fill_data);
+      sb.on_fill(cycle, fill_data);
+    end
+    if (resp_fire) begin
+      $display("TXN resp c=%0d d=%016h", cycle, resp_data);
+      sb.on_resp(cycle, resp_data);
+    end
+    if (fread_fire) begin
+      $display("TXN fread c=%0d d=%016h", cycle, fread_data);
+      sb.on_fread(cycle, fread_data);
+    end
+    if (winv_fire || lookup_fire || fill_fire || resp_fire || fread_fire) last_activity = cycle;
+    if (lookup_ready === 1'b1 && !ready_seen) begin
+      ready_seen = 1;
+      ready_cycle = cycle;
+    end
+    sb.tick(cycle);
+
+    // no port takes or offers a transfer while the core is in reset
+    if (core_in_reset) begin
+      core_reset_cycles++;
+      if (core_reset_cycles > 4 && (lookup_ready || winv_ready || fill_ready || resp_valid || fread_valid))
+        sb.fail($sformatf("port active in core reset: lookup_ready %0d winv_ready %0d fill_ready %0d resp_valid %0d fread_valid %0d",
+                          lookup_ready, winv_ready, fill_ready, resp_valid, fread_valid));
+    end
+
+    // no unknown on a control output once reset has acted
+    if (core_checks && $isunknown({lookup_ready, winv_ready, fill_ready, resp_valid, fread_valid, mbist_done, mbist_fail}))
+      sb.fail("unknown value on a control output");
+    if (core_checks && resp_valid && $isunknown(resp_data)) sb.fail("unknown response data");
+    if (core_checks && fread_valid && $isunknown(fread_data)) sb.fail("unknown fread data");
+    if (core_checks && mbist_fail === 1'b1) sb.fail("mbist_fail is high");
+  end
+
+  // drivers: inputs change on the falling edge
+  always @(negedge clk) begin
+    if (!core_in_reset) begin
+      generate_traffic();
+      flash_controller();
+    end
+
+    if (!lookup_valid || lookup_fire) begin
+      if (lookup_q.size() > 0 && !core_in_reset) begin
+        lookup_data = lookup_q.pop_front();
+        lookup_valid = 1'b1;
+      end else begin
+        lookup_valid = 1'b0;
+      end
+    end
+    if (!winv_valid || winv_fire) begin
+      if (winv_q.size() > 0 && !core_in_reset) begin
+        winv_data = winv_q.pop_front();
+        winv_valid = 1'b1;
+      end else begin
+        winv_valid = 1'b0;
+      end
+    end
+    if (!fill_valid || fill_fire) begin
+      if (fill_q.size() > 0 && !core_in_reset) begin
+        fill_data = fill_q.pop_front();
+        fill_valid = 1'b1;
+      end else begin
+        fill_valid = 1'b0;
+      end
+    end
+    lookup_fire = 0;
+    winv_fire = 0;
+    fill_fire = 0;
+
+    resp_ready = !core_in_reset && !resp_hold && chance(resp_ready_pct);
+    fread_ready = !core_in_reset && !fread_hold && chance(fread_ready_pct);
+  end
+
+  // flash controller: completes what responses and freads allocated
+  function automatic void flash_controller();
+    obligation_t ob;
+    logic [7:0] part;
+    logic [1:0] status;
+    int index;
+    while (sb.obligations.size() > 0) begin
+      ob = sb.obligations.pop_front();
+      owed.push_back('{ob: ob, due: cycle + urange(flash_delay_min, flash_delay_max)});
+    end
+    if (!flash_auto || fill_q.size() > 1) return;
+
+    // stray completions now and then
+    if (chance(flash_stray_pct)) begin
+      push_fill(urange(0, 3), urange(0, 63), 8'($urandom), 2'd0, 22'($urandom));
+      strays_sent++;
+      return;
+    end
+
+    index = -1;
+    foreach (owed[i]) if (index < 0 && owed[i].due <= cycle) index = i;
+    if (index < 0) return;
+    ob = owed[index].ob;
+    status = chance(flash_error_pct) ? 2'(urange(1, 3)) : 2'd0;
+    part = ob.sectors;
+    if (chance(flash_split_pct) && $countones(ob.sectors) > 1) begin
+      part = ob.sectors & 8'($urandom);
+      if (part == 0 || part == ob.sectors) part = ob.sectors & ~(ob.sectors - 8'd1);
+    end
+
+    // sectors outside the entry are ignored by the design, so some completions carry extra bits
+    push_fill(ob.bank, ob.entry, chance(10) ? (part | ~ob.sectors) : part, status, ob.check);
+    if (chance(flash_duplicate_pct)) push_fill(ob.bank, ob.entry, part, status, ob.check);
+    if (part == ob.sectors) begin
+      owed.delete(index);
+    end else begin
+      owed[index].ob.sectors = ob.sectors & ~part;
+      owed[index].due = cycle + urange(1, 40);
+    end
+  endfunction
+
+  function automatic void flash_defaults();
+    flash_auto = 1;
+    flash_delay_min = 4;
+    flash_delay_max = 40;
+    flash_split_pct = 0;
+    flash_error_pct = 0;
+    flash_stray_pct = 0;
+    flash_duplicate_pct = 0;
+  endfunction
+
+  // find and remove what is owed for a line
+  function automatic bit take_owed(logic [33:0] la, logic [5:0] ns, output obligation_t ob);
+    while (sb.obligations.size() > 0) owed.push_back('{ob: sb.obligations.pop_front(), due: cycle});
+    foreach (owed[i]) begin
+      if (owed[i].ob.la == la && owed[i].ob.ns == ns) begin
+        ob = owed[i].ob;
+        owed.delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // traffic generators, called once a cycle
+  function automatic void generate_traffic();
+    case (gen)
+      G_RANDOM: generate_random();
+      G_WARM: generate_warm();
+      G_HITS: generate_hits();
+      G_SEQUENTIAL: generate_sequential();
+      G_PEAK: generate_peak();
+      default: ;
+    endcase
+  endfunction
+
+  function automatic line_t pick_free_line(line_t lines[$]);
+    line_t l;
+    for (int tries = 0; tries < 8; tries++) begin
+      l = lines[urange(0, lines.size() - 1)];
+      if (!set_blocked(l.la, l.ns)) return l;
+    end
+    l.la = '1;
+    return l;
+  endfunction
+
+  function automatic logic [7:0] random_mask();
+    int pick;
+    pick = urange(0, 99);
+    if (pick < 50) return 8'hff;
+    if (pick < 51) return 8'h00;
+    if (pick < 70) return 8'h01 << urange(0, 7);
+    return 8'($urandom);
+  endfunction
+
+  // mixed random traffic on a pool with crowded sets, plus two trained sequential streams
+  function automatic void generate_random();
+    line_t l;
+    logic [95:0] d;
+    int slot;
+    if (gen_stop) return;
+    if (lookup_q.size() == 0 && chance(60)) begin
+      slot = urange(0, 3);
+      if (slot < command_count && commands[slot].gap_until <= cycle) begin
+        generate_command_line(slot, 1, 1);
+      end else begin
+        l = pick_free_line(pool);
+        if (l.la != '1) begin
+          d = lookup_word(l.la, l.ns, random_mask(), new_id(), 16'(urange(0, 40)),
+                          chance(80) || has_cancelled(l.la, l.ns), 1'b0);
+          // now and then a lookup arrives with a flipped bit; id bits below 23 stay intact to keep ids unique
+          if (chance(2)) begin
+            int flip;
+            flip = chance(50) ? urange(0, 47) : urange(72, 95);
+            d[flip] = ~d[flip];
+            // the reject goes to the bank and set of the flipped address, which must be open too
+            if (set_blocked(d[33:0], d[39:34])) d[flip] = ~d[flip];
+          end
+          if (chance(1)) d[71] ^= 1'b1;
+          lookup_q.push_back(d);
+          recent.push_back(l);
+          if (recent.size() > 64) void'(recent.pop_front());
+        end
+      end
+    end
+    if (winv_q.size() == 0 && chance(15) && recent.size() > 0) begin
+      l = recent[urange(0, recent.size() - 1)];
+      if (!set_blocked(l.la, l.ns)) push_winv(l.la, l.ns, random_mask());
+    end
+  endfunction
+
+  // one line of the sequential command in this slot; returns nothing when the stream has to wait
+  function automatic void generate_command_line(int slot, bit alloc, bit train);
+    command_t c;
+    if (trained_waiting()) return;
+    c = commands[slot];
+    if (c.left == 0) begin
+      c.left = urange(6, 20);
+      c.la = c.la + 34'(c.stride * 4);
+      if (c.la - region_base[slot] > 34'(region_span)) c.la = region_base[slot];
+    end
+    if (set_blocked(c.la, c.ns) || probe_would_collide(c.la, c.ns, c.left - 1)) begin
+      commands[slot].gap_until = cycle + 4;
+      return;
+    end
+    void'(push_lookup(c.la, c.ns, 8'hff, alloc, train, c.left - 1));
+    c.left--;
+    c.la = c.la + 34'(c.stride);
+    if (c.left == 0) c.gap_until = cycle + urange(20, 120);
+    commands[slot] = c;
+  endfunction
+
+  // allocate every warm line once
+  function automatic void generate_warm();
+    line_t l;
+    if (lookup_q.size() > 0 || gen_phase >= warm.size()) return;
+    l = warm[gen_phase];
+    void'(push_lookup(l.la, l.ns, 8'hff, 1'b1, 1'b0, 0));
+    gen_phase++;
+  endfunction
+
+  // random lookups on the warm lines: one a cycle, or one every gen_interval cycles
+  function automatic void generate_hits();
+    line_t l;
+    if (gen_stop || lookup_q.size() > 0) return;
+    gen_phase++;
+    if (gen_phase < gen_interval) return;
+    gen_phase = 0;
+    l = warm[urange(0, warm.size() - 1)];
+    void'(push_lookup(l.la, l.ns, urange(0, 3) == 0 ? 8'($urandom | 1) : 8'hff, 1'b1, 1'b0, 0));
+  endfunction
+
+  // sequential host commands over the warm region, one line a cycle
+  function automatic void generate_sequential();
+    command_t c;
+    int slot;
+    if (gen_stop || lookup_q.size() > 0) return;
+    slot = command_turn;
+    c = commands[slot];
+    if (c.left == 0) begin
+      c.left = urange(8, 32);
+      c.la = region_base[slot] + 34'(urange(0, region_span - c.left));
+    end
+    void'(push_lookup(c.la, c.ns, 8'hff, 1'b1, 1'b1, c.left - 1));
+    c.la++;
+    c.left--;
+    commands[slot] = c;
+    if (c.left == 0) command_turn = (command_turn + 1) % command_count;
+  endfunction
+
+  // fresh lines only, so every lookup misses and allocates; an invalidate every fourth cycle
+  function automatic void generate_peak();
+    command_t c;
+    line_t l;
+    int slot;
+    if (gen_stop) return;
+    gen_phase++;
+    if (gen_phase % 4 == 0 && winv_q.size() == 0 && recent.size() > 8) begin
+      for (int tries = 0; tries < 4; tries++) begin
+        l = recent[urange(0, recent.size() - 9)];
+        if (!set_blocked(l.la, l.ns)) begin
+          push_winv(l.la, l.ns, random_mask());
+          break;
+        end
+      end
+    end
+    if (lookup_q.size() > 0 || trained_waiting()) return;
+    slot = command_turn;
+    c = commands[slot];
+    if (c.left == 0) begin
+      c.left = 8;
+      c.la = c.la + 34'd8;
+    end
+    if (set_blocked(c.la, c.ns) || probe_would_collide(c.la, c.ns, c.left - 1)) return;
+    void'(push_lookup(c.la, c.ns, 8'hff, 1'b1, 1'b1, c.left - 1, peak_expect_alloc ? int'(S_ALLOC) : -1));
+    l.la = c.la;
+    l.ns = c.ns;
+    recent.push_back(l);
+    if (recent.size() > 200) void'(recent.pop_front());
+    c.la++;
+    c.left--;
+    commands[slot] = c;
+    command_turn = (command_turn + 1) % command_count;
+  endfunction
+
+  // sequencing helpers
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_answer(logic [23:0] id, output resp_t r);
+    int guard;
+    guard = 0;
+    while (!sb.answered.exists(int'(id))) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 4000) begin
+        sb.fail($sformatf("no response for id %06h", id));
+        r = '0;
+        return;
+      end
+    end
+    @(negedge clk);
+    r = sb.answered[int'(id)];
+  endtask
+
+  task automatic lookup_and_wait(logic [33:0] la, logic [5:0] ns, logic [7:0] mask, bit alloc, int expect_status,
+                                 output resp_t r, input bit train = 0, input int remaining = 0);
+    logic [23:0] id;
+    @(negedge clk);
+    id = push_lookup(la, ns, mask, alloc, train, remaining, expect_status);
+    wait_answer(id, r);
+  endtask
+
+  task automatic inval_now(logic [33:0] la, logic [5:0] ns, logic [7:0] mask);
+    @(negedge clk);
+    push_winv(la, ns, mask);
+    while (winv_q.size() > 0 || winv_valid) @(negedge clk);
+  endtask
+
+  task automatic fill_now(int bank_index, int entry, logic [7:0] sectors, logic [1:0] status, logic [21:0] check);
+    @(negedge clk);
+    push_fill(bank_index, entry, sectors, status, check);
+    while (fill_q.size() > 0 || fill_valid) @(negedge clk);
+  endtask
+
+  task automatic complete_line(logic [33:0] la, logic [5:0] ns, logic [1:0] status = 2'd0);
+    obligation_t ob;
+    @(negedge clk);
+    if (!take_owed(la, ns, ob)) begin
+      sb.fail($sformatf("no fill owed for %09h ns %0d", la, ns));
+      return;
+    end
+    fill_now(ob.bank, ob.entry, ob.sectors, status, ob.check);
+  endtask
+
+  task automatic wait_quiet(int quiet_cycles);
+    while (cycle - last_activity < quiet_cycles) @(posedge clk);
+  endtask
+
+  // Quiescent point: every op has reached its bank and the model can commit what was left open.
+  task automatic drain(bit fills_too = 1);
+    int saved_resp;
+    int saved_fread;
+    bit saved_stop;
+    longint start;
+    saved_resp = resp_ready_pct;
+    saved_fread = fread_ready_pct;
+    saved_stop = gen_stop;
+    gen_stop = 1;
+    resp_ready_pct = 100;
+    fread_ready_pct = 100;
+    resp_hold = 0;
+    fread_hold = 0;
+    start = cycle;
+    forever begin
+      while (lookup_q.size() > 0 || winv_q.size() > 0 || fill_q.size() > 0 || lookup_valid || winv_valid ||
+             fill_valid || sb.outstanding_lookups() > 0 || (fills_too && flash_auto && owed.size() > 0)) begin
+        @(posedge clk);
+        if (cycle - start > 20000) begin
+          sb.fail($sformatf("drain stuck: %0d lookups outstanding, %0d fills owed", sb.outstanding_lookups(), owed.size()));
+          break;
+        end
+      end
+      wait_quiet(sb.fill_deadline + 48);
+      if (!(fills_too && flash_auto && (owed.size() > 0 || sb.obligations.size() > 0))) break;
+      if (cycle - start > 20000) break;
+    end
+    $display("TXN sync c=%0d", cycle);
+    sb.sync();
+    resp_ready_pct = saved_resp;
+    fread_ready_pct = saved_fread;
+    gen_stop = saved_stop;
+  endtask
+
+  // AHB access
+  task automatic ahb_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit error, input logic [2:0] size = 3'd2, input logic [1:0] trans = 2'b10,
+                            input bit sel = 1);
+    u_ahb.clear();
+    u_ahb.add(write, addr, wdata, size, trans, sel);
+    u_ahb.run();
+    rdata = u_ahb.xfers[0].rdata;
+    error = u_ahb.xfers[0].error;
+    log_ahb(0);
+  endtask
+
+  function automatic void log_ahb(int i);
+    $display("TXN ahb c=%0d op=%0s sel=%0d trans=%0d addr=%03h size=%0d d=%08h resp=%0d waits=%0d", cycle,
+             u_ahb.xfers[i].write ? "write" : "read", u_ahb.xfers[i].sel, u_ahb.xfers[i].trans, u_ahb.xfers[i].addr,
+             u_ahb.xfers[i].size, u_ahb.xfers[i].write ? u_ahb.xfers[i].wdata : u_ahb.xfers[i].rdata,
+             u_ahb.xfers[i].error, u_ahb.xfers[i].waits);
+    if (u_ahb.xfers[i].write && u_ahb.xfers[i].sel && u_ahb.xfers[i].trans[1] && !u_ahb.xfers[i].error &&
+        u_ahb.xfers[i].addr == A_CTRL && u_ahb.xfers[i].size == 3'd2)
+      sb.set_ctrl(u_ahb.xfers[i].wdata);
+  endfunction
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] wdata, bit expect_error = 0);
+    logic [31:0] rdata;
+    bit error;
+    ahb_access(1, addr, wdata, rdata, error);
+    if (error != expect_error)
+      sb.fail($sformatf("AHB write %03h: response %s, expected %s", addr, error ? "ERROR" : "OKAY",
+                        expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic ahb_read(logic [11:0] addr, output logic [31:0] rdata, input bit expect_error = 0);
+    bit error;
+    ahb_access(0, addr, 32'd0, rdata, error);
+    if (error != expect_error)
+      sb.fail($sformatf("AHB read %03h: response %s, expected %s", addr, error ? "ERROR" : "OKAY",
+                        expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic ahb_expect(logic [11:0] addr, logic [31:0] value, logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] rdata;
+    ahb_read(addr, rdata);
+    if ((rdata & mask) != (value & mask))
+      sb.fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", addr, rdata, value, mask));
+  endtask
+
+  task automatic write_ctrl(logic [31:0] value);
+    ahb_write(A_CTRL, value);
+    // the value crosses to the core before traffic relies on it
+    wait_cycles(60);
+  endtask
+
+  logic [31:0] snapshot_values [NUM_COUNTERS];
+
+  task automatic check_counters(string label);
+    logic [31:0] rdata;
+    logic [31:0] values [NUM_COUNTERS];
+    int guard;
+    ahb_write(A_SNAPSHOT, 32'd1);
+    ahb_read(A_STATUS, rdata);
+    guard = 0;
+    while (rdata[5]) begin
+      ahb_read(A_STATUS, rdata);
+      guard++;
+      if (guard > 200) begin
+        sb.fail("SNAP_BUSY never cleared");
+        break;
+      end
+    end
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      ahb_read(A_COUNT + 12'(4 * i), values[i]);
+      void'(sb.check_counter(i, values[i]));
+      snapshot_values[i] = values[i];
+    end
+    $display("COUNTERS %s lookups %0d hits %0d misses %0d allocs %0d pending %0d inval_hits %0d cancels %0d fills_done %0d fill_strays %0d probes_issued %0d probes_dropped %0d prefetch_used %0d tag_parity %0d req_errors %0d train_drops %0d row_fetches %0d",
+             label, values[0], values[1], values[2], values[3], values[4], values[5], values[6], values[7],
+             values[8], values[9], values[10], values[11], values[12], values[13], values[14], values[15]);
+  endtask
+
+  // resets
+  task automatic wait_ready(string label);
+    int guard;
+    guard = 0;
+    while (lookup_ready !== 1'b1) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 6000) begin
+        sb.fail($sformatf("%s: lookup_ready never rose", label));
+        return;
+      end
+    end
+    $display("TXN ready c=%0d", cycle);
+  endtask
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    core_in_reset = 1;
+    core_reset_cycles = 0;
+    $display("TXN reset c=%0d domain=both state=assert", cycle);
+    wait_cycles(20);
+    @(negedge clk);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    core_in_reset = 0;
+    $display("TXN reset c=%0d domain=both state=release", cycle);
+    sb.core_reset();
+    sb.ahb_reset();
+    wait_cycles(3);
+    core_checks = 1;
+    ahb_checks = 1;
+  endtask
+
+  // rst_n alone; the flash controller drops what it owed, as the integration rules ask
+  task automatic core_reset_pulse(int length, bit keep_owed = 0);
+    @(negedge clk);
+    resp_hold = 1;
+    fread_hold = 1;
+    rst_n = 1'b0;
+    core_in_reset = 1;
+    core_reset_cycles = 0;
+    core_checks = 0;
+    ready_seen = 0;
+    lookup_valid = 1'b0;
+    winv_valid = 1'b0;
+    fill_valid = 1'b0;
+    lookup_q.delete();
+    winv_q.delete();
+    fill_q.delete();
+    if (!keep_owed) owed.delete();
+    $display("TXN reset c=%0d domain=core state=assert", cycle);
+    sb.core_reset();
+    wait_cycles(length);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_in_reset = 0;
+    ready_seen = 0;
+    resp_hold = 0;
+    fread_hold = 0;
+    $display("TXN reset c=%0d domain=core state=release", cycle);
+    wait_cycles(2);
+    core_checks = 1;
+  endtask
+
+  task automatic ahb_reset_pulse(int length);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    ahb_checks = 0;
+    $display("TXN reset c=%0d domain=ahb state=assert", cycle);
+    repeat (length) begin
+      @(posedge hclk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) sb.fail("AHB outputs not idle while hresetn is low");
+    end
+    @(negedge hclk);
+    hresetn = 1'b1;
+    $display("TXN reset c=%0d domain=ahb state=release", cycle);
+    sb.ahb_reset();
+    ahb_checks = 1;
+  endtask
+
+  // line pools
+  // sets with more lines than ways, on set[7] = 0 so trained streams keep to the other half
+  function automatic void build_random_pool();
+    line_t l;
+    pool.delete();
+    for (int s = 0; s < 6; s++) begin
+      int bank_index;
+      int set;
+      logic [5:0] ns;
+      bank_index = urange(0, 3);
+      set = urange(0, 127);
+      for (int k = 0; k < 11; k++) begin
+        ns = 6'(urange(0, 3));
+        l.ns = ns;
+        l.la = line_in(bank_index, set, 24'(urange(1, 1 << 20)), ns);
+        pool.push_back(l);
+      end
+    end
+    while (pool.size() < 200) begin
+      l.ns = 6'(urange(0, 3));
+      l.la = 34'({$urandom, $urandom});
+      if (set_of(l.la, l.ns) < 128) pool.push_back(l);
+    end
+  endfunction
+
+  function automatic void build_warm_lines(int n);
+    line_t l;
+    int per_set [1024];
+    warm.delete();
+    for (int i = 0; i < 1024; i++) per_set[i] = 0;
+    while (warm.size() < n) begin
+      l.ns = 6'(urange(0, 63));
+      l.la = 34'({$urandom, $urandom});
+      if (per_set[line_hash(l.la, l.ns)] < 6) begin
+        per_set[line_hash(l.la, l.ns)]++;
+        warm.push_back(l);
+      end
+    end
+  endfunction
+
+  // a region of consecutive lines in which the hash is one-to-one: bits 33..20 clear, one 1024-line block
+  function automatic logic [33:0] region(int block, int offset);
+    return (34'(block) << 10) + 34'(offset);
+  endfunction
+
+  // warm-up shared by the throughput and power runs
+  task automatic warm_up(int lines);
+    build_warm_lines(lines);
+    flash_defaults();
+    gen_phase = 0;
+    gen = G_WARM;
+    while (gen_phase < warm.size()) @(posedge clk);
+    gen = G_NONE;
+    drain();
+  endtask
+
+  task automatic measure_rate(string name, int interval, int measured_cycles, int minimum);
+    longint first_cycle;
+    longint first_count;
+    longint rate;
+    realtime start_ns;
+    gen_interval = interval;
+    gen_phase = 0;
+    gen_stop = 0;
+    gen = G_HITS;
+    wait_cycles(200);
+    first_cycle = cycle;
+    first_count = lookup_fires;
+    start_ns = $realtime;
+    $display("FIGURE %s_start_ns %0d", name, longint'(start_ns));
+    wait_cycles(measured_cycles);
+    rate = (lookup_fires - first_count) * 1000 / (cycle - first_cycle);
+    $display("FIGURE %s_end_ns %0d", name, longint'($realtime));
+    // only the full-rate runs report the throughput figure
+    if (minimum >= 990) $display("FIGURE lookups_per_kcycle %0d", rate);
+    else $display("FIGURE %s_lookups_per_kcycle %0d", name, rate);
+    if (rate < minimum) sb.fail($sformatf("%s: %0d lookups per 1000 cycles, at least %0d required", name, rate, minimum));
+    gen = G_NONE;
+    drain();
+  endtask
+
+  // runs
+  task automatic run_fullrate();
+    start_case("fullrate");
+    warm_up(512);
+    resp_ready_pct = 100;
+    fread_ready_pct = 100;
+    measure_rate("fullrate", 1, 5000, 990);
+  endtask
+
+  task automatic run_quarter();
+    start_case("quarter");
+    warm_up(512);
+    resp_ready_pct = 100;
+    measure_rate("quarter", 4, 4000, 240);
+  endtask
+
+  task automatic run_idle();
+    start_case("idle");
+    wait_cycles(100);
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    wait_cycles(3000);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    if (lookup_fires != 0 || sb.n_responses != 0 || sb.n_freads != 0) sb.fail("traffic seen in the idle run");
+  endtask
+
+  task automatic run_sequential();
+    longint first_cycle;
+    longint first_count;
+    longint rate;
+    start_case("R4 sequential commands at full rate");
+    write_ctrl(CTRL_RESET & ~32'd1);
+    command_count = 2;
+    region_span = 512;
+    region_base[0] = region(3, 0);
+    region_base[1] = region(7, 0);
+    commands[0] = '{la: region_base[0], ns: 6'd5, left: 0, stride: 1, gap_until: 0};
+    commands[1] = '{la: region_base[1], ns: 6'd6, left: 0, stride: 1, gap_until: 0};
+
+    // warm both regions
+    warm.delete();
+    for (int slot = 0; slot < 2; slot++)
+      for (int i = 0; i < region_span; i++) warm.push_back('{la: region_base[slot] + 34'(i), ns: commands[slot].ns});
+    flash_defaults();
+    gen_phase = 0;
+    gen = G_WARM;
+    while (gen_phase < warm.size()) @(posedge clk);
+    gen = G_NONE;
+    drain();
+
+    // measured commands
+    command_turn = 0;
+    gen_stop = 0;
+    gen = G_SEQUENTIAL;
+    wait_cycles(200);
+    first_cycle = cycle;
+    first_count = lookup_fires;
+    $display("FIGURE sequential_start_ns %0d", longint'($realtime));
+    wait_cycles(5000);
+    rate = (lookup_fires - first_count) * 1000 / (cycle - first_cycle);
+    $display("FIGURE sequential_end_ns %0d", longint'($realtime));
+    $display("FIGURE lookups_per_kcycle %0d", rate);
+    if (rate < 990) sb.fail($sformatf("sequential: %0d lookups per 1000 cycles, at least 990 required", rate));
+    gen = G_NONE;
+    drain();
+    if (sb.n_freads != 0) sb.fail("speculative reads with prefetch off");
+  endtask
+
+  task automatic run_random();
+    start_case("random");
+    build_random_pool();
+    flash_defaults();
+    flash_delay_max = 150;
+    flash_split_pct = 20;
+    flash_error_pct = 5;
+    flash_stray_pct = 2;
+    flash_duplicate_pct = 2;
+    resp_ready_pct = 80;
+    fread_ready_pct = 70;
+    command_count = 2;
+    region_span = 400;
+    region_base[0] = region(512 + 17, 0);
+    region_base[1] = region(512 + 90, 512);
+    commands[0] = '{la: region_base[0], ns: 6'd40, left: 0, stride: 1, gap_until: 0};
+    commands[1] = '{la: region_base[1], ns: 6'd41, left: 0, stride: 1, gap_until: 0};
+    gen_stop = 0;
+    gen = G_RANDOM;
+    wait_cycles(4000);
+    gen = G_NONE;
+    flash_stray_pct = 0;
+    flash_duplicate_pct = 0;
+    drain();
+    check_counters("random");
+  endtask
+
+  task automatic run_peak();
+    longint first_cycle;
+    start_case("peak");
+    flash_defaults();
+    flash_delay_min = 20;
+    flash_delay_max = 40;
+    command_count = 2;
+    commands[0] = '{la: region(1, 0), ns: 6'd30, left: 0, stride: 1, gap_until: 0};
+    commands[1] = '{la: region(2, 512), ns: 6'd31, left: 0, stride: 1, gap_until: 0};
+    command_turn = 0;
+    // prime both stream rows before full rate so no training event is dropped
+    for (int slot = 0; slot < 2; slot++) begin
+      void'(push_lookup(commands[slot].la - 34'd16, commands[slot].ns, 8'hff, 1'b1, 1'b1, 0, S_ALLOC));
+      wait_cycles(30);
+    end
+    drain();
+    gen_phase = 0;
+    gen_stop = 0;
+    peak_expect_alloc = 1;
+    gen = G_PEAK;
+    first_cycle = cycle;
+    $display("FIGURE peak_start_ns %0d", longint'($realtime));
+    wait_cycles(3000);
+    $display("FIGURE peak_end_ns %0d", longint'($realtime));
+    $display("FIGURE cycles %0d", cycle - first_cycle);
+    gen = G_NONE;
+    drain();
+    if (sb.n_freads == 0) sb.fail("peak: no speculative read was issued");
+    check_counters("peak");
+  endtask
+
+  // stream runs
+  // Send one host command per namespace, interleaved line by line at one lookup a cycle.
+  task automatic stream_commands(int count, logic [5:0] ns [4], inout logic [33:0] next [4], input int stride [4],
+                                 input int length);
+    for (int i = 0; i < length; i++) begin
+      for (int k = 0; k < count; k++) begin
+        void'(push_lookup(next[k], ns[k], 8'hff, 1'b1, 1'b1, length - 1 - i));
+        next[k] = next[k] + 34'(stride[k]);
+      end
+    end
+    while (lookup_q.size() > 0) @(negedge clk);
+  endtask
+
+  task automatic prime_rows(int count, logic [5:0] ns [4], inout logic [33:0] next [4], input int stride [4]);
+    for (int k = 0; k < count; k++) begin
+      @(negedge clk);
+      void'(push_lookup(next[k], ns[k], 8'hff, 1'b1, 1'b1, 40));
+      next[k] = next[k] + 34'(stride[k]);
+      wait_cycles(24);
+    end
+  endtask
+
+  function automatic void print_strides(logic [5:0] ns);
+    string text;
+    text = "";
+    for (int i = 0; i < 8; i++)
+      if (sb.stream.rows[ns][i].valid)
+        text = {text, $sformatf(" stream%0d stride %0d confidence %0d", i, $signed(sb.stream.rows[ns][i].stride),
+                                sb.stream.rows[ns][i].conf)};
+    $display("STRIDES ns %0d:%s", ns, text);
+  endfunction
+
+  task automatic run_streams();
+    logic [5:0] ns [4];
+    logic [33:0] next [4];
+    int stride [4];
+    int freads_before;
+    logic [31:0] drops;
+    start_case("streams one namespace");
+    flash_defaults();
+    flash_delay_max = 12;
+    ns = '{6'd10, 6'd0, 6'd0, 6'd0};
+    next[0] = region(40, 100);
+    next[1] = 34'd0;
+    next[2] = 34'd0;
+    next[3] = 34'd0;
+    stride = '{1, 1, 1, 1};
+    prime_rows(1, ns, next, stride);
+    for (int c = 0; c < 6; c++) begin
+      stream_commands(1, ns, next, stride, 16);
+      drain();
+    end
+    print_strides(ns[0]);
+    if (sb.n_probes_unexplained != 0) sb.fail("probes lost with a single stream");
+    check_counters("one namespace");
+
+    start_case("R9 streams two namespaces");
+    ns = '{6'd11, 6'd12, 6'd0, 6'd0};
+    next[0] = region(44, 0);
+    next[1] = region(45, 600);
+    next[2] = 34'd0;
+    next[3] = 34'd0;
+    prime_rows(2, ns, next, stride);
+    for (int c = 0; c < 5; c++) begin
+      stream_commands(2, ns, next, stride, 16);
+      drain();
+    end
+    print_strides(ns[0]);
+    print_strides(ns[1]);
+    if (sb.n_probes_unexplained != 0) sb.fail("probes lost with two streams");
+    check_counters("two namespaces");
+
+    start_case("streams strided");
+    ns = '{6'd13, 6'd14, 6'd15, 6'd16};
+    next[0] = region(50, 100);
+    next[1] = region(51, 300);
+    next[2] = region(52, 700);
+    next[3] = region(53, 200);
+    stride = '{2, 3, -1, 5};
+    prime_rows(2, ns, next, stride);
+    for (int c = 0; c < 3; c++) begin
+      stream_commands(2, ns, next, stride, 12);
+      drain();
+    end
+    begin
+      logic [5:0] ns2 [4];
+      logic [33:0] next2 [4];
+      int stride2 [4];
+      ns2 = '{ns[2], ns[3], 6'd0, 6'd0};
+      next2 = '{next[2], next[3], 34'd0, 34'd0};
+      stride2 = '{stride[2], stride[3], 1, 1};
+      prime_rows(2, ns2, next2, stride2);
+      for (int c = 0; c < 3; c++) begin
+        stream_commands(2, ns2, next2, stride2, 12);
+        drain();
+      end
+    end
+    for (int k = 0; k < 4; k++) print_strides(ns[k]);
+    check_counters("strided");
+
+    // Four namespaces at full rate overflow the training queue. Which events are dropped is not
+    // specified, so from here every read is checked against the true stride of its stream.
+    start_case("R9 streams four namespaces");
+    ns = '{6'd20, 6'd21, 6'd22, 6'd23};
+    next[0] = region(60, 0);
+    next[1] = region(61, 256);
+    next[2] = region(62, 512);
+    next[3] = region(63, 768);
+    stride = '{1, 1, 1, 1};
+    for (int k = 0; k < 4; k++) begin
+      sb.taint(ns[k], 1);
+      $display("TXN taint c=%0d ns=%0d stride=1", cycle, ns[k]);
+    end
+    freads_before = sb.n_freads;
+    for (int c = 0; c < 5; c++) begin
+      stream_commands(4, ns, next, stride, 16);
+      drain();
+    end
+    check_counters("four namespaces");
+    begin
+      ahb_read(A_COUNT + 12'(4 * C_TRAIN_DROPS), drops);
+    end
+    $display("FIGURE train_drops %0d", drops);
+    $display("FIGURE four_namespace_freads %0d", sb.n_freads - freads_before);
+  endtask
+
+  // directed cases
+  logic [33:0] fresh_next;
+
+  // every case takes its own lines from a region that no other traffic uses
+  function automatic logic [33:0] fresh_line();
+    fresh_next = fresh_next + 34'd1;
+    return fresh_next;
+  endfunction
+
+  // let a completion reach its bank before a lookup that depends on it
+  task automatic settle();
+    wait_cycles(sb.fill_deadline);
+  endtask
+
+  task automatic allocate(logic [33:0] la, logic [5:0] ns, logic [7:0] mask, output resp_t r);
+    lookup_and_wait(la, ns, mask, 1'b1, S_ALLOC, r);
+  endtask
+
+  task automatic case_same_cycle();
+    resp_t r;
+    logic [33:0] x;
+    logic [23:0] id;
+    start_case("lookup and invalidate to one line in one cycle and in consecutive cycles");
+    x = fresh_line();
+    allocate(x, 6'd7, 8'hff, r);
+    complete_line(x, 6'd7);
+    settle();
+
+    // same cycle: the invalidate is ordered first
+    @(negedge clk);
+    push_winv(x, 6'd7, 8'hff);
+    id = push_lookup(x, 6'd7, 8'hff, 1'b1, 1'b0, 0, S_ALLOC);
+    wait_answer(id, r);
+    if (winv_fire_cycle != lookup_fire_cycle)
+      sb.fail($sformatf("same-cycle pair not exercised: accepted at cycles %0d and %0d", winv_fire_cycle,
+                        lookup_fire_cycle));
+    complete_line(x, 6'd7);
+    settle();
+
+    // lookup, then an invalidate in the next cycle
+    @(negedge clk);
+    id = push_lookup(x, 6'd7, 8'hff, 1'b0, 1'b0, 0, S_HIT);
+    @(negedge clk);
+    push_winv(x, 6'd7, 8'h0f);
+    wait_answer(id, r);
+    if (winv_fire_cycle != lookup_fire_cycle + 1)
+      sb.fail($sformatf("consecutive pair not exercised: accepted at cycles %0d and %0d", lookup_fire_cycle,
+                        winv_fire_cycle));
+
+    // invalidate, then a lookup in the next cycle
+    @(negedge clk);
+    push_winv(x, 6'd7, 8'hf0);
+    @(negedge clk);
+    id = push_lookup(x, 6'd7, 8'hff, 1'b0, 1'b0, 0, S_MISS);
+    wait_answer(id, r);
+    if (r.vmask != 0) sb.fail("line still valid after both invalidates");
+    drain();
+  endtask
+
+  task automatic case_r1();
+    resp_t r;
+    logic [33:0] x;
+    logic [33:0] y;
+    logic [33:0] z;
+    obligation_t old;
+    start_case("R1 miss 0xFF, invalidate one sector, complete, look up");
+    x = fresh_line();
+    allocate(x, 6'd8, 8'hff, r);
+    inval_now(x, 6'd8, 8'h04);
+    lookup_and_wait(x, 6'd8, 8'h04, 1'b1, S_MISS, r);
+    if (r.status == S_MISS && r.way != sb.answered[int'(r.id)].way) sb.fail("cancelled miss names another way");
+    lookup_and_wait(x, 6'd8, 8'h03, 1'b1, S_PENDING, r);
+    complete_line(x, 6'd8);
+    settle();
+    lookup_and_wait(x, 6'd8, 8'hfb, 1'b0, S_HIT, r);
+    lookup_and_wait(x, 6'd8, 8'h04, 1'b0, S_MISS, r);
+    lookup_and_wait(x, 6'd8, 8'hff, 1'b1, S_ALLOC, r);
+    if (r.pmask != 8'h04) sb.fail($sformatf("reallocation of the cancelled sector asks for %02h", r.pmask));
+    complete_line(x, 6'd8);
+    settle();
+    lookup_and_wait(x, 6'd8, 8'hff, 1'b0, S_HIT, r);
+
+    start_case("R1 invalidate, reallocation and completions out of order");
+    x = line_in(1, 77, 24'h000101, 6'd8);
+    y = line_in(1, 77, 24'h000102, 6'd8);
+    z = line_in(1, 77, 24'h000103, 6'd8);
+    allocate(x, 6'd8, 8'hff, r);
+    inval_now(x, 6'd8, 8'hff);
+    lookup_and_wait(x, 6'd8, 8'hff, 1'b1, S_MISS, r);
+    allocate(y, 6'd8, 8'hff, r);
+    begin
+      obligation_t ob;
+      if (take_owed(y, 6'd8, ob)) fill_now(ob.bank, ob.entry, ob.sectors, 2'd0, ob.check);
+      if (take_owed(x, 6'd8, old)) fill_now(old.bank, old.entry, old.sectors, 2'd0, old.check);
+    end
+    settle();
+    lookup_and_wait(x, 6'd8, 8'hff, 1'b0, S_MISS, r);
+    if (r.vmask != 0) sb.fail("cancelled sectors became valid");
+    lookup_and_wait(y, 6'd8, 8'hff, 1'b0, S_HIT, r);
+    allocate(z, 6'd8, 8'hff, r);
+
+    // the old read for x lands late: it must not complete z
+    fill_now(old.bank, old.entry, old.sectors, 2'd0, old.check);
+    settle();
+    lookup_and_wait(z, 6'd8, 8'hff, 1'b0, S_PENDING, r);
+    complete_line(z, 6'd8);
+    settle();
+    lookup_and_wait(z, 6'd8, 8'hff, 1'b0, S_HIT, r);
+    drain();
+  endtask
+
+  task automatic case_r2();
+    resp_t r;
+    logic [33:0] lines [4];
+    obligation_t ob [4];
+    int gap [4];
+    bit fill_first [4];
+    start_case("R2 invalidate and completion one and three cycles apart");
+    gap = '{1, 1, 3, 3};
+    fill_first = '{1, 0, 1, 0};
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = fresh_line();
+      allocate(lines[i], 6'd9, 8'hff, r);
+    end
+    @(negedge clk);
+    for (int i = 0; i < 4; i++) void'(take_owed(lines[i], 6'd9, ob[i]));
+    for (int i = 0; i < 4; i++) begin
+      @(negedge clk);
+      if (fill_first[i]) push_fill(ob[i].bank, ob[i].entry, 8'hff, 2'd0, ob[i].check);
+      else push_winv(lines[i], 6'd9, 8'h10);
+      repeat (gap[i]) @(negedge clk);
+      if (fill_first[i]) push_winv(lines[i], 6'd9, 8'h10);
+      else push_fill(ob[i].bank, ob[i].entry, 8'hff, 2'd0, ob[i].check);
+      wait_cycles(12);
+    end
+    settle();
+    for (int i = 0; i < 4; i++) begin
+      lookup_and_wait(lines[i], 6'd9, 8'hef, 1'b0, S_HIT, r);
+      lookup_and_wait(lines[i], 6'd9, 8'h10, 1'b0, S_MISS, r);
+    end
+    drain();
+  endtask
+
+  task automatic case_partial();
+    resp_t r;
+    logic [33:0] x;
+    obligation_t ob;
+    start_case("S2 partial completions F7 then 08");
+    x = fresh_line();
+    allocate(x, 6'd10, 8'hff, r);
+    @(negedge clk);
+    void'(take_owed(x, 6'd10, ob));
+    fill_now(ob.bank, ob.entry, 8'hf7, 2'd0, ob.check);
+    settle();
+    lookup_and_wait(x, 6'd10, 8'hff, 1'b0, S_PENDING, r);
+    if (r.vmask != 8'hf7 || r.pmask != 8'h08) sb.fail("partial completion F7 left the wrong masks");
+    fill_now(ob.bank, ob.entry, 8'h08, 2'd0, ob.check);
+    settle();
+    lookup_and_wait(x, 6'd10, 8'hff, 1'b0, S_HIT, r);
+
+    start_case("S2 partial completions 0F then F0");
+    x = fresh_line();
+    allocate(x, 6'd10, 8'hff, r);
+    @(negedge clk);
+    void'(take_owed(x, 6'd10, ob));
+    fill_now(ob.bank, ob.entry, 8'h0f, 2'd0, ob.check);
+    settle();
+    lookup_and_wait(x, 6'd10, 8'hf0, 1'b0, S_PENDING, r);
+    lookup_and_wait(x, 6'd10, 8'h0f, 1'b0, S_HIT, r);
+    fill_now(ob.bank, ob.entry, 8'hf0, 2'd0, ob.check);
+    settle();
+    lookup_and_wait(x, 6'd10, 8'hff, 1'b0, S_HIT, r);
+
+    start_case("S2 ERROR completions");
+    x = fresh_line();
+    allocate(x, 6'd10, 8'hff, r);
+    @(negedge clk);
+    void'(take_owed(x, 6'd10, ob));
+    fill_now(ob.bank, ob.entry, 8'hff, 2'd1, ob.check);
+    settle();
+    lookup_and_wait(x, 6'd10, 8'hff, 1'b0, S_MISS, r);
+    x = fresh_line();
+    allocate(x, 6'd10, 8'hff, r);
+    @(negedge clk);
+    void'(take_owed(x, 6'd10, ob));
+    fill_now(ob.bank, ob.entry, 8'h0f, 2'd0, ob.check);
+    fill_now(ob.bank, ob.entry, 8'hf0, 2'd2, ob.check);
+    settle();
+    lookup_and_wait(x, 6'd10, 8'h0f, 1'b0, S_HIT, r);
+    lookup_and_wait(x, 6'd10, 8'hf0, 1'b0, S_MISS, r);
+    drain();
+  endtask
+
+  task automatic case_inval_fill();
+    resp_t r;
+    logic [33:0] x;
+    obligation_t ob;
+    start_case("invalidate against a pending, a cancelled and a completing fill");
+    x = fresh_line();
+    allocate(x, 6'd11, 8'hff, r);
+    inval_now(x, 6'd11, 8'h01);
+    inval_now(x, 6'd11, 8'h01);
+    lookup_and_wait(x, 6'd11, 8'h02, 1'b0, S_PENDING, r);
+    lookup_and_wait(x, 6'd11, 8'h01, 1'b1, S_MISS, r);
+    @(negedge clk);
+    void'(take_owed(x, 6'd11, ob));
+    push_fill(ob.bank, ob.entry, ob.sectors, 2'd0, ob.check);
+    push_winv(x, 6'd11, 8'h02);
+    settle();
+    lookup_and_wait(x, 6'd11, 8'hfc, 1'b0, S_HIT, r);
+    lookup_and_wait(x, 6'd11, 8'h03, 1'b0, S_MISS, r);
+    if (r.vmask != 0) sb.fail("a cancelled or invalidated sector reads valid");
+    drain();
+  endtask
+
+  task automatic case_strays();
+    resp_t r;
+    logic [33:0] x;
+    obligation_t ob;
+    int spare;
+    start_case("stray, duplicate and freed-entry completions");
+    x = fresh_line();
+    allocate(x, 6'd12, 8'hff, r);
+    @(negedge clk);
+    void'(take_owed(x, 6'd12, ob));
+    spare = -1;
+    for (int e = PFT_ENTRIES - 1; e >= 0 && spare < 0; e--) if (!sb.bank[ob.bank].pft[e].live) spare = e;
+    fill_now(ob.bank, ob.entry, 8'hff, 2'd0, ob.check ^ 22'h1);
+    fill_now(ob.bank, spare, 8'hff, 2'd0, ob.check);
+    fill_now(ob.bank, ob.entry, 8'h00, 2'd0, ob.check);
+    settle();
+    lookup_and_wait(x, 6'd12, 8'hff, 1'b0, S_PENDING, r);
+    fill_now(ob.bank, ob.entry, 8'h0f, 2'd0, ob.check);
+    fill_now(ob.bank, ob.entry, 8'h0f, 2'd0, ob.check);
+    settle();
+    lookup_and_wait(x, 6'd12, 8'hff, 1'b0, S_PENDING, r);
+    fill_now(ob.bank, ob.entry, 8'hf0, 2'd0, ob.check);
+    settle();
+    fill_now(ob.bank, ob.entry, 8'hf0, 2'd0, ob.check);
+    settle();
+    lookup_and_wait(x, 6'd12, 8'hff, 1'b0, S_HIT, r);
+    drain();
+  endtask
+
+  task automatic case_same_set();
+    resp_t r;
+    logic [33:0] lines [6];
+    logic [23:0] ids [6];
+    int sets [6];
+    start_case("two ops to one set and to one PLRU row");
+    lines[0] = line_in(2, 40, 24'h000201, 6'd13);
+    lines[1] = line_in(2, 40, 24'h000202, 6'd13);
+    lines[2] = line_in(2, 104, 24'h000203, 6'd13);
+    for (int pass = 0; pass < 2; pass++) begin
+      @(negedge clk);
+      for (int i = 0; i < 3; i++) ids[i] = push_lookup(lines[i], 6'd13, 8'hff, 1'b1, 1'b0, 0, pass == 0 ? S_ALLOC : S_HIT);
+      for (int i = 0; i < 3; i++) wait_answer(ids[i], r);
+      if (pass == 0) begin
+        for (int i = 0; i < 3; i++) complete_line(lines[i], 6'd13);
+        settle();
+      end
+    end
+    drain();
+
+    // R5: ops of one PLRU row back to back, the burst starting on either cycle parity
+    sets = '{9, 73, 137, 201, 9, 73};
+    for (int phase = 0; phase < 2; phase++) begin
+      start_case($sformatf("R5 same-row burst, start offset %0d", phase));
+      @(negedge clk);
+      repeat (phase) @(negedge clk);
+      for (int i = 0; i < 6; i++) begin
+        lines[i] = line_in(3, sets[i], 24'(24'h000300 + 16 * phase + i), 6'd13);
+        ids[i] = push_lookup(lines[i], 6'd13, 8'hff, 1'b1, 1'b0, 0);
+      end
+      for (int i = 0; i < 6; i++) wait_answer(ids[i], r);
+      drain();
+    end
+  endtask
+
+  task automatic case_ways_pending();
+    resp_t r;
+    logic [33:0] lines [9];
+    start_case("all eight ways pending");
+    for (int i = 0; i < 9; i++) lines[i] = line_in(0, 99, 24'(24'h000400 + i), 6'd14);
+    for (int i = 0; i < 8; i++) allocate(lines[i], 6'd14, 8'hff, r);
+    lookup_and_wait(lines[8], 6'd14, 8'hff, 1'b1, S_MISS, r);
+    lookup_and_wait(lines[3], 6'd14, 8'h10, 1'b1, S_PENDING, r);
+    for (int i = 0; i < 8; i++) complete_line(lines[i], 6'd14);
+    settle();
+    lookup_and_wait(lines[5], 6'd14, 8'hff, 1'b1, S_HIT, r);
+    allocate(lines[8], 6'd14, 8'hff, r);
+    complete_line(lines[8], 6'd14);
+    drain();
+  endtask
+
+  task automatic case_pft_full();
+    resp_t r;
+    logic [33:0] lines [$];
+    logic [33:0] x;
+    start_case("PFT full");
+    for (int i = 0; i < PFT_ENTRIES; i++) begin
+      x = line_in(1, i, 24'(24'h000500 + i), 6'd15);
+      lines.push_back(x);
+      allocate(x, 6'd15, 8'hff, r);
+    end
+    x = line_in(1, 200, 24'h0005ff, 6'd15);
+    lookup_and_wait(x, 6'd15, 8'hff, 1'b1, S_MISS, r);
+    lookup_and_wait(lines[4], 6'd15, 8'h01, 1'b1, S_PENDING, r);
+    foreach (lines[i]) complete_line(lines[i], 6'd15);
+    settle();
+    allocate(x, 6'd15, 8'hff, r);
+    complete_line(x, 6'd15);
+    drain();
+  endtask
+
+  // one short trained command whose last line asks for a probe at line + 5
+  task automatic train_four(logic [33:0] la, logic [5:0] ns);
+    @(negedge clk);
+    for (int i = 0; i < 4; i++) void'(push_lookup(la + 34'(i), ns, 8'hff, 1'b0, 1'b1, 3 - i, S_MISS));
+  endtask
+
+  task automatic case_probe_reserve();
+    resp_t r;
+    logic [33:0] stream_a;
+    logic [33:0] stream_b;
+    logic [33:0] target_a;
+    logic [33:0] target_b;
+    logic [33:0] lines [$];
+    logic [33:0] x;
+    int b;
+    int issued;
+    start_case("probes keep four entries for demand misses");
+    stream_a = region(300, 40);
+    stream_b = region(300, 400);
+    target_a = stream_a + 34'd5;
+    target_b = stream_b + 34'd5;
+    b = bank_of(target_a, 6'd33);
+    if (bank_of(target_b, 6'd33) != b) sb.fail("bench: probe targets of the reserve case are in different banks");
+    for (int s = 0; lines.size() < PFT_ENTRIES - 5; s++) begin
+      x = line_in(b, s, 24'(24'h000700 + s), 6'd16);
+      if (s != set_of(target_a, 6'd33) && s != set_of(target_b, 6'd33)) begin
+        lines.push_back(x);
+        allocate(x, 6'd16, 8'hff, r);
+      end
+    end
+    issued = sb.n_freads;
+    train_four(stream_a, 6'd33);
+    drain(0);
+    if (sb.n_freads != issued + 1) sb.fail("probe not issued with five free entries");
+    train_four(stream_b, 6'd33);
+    drain(0);
+    if (sb.n_freads != issued + 1) sb.fail("probe issued with only four free entries");
+    foreach (lines[i]) complete_line(lines[i], 6'd16);
+    complete_line(target_a, 6'd33);
+    drain();
+  endtask
+
+  task automatic case_probe_partial_line();
+    resp_t r;
+    logic [33:0] stream;
+    logic [33:0] target;
+    int issued;
+    start_case("S1 probe of a partly held line");
+    stream = region(301, 100);
+    target = stream + 34'd5;
+    allocate(target, 6'd34, 8'h0f, r);
+    complete_line(target, 6'd34);
+    settle();
+    issued = sb.n_freads;
+    train_four(stream, 6'd34);
+    drain();
+    if (sb.n_freads != issued) sb.fail("probe of a partly held line was issued");
+    lookup_and_wait(target, 6'd34, 8'hf0, 1'b0, S_MISS, r);
+    lookup_and_wait(target, 6'd34, 8'h0f, 1'b0, S_HIT, r);
+    drain();
+  endtask
+
+  task automatic case_parity();
+    resp_t r;
+    logic [95:0] d;
+    logic [23:0] id;
+    int bits [6];
+    start_case("parity error lookups");
+    bits = '{3, 40, 89, 92, 70, 88};
+    foreach (bits[i]) begin
+      @(negedge clk);
+      id = new_id();
+      d = lookup_word(fresh_line(), 6'd17, 8'hff, id, 16'd0, 1'b1, 1'b1);
+      d[bits[i]] ^= 1'b1;
+      sb.expected_status[int'(d[71:48])] = S_ERROR;
+      lookup_q.push_back(d);
+      wait_answer(d[71:48], r);
+    end
+    drain();
+  endtask
+
+  task automatic case_backpressure();
+    start_case("back-pressure on resp_ and fread_");
+    build_random_pool();
+    flash_defaults();
+    flash_delay_max = 80;
+    command_count = 2;
+    region_span = 300;
+    region_base[0] = region(512 + 40, 0);
+    region_base[1] = region(512 + 41, 512);
+    commands[0] = '{la: region_base[0], ns: 6'd18, left: 0, stride: 1, gap_until: 0};
+    commands[1] = '{la: region_base[1], ns: 6'd19, left: 0, stride: 1, gap_until: 0};
+    resp_ready_pct = 30;
+    fread_ready_pct = 20;
+    gen_stop = 0;
+    gen = G_RANDOM;
+    wait_cycles(1500);
+    gen = G_NONE;
+    resp_ready_pct = 100;
+    fread_ready_pct = 100;
+    drain();
+  endtask
+
+  task automatic case_long_hold();
+    resp_t r;
+    logic [33:0] lines [12];
+    obligation_t ob;
+    start_case("S3 responses and reads held while fills arrive");
+    flash_auto = 0;
+    for (int i = 0; i < 12; i++) begin
+      lines[i] = fresh_line();
+      allocate(lines[i], 6'd35, 8'hff, r);
+    end
+    @(negedge clk);
+    resp_hold = 1;
+    fread_hold = 1;
+    for (int i = 0; i < 40; i++) void'(push_lookup(fresh_line(), 6'd35, 8'hff, 1'b1, 1'b0, 0));
+    train_four(region(302, 10), 6'd36);
+    wait_cycles(50);
+    for (int i = 0; i < 12; i++) begin
+      @(negedge clk);
+      if (take_owed(lines[i], 6'd35, ob)) push_fill(ob.bank, ob.entry, ob.sectors, 2'd0, ob.check);
+      push_winv(fresh_line(), 6'd35, 8'hff);
+    end
+    wait_cycles(600);
+    if (fill_q.size() > 0 || fill_valid) sb.fail("completions not taken while responses were held");
+    if (resp_fire || fread_fire) sb.fail("transfer while ready was low");
+    @(negedge clk);
+    resp_hold = 0;
+    fread_hold = 0;
+    flash_auto = 1;
+    drain();
+    for (int i = 0; i < 12; i++) lookup_and_wait(lines[i], 6'd35, 8'hff, 1'b0, S_HIT, r);
+    drain();
+  endtask
+
+  task automatic case_held_read();
+    resp_t r;
+    logic [33:0] stream;
+    logic [33:0] target;
+    logic [33:0] x;
+    logic [23:0] id;
+    int issued;
+    int b;
+    start_case("S5 speculative read held behind an earlier response");
+    stream = region(303, 200);
+    target = stream + 34'd5;
+    b = bank_of(target, 6'd37);
+    x = line_in(b, set_of(target, 6'd37), 24'h000800, 6'd37);
+    allocate(x, 6'd37, 8'hff, r);
+    complete_line(x, 6'd37);
+    settle();
+
+    // the hit's response is held while an invalidate frees its way for the probe
+    @(negedge clk);
+    resp_hold = 1;
+    id = push_lookup(x, 6'd37, 8'h01, 1'b0, 1'b0, 0, S_HIT);
+    @(negedge clk);
+    push_winv(x, 6'd37, 8'hff);
+    wait_cycles(30);
+    // The bank had response credits, so both ops were in its pipeline long before the probe.
+    sb.host_settle = 20;
+    $display("TXN settle c=%0d cycles=%0d", cycle, sb.host_settle);
+    issued = sb.n_freads;
+    train_four(stream, 6'd37);
+    wait_cycles(300);
+    if (sb.n_freads != issued) sb.fail("speculative read left before an earlier response of its bank was accepted");
+    @(negedge clk);
+    resp_hold = 0;
+    wait_answer(id, r);
+    drain(0);
+    sb.host_settle = -1;
+    $display("TXN settle c=%0d cycles=%0d", cycle, sb.host_settle);
+    if (sb.n_freads != issued + 1) sb.fail("the held speculative read never left");
+    complete_line(target, 6'd37);
+    drain();
+  endtask
+
+  // four namespaces at full rate, one of them with two streams, so training events are dropped
+  task automatic case_drop_between_streams();
+    logic [5:0] ns [4];
+    logic [33:0] next [4];
+    logic [33:0] second;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    start_case("S6 training drop between two streams of one namespace");
+    ns = '{6'd38, 6'd39, 6'd42, 6'd43};
+    next[0] = region(310, 0);
+    next[1] = region(311, 300);
+    next[2] = region(312, 600);
+    next[3] = region(313, 900);
+    second = region(314, 100);
+    for (int k = 0; k < 4; k++) begin
+      sb.taint(ns[k], 1);
+      $display("TXN taint c=%0d ns=%0d stride=1", cycle, ns[k]);
+    end
+    ahb_read(A_COUNT + 12'(4 * C_TRAIN_DROPS), drops_before);
+    ahb_write(A_SNAPSHOT, 32'd1);
+    wait_cycles(40);
+    ahb_read(A_COUNT + 12'(4 * C_TRAIN_DROPS), drops_before);
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 16; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          void'(push_lookup(next[k], ns[k], 8'hff, 1'b1, 1'b1, 15 - i));
+          next[k] = next[k] + 34'd1;
+        end
+        void'(push_lookup(second, ns[0], 8'hff, 1'b1, 1'b1, 15 - i));
+        second = second + 34'd1;
+      end
+      while (lookup_q.size() > 0) @(negedge clk);
+      drain();
+    end
+    ahb_write(A_SNAPSHOT, 32'd1);
+    wait_cycles(40);
+    ahb_read(A_COUNT + 12'(4 * C_TRAIN_DROPS), drops_after);
+    $display("FIGURE case6_train_drops %0d", drops_after - drops_before);
+    if (drops_after == drops_before) sb.fail("case 6 produced no training drop, so it shows nothing");
+  endtask
+
+  // R3 and S4: an idle bank holds fills when rst_n arrives alone
+  task automatic case_reset_with_fills();
+    resp_t r;
+    logic [33:0] x;
+    obligation_t old;
+    logic [23:0] ids [$];
+    start_case("R3 and S4 rst_n alone with an idle bank holding outstanding fills");
+    flash_auto = 0;
+    for (int i = 0; i < 3; i++) begin
+      x = line_in(2, 10 + i, 24'(24'h000900 + i), 6'd44);
+      allocate(x, 6'd44, 8'hff, r);
+    end
+    @(negedge clk);
+    void'(take_owed(line_in(2, 10, 24'h000900, 6'd44), 6'd44, old));
+    wait_cycles(200);
+    core_reset_pulse(30);
+    @(negedge clk);
+    void'(push_lookup(line_in(2, 10, 24'h000900, 6'd44), 6'd44, 8'hff, 1'b0, 1'b0, 0, S_MISS));
+    wait_ready("rst_n");
+    drain();
+
+    // a completion from before the reset is a stray
+    fill_now(old.bank, old.entry, old.sectors, 2'd0, old.check);
+    settle();
+    @(negedge clk);
+    for (int i = 0; i < PFT_ENTRIES; i++) ids.push_back(push_lookup(line_in(2, 100 + i, 24'(24'h000a00 + i), 6'd44), 6'd44,
+                                                                   8'hff, 1'b1, 1'b0, 0, S_ALLOC));
+    foreach (ids[i]) wait_answer(ids[i], r);
+    flash_auto = 1;
+    drain();
+    check_counters("after reset with fills");
+  endtask
+
+  task automatic case_config_kept();
+    int issued;
+    start_case("R7 non-default configuration kept across rst_n");
+    write_ctrl(32'h0000_0817);
+    core_reset_pulse(20);
+    @(negedge clk);
+    void'(push_lookup(region(320, 0), 6'd45, 8'hff, 1'b1, 1'b1, 2, S_ALLOC));
+    wait_ready("rst_n");
+    ahb_expect(A_CTRL, 32'h0000_0817);
+    issued = sb.n_freads;
+    @(negedge clk);
+    void'(push_lookup(region(320, 1), 6'd45, 8'hff, 1'b1, 1'b1, 1, S_ALLOC));
+    void'(push_lookup(region(320, 2), 6'd45, 8'hff, 1'b1, 1'b1, 0, S_ALLOC));
+    drain();
+    if (sb.n_freads != issued + 1) sb.fail("configuration after rst_n: expected one read at distance 3");
+    write_ctrl(CTRL_RESET);
+    drain();
+  endtask
+
+  // counterexamples of the protocol models, as written up in tests/cases
+  task automatic case_protocol_models();
+    resp_t r;
+    obligation_t ob;
+    obligation_t first;
+    logic [33:0] x;
+    logic [33:0] y;
+    start_case("murphi_held_fill_pft: two partial completions on consecutive issue slots");
+    x = line_in(0, 120, 24'h000b00, 6'd56);
+    allocate(x, 6'd56, 8'hff, r);
+    @(negedge clk);
+    void'(take_owed(x, 6'd56, ob));
+    push_fill(ob.bank, ob.entry, 8'h01, 2'd0, ob.check);
+    push_fill(ob.bank, ob.entry, 8'hfe, 2'd0, ob.check);
+    while (fill_q.size() > 0 || fill_valid) @(negedge clk);
+    settle();
+    lookup_and_wait(x, 6'd56, 8'hff, 1'b0, S_HIT, r);
+    // the entry is free again, so it is the one the next allocation of the bank takes
+    y = line_in(0, 121, 24'h000b01, 6'd56);
+    allocate(y, 6'd56, 8'hff, r);
+    if (r.entry != ob.entry) sb.fail($sformatf("entry %0d still held after both completions", ob.entry));
+    complete_line(y, 6'd56);
+    drain();
+
+    start_case("murphi_repeated_completion a: repeat after the entry is freed");
+    x = line_in(1, 130, 24'h000c00, 6'd56);
+    allocate(x, 6'd56, 8'h01, r);
+    inval_now(x, 6'd56, 8'h01);
+    @(negedge clk);
+    void'(take_owed(x, 6'd56, first));
+    fill_now(first.bank, first.entry, 8'h01, 2'd0, first.check);
+    settle();
+    fill_now(first.bank, first.entry, 8'h01, 2'd0, first.check);
+    settle();
+    lookup_and_wait(x, 6'd56, 8'h01, 1'b0, S_MISS, r);
+
+    start_case("murphi_repeated_completion b: repeat after the entry went to another line");
+    y = line_in(1, 130, 24'h000c01, 6'd56);
+    allocate(y, 6'd56, 8'h01, r);
+    if (r.entry != first.entry) sb.fail($sformatf("line y took entry %0d, not the free entry %0d", r.entry, first.entry));
+    fill_now(first.bank, first.entry, 8'h01, 2'd0, first.check);
+    settle();
+    lookup_and_wait(y, 6'd56, 8'h01, 1'b0, S_PENDING, r);
+    complete_line(y, 6'd56);
+    settle();
+
+    start_case("murphi_repeated_completion c: repeat of a partial completion");
+    x = line_in(1, 131, 24'h000c02, 6'd56);
+    allocate(x, 6'd56, 8'h03, r);
+    @(negedge clk);
+    void'(take_owed(x, 6'd56, ob));
+    fill_now(ob.bank, ob.entry, 8'h01, 2'd0, ob.check);
+    fill_now(ob.bank, ob.entry, 8'h01, 2'd0, ob.check);
+    fill_now(ob.bank, ob.entry, 8'h02, 2'd0, ob.check);
+    settle();
+    lookup_and_wait(x, 6'd56, 8'h03, 1'b0, S_HIT, r);
+    drain();
+  endtask
+
+  task automatic run_directed();
+    fresh_next = region(200, 0);
+    flash_auto = 0;
+    case_same_cycle();
+    case_r1();
+    case_r2();
+    case_partial();
+    case_inval_fill();
+    case_strays();
+    case_protocol_models();
+    case_same_set();
+    case_ways_pending();
+    case_pft_full();
+    case_probe_reserve();
+    case_probe_partial_line();
+    case_parity();
+    case_held_read();
+    case_long_hold();
+    case_backpressure();
+    flash_auto = 0;
+    check_counters("directed");
+    flash_defaults();
+    case_drop_between_streams();
+    case_reset_with_fills();
+    case_config_kept();
+  endtask
+
+  // MBIST
+  bit bist_active;
+  bit bist_quiesced;
+
+  // The first transfer after the ports dropped for BIST sees the cleared cache.
+  always @(posedge clk) begin
+    if (bist_active && lookup_ready === 1'b0 && winv_ready === 1'b0) bist_quiesced <= 1'b1;
+  end
+
+  function automatic void bist_finished();
+    if (!bist_active) return;
+    bist_active = 0;
+    bist_quiesced = 0;
+    $display("TXN mbist c=%0d event=done", cycle);
+    sb.mbist_done();
+  endfunction
+
+  task automatic mbist_traffic(int block);
+    flash_defaults();
+    flash_delay_min = 300;
+    flash_delay_max = 500;
+    command_count = 2;
+    commands[0] = '{la: region(block, 0), ns: 6'd46, left: 0, stride: 1, gap_until: 0};
+    commands[1] = '{la: region(block + 1, 512), ns: 6'd47, left: 0, stride: 1, gap_until: 0};
+    command_turn = 0;
+    for (int slot = 0; slot < 2; slot++) begin
+      void'(push_lookup(commands[slot].la - 34'd16, commands[slot].ns, 8'hff, 1'b1, 1'b1, 0, S_ALLOC));
+      wait_cycles(30);
+    end
+    gen_phase = 0;
+    gen_stop = 0;
+    recent.delete();
+    // fills come late here, so the fill table runs out and some misses cannot allocate
+    peak_expect_alloc = 0;
+    gen = G_PEAK;
+    wait_cycles(150);
+    resp_hold = 1;
+    wait_cycles(40);
+  endtask
+
+  task automatic mbist_finish(string how);
+    int guard;
+    resp_t r;
+    line_t l;
+    guard = 0;
+    while (!(mbist_done === 1'b1 && lookup_ready === 1'b1)) begin
+      @(posedge clk);
+      if (bist_quiesced && fill_ready === 1'b0 && (owed.size() > 0 || fill_valid) && guard % 500 == 0)
+        note("fills still owed while fill_ready is low");
+      guard++;
+      if (guard > 30000) begin
+        sb.fail($sformatf("MBIST (%s) never finished", how));
+        return;
+      end
+    end
+    @(negedge clk);
+    bist_finished();
+    ahb_expect(A_STATUS, 32'h0000_0005, 32'h0000_001f);
+    if (mbist_fail !== 1'b0) sb.fail("mbist_fail set");
+
+    // lines used before BIST are gone
+    for (int i = 0; i < 4 && i < recent.size(); i++) begin
+      l = recent[i];
+      lookup_and_wait(l.la, l.ns, 8'hff, 1'b0, S_MISS, r);
+    end
+    drain();
+  endtask
+
+  task automatic mbist_via_ahb(int offset, int block);
+    logic [31:0] status;
+    mbist_traffic(block);
+    wait_cycles(offset);
+    gen_stop = 1;
+    bist_active = 1;
+    sb.mbist_start();
+    $display("TXN mbist c=%0d event=start", cycle);
+    ahb_write(A_BIST, 32'd1);
+    ahb_read(A_STATUS, status);
+    if (!status[1]) sb.fail("BIST_BUSY not set after start");
+    if (status[2]) sb.fail("BIST_DONE still set after start");
+    if (mbist_done !== 1'b0) sb.fail("mbist_done still high after start");
+    // a second start while busy is refused
+    ahb_write(A_BIST, 32'd1, 1);
+    wait_cycles(30);
+    @(negedge clk);
+    resp_hold = 0;
+    gen = G_NONE;
+    mbist_finish("AHB");
+  endtask
+
+  task automatic mbist_via_pin(int offset, int block);
+    mbist_traffic(block);
+    @(negedge clk);
+    repeat (offset) @(negedge clk);
+    gen_stop = 1;
+    bist_active = 1;
+    sb.mbist_start();
+    $display("TXN mbist c=%0d event=start", cycle);
+    mbist_en = 1'b1;
+    wait_cycles(30);
+    if (mbist_done !== 1'b0) sb.fail("mbist_done still high after a pin start");
+    @(negedge clk);
+    resp_hold = 0;
+    gen = G_NONE;
+    mbist_finish("pin");
+    mbist_en = 1'b0;
+    wait_cycles(10);
+  endtask
+
+  task automatic run_mbist();
+    start_case("R6 MBIST through AHB in mid-traffic, first phase");
+    mbist_via_ahb(0, 100);
+    start_case("R6 MBIST through AHB in mid-traffic, second phase");
+    mbist_via_ahb(1, 110);
+    start_case("MBIST through the mbist_en pin");
+    mbist_via_pin(1, 120);
+    check_counters("mbist");
+  endtask
+
+  // registers
+  task automatic run_ahb();
+    logic [31:0] rdata;
+    logic [31:0] values [5];
+    logic [2:0] sizes [3];
+    bit error;
+    logic [11:0] bad_addresses [6];
+    int issued;
+    start_case("register reset values");
+    ahb_expect(A_ID, ID_VALUE);
+    ahb_expect(A_CTRL, CTRL_RESET);
+    ahb_expect(A_STATUS, 32'h0000_0001, 32'h0000_003f);
+
+    start_case("CTRL write and read-back");
+    values = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_a5a5, 32'h5a5a_5a5a, CTRL_RESET};
+    foreach (values[i]) begin
+      ahb_write(A_CTRL, values[i]);
+      ahb_expect(A_CTRL, values[i] & CTRL_MASK);
+    end
+
+    start_case("writes to read-only registers");
+    ahb_write(A_ID, 32'h0);
+    ahb_write(A_STATUS, 32'hffff_ffff);
+    ahb_write(A_COUNT + 12'd12, 32'hffff_ffff);
+    ahb_expect(A_ID, ID_VALUE);
+    ahb_expect(A_STATUS, 32'h0000_0001, 32'h0000_003f);
+
+    start_case("ERROR responses");
+    bad_addresses = '{12'h014, 12'h018, 12'h0fc, 12'h140, 12'h200, 12'hffc};
+    foreach (bad_addresses[i]) begin
+      ahb_read(bad_addresses[i], rdata, 1);
+      ahb_write(bad_addresses[i], 32'h1, 1);
+    end
+    sizes = '{3'd0, 3'd1, 3'd3};
+    foreach (sizes[i]) begin
+      ahb_access(1, A_CTRL, 32'h0, rdata, error, sizes[i]);
+      if (!error) sb.fail($sformatf("hsize %0d accepted", sizes[i]));
+      ahb_access(0, A_CTRL, 32'h0, rdata, error, sizes[i]);
+      if (!error) sb.fail($sformatf("hsize %0d read accepted", sizes[i]));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_write(A_CTRL + 12'(offset), 32'h0, 1);
+      ahb_read(A_CTRL + 12'(offset), rdata, 1);
+    end
+    ahb_expect(A_CTRL, CTRL_RESET);
+
+    start_case("IDLE, BUSY and unselected transfers");
+    begin
+      ahb_access(1, A_CTRL, 32'h0, rdata, error, 3'd2, 2'b00);
+      ahb_access(1, A_CTRL, 32'h0, rdata, error, 3'd2, 2'b01);
+      ahb_access(1, A_CTRL, 32'h0, rdata, error, 3'd2, 2'b10, 0);
+      ahb_access(1, A_BIST, 32'h1, rdata, error, 3'd2, 2'b10, 0);
+    end
+    ahb_expect(A_CTRL, CTRL_RESET);
+    ahb_expect(A_STATUS, 32'h0000_0001, 32'h0000_003f);
+
+    start_case("back-to-back transfers");
+    u_ahb.clear();
+    u_ahb.add(1, A_CTRL, 32'h0000_0a1b);
+    u_ahb.add(0, A_CTRL, 32'h0, 3'd2, 2'b11);
+    u_ahb.add(0, A_ID, 32'h0, 3'd2, 2'b11);
+    u_ahb.add(0, 12'h014, 32'h0);
+    u_ahb.add(0, A_STATUS, 32'h0);
+    u_ahb.add(1, A_CTRL, CTRL_RESET);
+    u_ahb.add(0, A_CTRL, 32'h0);
+    u_ahb.run();
+    for (int i = 0; i < u_ahb.xfers.size(); i++) log_ahb(i);
+    if (u_ahb.xfers[1].rdata != 32'h0000_0a1b || u_ahb.xfers[1].error) sb.fail("pipelined read of CTRL after its write");
+    if (u_ahb.xfers[2].rdata != ID_VALUE) sb.fail("pipelined read of ID");
+    if (!u_ahb.xfers[3].error) sb.fail("pipelined unmapped read not an ERROR");
+    if (u_ahb.xfers[4].error || u_ahb.xfers[4].rdata[0] != 1'b1) sb.fail("pipelined STATUS read after an ERROR");
+    if (u_ahb.xfers[6].rdata != CTRL_RESET) sb.fail("pipelined CTRL restore");
+
+    start_case("counter snapshot");
+    build_random_pool();
+    flash_defaults();
+    command_count = 2;
+    region_span = 300;
+    region_base[0] = region(512 + 60, 0);
+    region_base[1] = region(512 + 61, 512);
+    commands[0] = '{la: region_base[0], ns: 6'd48, left: 0, stride: 1, gap_until: 0};
+    commands[1] = '{la: region_base[1], ns: 6'd49, left: 0, stride: 1, gap_until: 0};
+    gen_stop = 0;
+    gen = G_RANDOM;
+    wait_cycles(600);
+    // a snapshot taken in traffic must still complete
+    ahb_write(A_SNAPSHOT, 32'd1);
+    ahb_read(A_STATUS, rdata);
+    if (!rdata[5]) sb.fail("SNAP_BUSY not set right after TAKE");
+    gen = G_NONE;
+    drain();
+    check_counters("snapshot");
+
+    // the snapshot holds its values while the counters move on
+    start_case("snapshot held");
+    gen_stop = 0;
+    gen = G_RANDOM;
+    wait_cycles(300);
+    gen = G_NONE;
+    drain();
+    for (int i = 0; i < NUM_COUNTERS; i++) ahb_expect(A_COUNT + 12'(4 * i), snapshot_values[i]);
+    check_counters("snapshot after traffic");
+
+    // a second TAKE while busy, and COUNT reads that wait for the copy
+    start_case("snapshot read while busy");
+    ahb_write(A_SNAPSHOT, 32'd1);
+    ahb_write(A_SNAPSHOT, 32'd1);
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      ahb_read(A_COUNT + 12'(4 * i), rdata);
+      void'(sb.check_counter(i, rdata));
+    end
+
+    start_case("configuration crossing");
+    write_ctrl(32'h0000_1029);
+    issued = sb.n_freads;
+    train_four(region(330, 0), 6'd50);
+    drain();
+    if (sb.n_freads != issued + 1) sb.fail("no read at distance 4 after the CTRL write");
+    write_ctrl(CTRL_RESET);
+
+    start_case("core registers while rst_n is asserted");
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_in_reset = 1;
+    core_reset_cycles = 0;
+    core_checks = 0;
+    $display("TXN reset c=%0d domain=core state=assert", cycle);
+    sb.core_reset();
+    owed.delete();
+    wait_cycles(20);
+    ahb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0011);
+    ahb_read(A_COUNT, rdata, 1);
+    ahb_write(A_SNAPSHOT, 32'd1, 1);
+    ahb_write(A_BIST, 32'd1, 1);
+    ahb_expect(A_CTRL, CTRL_RESET);
+    ahb_expect(A_ID, ID_VALUE);
+    wait_cycles(100);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_in_reset = 0;
+    $display("TXN reset c=%0d domain=core state=release", cycle);
+    // still initializing, so not ready
+    ahb_read(A_COUNT, rdata, 1);
+    wait_cycles(2);
+    core_checks = 1;
+    wait_ready("rst_n");
+    wait_cycles(20);
+    ahb_expect(A_STATUS, 32'h0000_0001, 32'h0000_003f);
+    // the snapshot was cleared with the counters
+    for (int i = 0; i < NUM_COUNTERS; i++) ahb_expect(A_COUNT + 12'(4 * i), 32'h0);
+    ahb_write(A_SNAPSHOT, 32'd1);
+    wait_cycles(40);
+    ahb_expect(A_COUNT, 32'h0);
+  endtask
+
+  // resets
+  task automatic run_resets();
+    logic [31:0] rdata;
+    int issued;
+    start_case("rst_n alone in mid-traffic with a non-default configuration");
+    write_ctrl(32'h0000_0817);
+    build_random_pool();
+    flash_defaults();
+    flash_delay_max = 100;
+    command_count = 2;
+    region_span = 300;
+    region_base[0] = region(512 + 70, 0);
+    region_base[1] = region(512 + 71, 512);
+    commands[0] = '{la: region_base[0], ns: 6'd51, left: 0, stride: 1, gap_until: 0};
+    commands[1] = '{la: region_base[1], ns: 6'd52, left: 0, stride: 1, gap_until: 0};
+    resp_ready_pct = 90;
+    gen_stop = 0;
+    gen = G_RANDOM;
+    wait_cycles(800);
+    gen = G_NONE;
+    core_reset_pulse(25);
+    ahb_expect(A_STATUS, 32'h0000_0000, 32'h0000_0001);
+    ahb_read(A_COUNT + 12'd4, rdata, 1);
+    @(negedge clk);
+    void'(push_lookup(region(340, 0), 6'd53, 8'hff, 1'b1, 1'b1, 2, S_ALLOC));
+    push_winv(region(340, 9), 6'd53, 8'hff);
+    wait_ready("rst_n");
+    wait_cycles(2);
+    if (lookup_fire_cycle != ready_cycle || winv_fire_cycle != ready_cycle)
+      sb.fail($sformatf("first lookup and invalidate after rst_n accepted at %0d and %0d, ready at %0d",
+                        lookup_fire_cycle, winv_fire_cycle, ready_cycle));
+    ahb_expect(A_CTRL, 32'h0000_0817);
+    issued = sb.n_freads;
+    @(negedge clk);
+    void'(push_lookup(region(340, 1), 6'd53, 8'hff, 1'b1, 1'b1, 1, S_ALLOC));
+    void'(push_lookup(region(340, 2), 6'd53, 8'hff, 1'b1, 1'b1, 0, S_ALLOC));
+    drain();
+    if (sb.n_freads != issued + 1) sb.fail("R7: the kept configuration did not reach the core");
+    gen_stop = 0;
+    gen = G_RANDOM;
+    wait_cycles(500);
+    gen = G_NONE;
+    drain();
+    check_counters("after rst_n");
+
+    case_reset_with_fills();
+
+    // both resets, rst_n ending first: the core waits for the configuration from the hclk side
+    start_case("rst_n ends while hresetn is low");
+    write_ctrl(32'h0000_0817);
+    drain();
+    @(negedge clk);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    core_in_reset = 1;
+    core_reset_cycles = 0;
+    core_checks = 0;
+    ahb_checks = 0;
+    owed.delete();
+    $display("TXN reset c=%0d domain=both state=assert", cycle);
+    sb.core_reset();
+    wait_cycles(20);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_in_reset = 0;
+    $display("TXN reset c=%0d domain=core state=release", cycle);
+    wait_cycles(2);
+    core_checks = 1;
+    for (int i = 0; i < 600; i++) begin
+      @(posedge clk);
+      if (lookup_ready !== 1'b0 || winv_ready !== 1'b0) begin
+        sb.fail("core ready before hresetn rose");
+        break;
+      end
+    end
+    @(negedge hclk);
+    hresetn = 1'b1;
+    $display("TXN reset c=%0d domain=ahb state=release", cycle);
+    sb.ahb_reset();
+    ahb_checks = 1;
+    @(negedge clk);
+    void'(push_lookup(region(342, 0), 6'd55, 8'hff, 1'b1, 1'b1, 2, S_ALLOC));
+    wait_ready("rst_n and hresetn");
+    ahb_expect(A_CTRL, CTRL_RESET);
+    drain();
+
+    // hresetn alone: untrained traffic only, so the configuration change cannot move a probe
+    start_case("hresetn alone in mid-traffic");
+    write_ctrl(32'h0000_0817);
+    command_count = 0;
+    gen_stop = 0;
+    gen = G_RANDOM;
+    wait_cycles(200);
+    ahb_reset_pulse(8);
+    wait_cycles(300);
+    gen = G_NONE;
+    drain();
+    ahb_expect(A_CTRL, CTRL_RESET);
+    check_counters("after hresetn");
+    issued = sb.n_freads;
+    train_four(region(341, 0), 6'd54);
+    drain();
+    if (sb.n_freads != issued + 1) sb.fail("default configuration after hresetn: expected one read at distance 2");
+  endtask
+
+  // main
+  initial begin
+    logic [31:0] seed;
+    sb = new();
+    cycle = 0;
+    next_id = 24'd0;
+    lookup_fires = 0;
+    last_activity = 0;
+    lookup_fire_cycle = 0;
+    winv_fire_cycle = 0;
+    ready_seen = 0;
+    ready_cycle = 0;
+    bist_active = 0;
+    bist_quiesced = 0;
+    lookup_fire = 0;
+    winv_fire = 0;
+    fill_fire = 0;
+    resp_fire = 0;
+    fread_fire = 0;
+    peak_expect_alloc = 0;
+    gen_interval = 1;
+    gen_phase = 0;
+    command_count = 0;
+    command_turn = 0;
+    region_span = 0;
+    fresh_next = '0;
+    strays_sent = 0;
+    core_checks = 0;
+    ahb_checks = 0;
+    lookup_valid = 1'b0;
+    lookup_data = '0;
+    winv_valid = 1'b0;
+    winv_data = '0;
+    fill_valid = 1'b0;
+    fill_data = '0;
+    resp_ready = 1'b0;
+    fread_ready = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_en = 1'b0;
+    resp_ready_pct = 100;
+    fread_ready_pct = 100;
+    resp_hold = 0;
+    fread_hold = 0;
+    gen = G_NONE;
+    gen_stop = 0;
+    core_in_reset = 0;
+    flash_defaults();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    $display("TXN param pft_entries=%0d fill_deadline=%0d", PFT_ENTRIES, sb.fill_deadline);
+    power_on_reset();
+
+    // R8: a trained lookup offered in the first ready cycle
+    if (test_name != "idle") start_case("R8 trained lookup in the first ready cycle");
+    @(negedge clk);
+    if (test_name != "idle") void'(push_lookup(region(900, 5), 6'd63, 8'hff, 1'b1, 1'b1, 3, S_ALLOC));
+    wait_ready("power-on");
+    if (test_name != "idle") begin
+      ahb_expect(A_ID, ID_VALUE);
+      ahb_expect(A_CTRL, CTRL_RESET);
+    end
+    drain();
+
+    case (test_name)
+      "directed": run_directed();
+      "random": run_random();
+      "fullrate": run_fullrate();
+      "quarter": run_quarter();
+      "idle": run_idle();
+      "sequential": run_sequential();
+      "streams": run_streams();
+      "peak": run_peak();
+      "mbist": run_mbist();
+      "ahb": run_ahb();
+      "resets": run_resets();
+      default: sb.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    sb.report();
+    $display("SUMMARY test %s cycles %0d lookups %0d strays_sent %0d", test_name, cycle, lookup_fires, strays_sent);
+    if (sb.errors + resp_violations + fread_violations + ahb_violations == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", sb.errors + resp_violations + fread_violations + ahb_violations);
+      $error("bench failed");
+    end
+    $finish;
+  end
+
+endmodule
