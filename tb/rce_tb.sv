@@ -219,6 +219,7 @@ module rce_tb;
   // reset tracking
   bit core_in_reset;
   int core_reset_cycles;
+  int core_up_cycles;
 
   // generators
   typedef enum int {
@@ -447,6 +448,15 @@ module rce_tb;
       if (core_reset_cycles > 4 && (lookup_ready || winv_ready || fill_ready || resp_valid || fread_valid))
         sb.fail($sformatf("port active in core reset: lookup_ready %0d winv_ready %0d fill_ready %0d resp_valid %0d fread_valid %0d",
                           lookup_ready, winv_ready, fill_ready, resp_valid, fread_valid));
+    end
+
+    // every bank writes its 256 sets before the ports become ready
+    if (core_in_reset) begin
+      core_up_cycles = 0;
+    end else begin
+      core_up_cycles++;
+      if (core_up_cycles < 256 && (lookup_ready === 1'b1 || winv_ready === 1'b1))
+        sb.fail($sformatf("ready %0d cycles after rst_n, before the tag initialization can have ended", core_up_cycles));
     end
 
     // no unknown on a control output once reset has acted
@@ -1582,6 +1592,30 @@ module rce_tb;
     end
   endtask
 
+  // neighbouring PLRU rows keep their own replacement order
+  task automatic case_plru_rows();
+    resp_t r;
+    logic [33:0] lines [2][9];
+    int sets [2];
+    start_case("victims of two sets in neighbouring PLRU rows, in every bank");
+    sets = '{50, 51};
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 2; k++)
+        for (int i = 0; i < 9; i++) lines[k][i] = line_in(b, sets[k], 24'(24'h000500 + 64 * b + 16 * k + i), 6'd15);
+      for (int k = 0; k < 2; k++) begin
+        for (int i = 0; i < 8; i++) allocate(lines[k][i], 6'd15, 8'hff, r);
+        for (int i = 0; i < 8; i++) complete_line(lines[k][i], 6'd15);
+      end
+      settle();
+      for (int i = 7; i >= 0; i--) lookup_and_wait(lines[1][i], 6'd15, 8'hff, 1'b1, S_HIT, r);
+      for (int k = 0; k < 2; k++) begin
+        allocate(lines[k][8], 6'd15, 8'hff, r);
+        complete_line(lines[k][8], 6'd15);
+      end
+      drain();
+    end
+  endtask
+
   task automatic case_ways_pending();
     resp_t r;
     logic [33:0] lines [9];
@@ -1959,6 +1993,7 @@ module rce_tb;
     case_strays();
     case_protocol_models();
     case_same_set();
+    case_plru_rows();
     case_ways_pending();
     case_pft_full();
     case_probe_reserve();
