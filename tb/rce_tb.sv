@@ -1647,8 +1647,26 @@ module rce_tb;
     lookup_and_wait(lines[4], 6'd15, 8'h01, 1'b1, S_PENDING, r);
     foreach (lines[i]) complete_line(lines[i], 6'd15);
     settle();
+    // every entry must have landed its own sectors in its own set
+    foreach (lines[i]) lookup_and_wait(lines[i], 6'd15, 8'hff, 1'b1, S_HIT, r);
     allocate(x, 6'd15, 8'hff, r);
     complete_line(x, 6'd15);
+    drain();
+  endtask
+
+  // the victim walk takes the pointed half when a single way there is eligible
+  task automatic case_single_eligible();
+    resp_t r;
+    logic [33:0] lines [9];
+    start_case("victim walk with one eligible way in the pointed half");
+    for (int i = 0; i < 9; i++) lines[i] = line_in(2, 77, 24'(24'h000600 + i), 6'd16);
+    for (int i = 0; i < 8; i++) allocate(lines[i], 6'd16, 8'h0f, r);
+    for (int i = 0; i < 8; i++) complete_line(lines[i], 6'd16);
+    settle();
+    for (int i = 5; i < 8; i++) allocate(lines[i], 6'd16, 8'hf0, r);
+    lookup_and_wait(lines[0], 6'd16, 8'h0f, 1'b1, S_HIT, r);
+    allocate(lines[8], 6'd16, 8'hff, r);
+    for (int i = 5; i < 9; i++) complete_line(lines[i], 6'd16);
     drain();
   endtask
 
@@ -1994,6 +2012,7 @@ module rce_tb;
     case_protocol_models();
     case_same_set();
     case_plru_rows();
+    case_single_eligible();
     case_ways_pending();
     case_pft_full();
     case_probe_reserve();
