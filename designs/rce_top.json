@@ -88,7 +88,8 @@
  "macros": [
   "fakeram_256x128",
   "fakeram7_64x28",
-  "fakeram7_64x256"
+  "fakeram7_64x256",
+  "rce_bank"
  ],
  "platform": "asap7",
  "flow": {

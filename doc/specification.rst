@@ -742,8 +742,16 @@ deadlocks. The data property uses a version number per sector, which an
 invalidate bumps, against the version that the flash read captured.
 
 At this size a probe allocates only while more than one entry is free, which
-stands for the four held back in the design. The state counts, the run times and
-what the models leave out are set after the first model run.
+stands for the four held back in the design. The message model has one set and
+three lines and explores 77,336 states in 16 s. The pipeline model has two sets
+on one PLRU row and explores 8,785,652 states in 119 s (four threads). To stay
+under five minutes, the pipeline model sends whole-line host ops only, always
+allocates on a lookup and completes only with OK status, and neither model has
+resets, MBIST, request parity, the top's queues and credits, or the host's own
+DRAM reads. The models' own notes list these cuts in full.
+One counterexample was found: a completion delivered twice is accepted once its
+entry has been given to the same line again. The interface therefore forbids
+repeated completions (Falsterbo-RCE interface, section Controller rules).
 
 
 Clocks and power
@@ -1037,12 +1045,11 @@ and below the macro the spine also has M4 (20.8 tracks per um), of which the
 local logic needs about half, and M6 (15.6 tracks per um, less 10% for straps).
 At half use that strip carries about 12 wires per um, so the remaining 311 wires
 need about 25 um. The spine is then 46.8 + 25 = 72 um, and we start at 75 um to
-leave room for the stream detector's own wiring. This figure is set after the
-first global route of the top.
+leave room for the stream detector's own wiring. The placed top has a spine of
+75.06 um.
 
-A bank is 134.2 um square (its 132 um core and 1.08 um on every side for the
-pins), so the die is 2 x 134.2 + 10 = 278 um wide and 2 x 134.2 + 75 = 343 um
-tall. This figure is set after the first full pass.
+With the bank outline of the first pass below (122.184 by 122.04 um) and
+channels of 8.088 um, the top's die is 254.664 by 321.3 um.
 
 Bank
 ----
@@ -1082,12 +1089,18 @@ macros over the core area.
      - about 9,718
 
 
-At 56% the core needs 9,718 / 0.56 = 17,350 um2, so it starts near 132 by 132 um.
-The placed bank, scan flops in, then sits near 53% and grows to 56% with the tree
-and repair. The tag macros fill 84 um of the 132, which leaves a 46 um band for
-the PLRU macro, the PFT and control. Four macros of 16.72 um leave two datapath
-columns of (132 - 4 x 16.72) / 2 = 32.6 um. The cell area and the outline are set
-after the first synthesis and the first full pass.
+At 56% the core would need 9,718 / 0.56 = 17,350 um2, near 132 by 132 um. The
+first synthesis gave far fewer cells than the estimate (9,736 at 48 PFT entries),
+and the placed bank with scan flops needs 1,969 um2 of standard cells. The core
+is therefore sized from that figure::
+
+   (5,706 um2 macros + 53 um2 taps + 1,961 um2 x 1.16) / 0.56 = 14,390 um2
+
+which gives a core of 120 by 120 um and a die of 122.184 by 122.04 um. The
+factor 1.16 is the expected growth from the clock tree and repair. The placed
+bank sits at 53.7%. The tag macros fill 84 um of the 120, which leaves a 36 um
+band for the PLRU macro, the PFT and control, and the datapath columns are about
+26.5 um wide.
 
 The bank has 259 signal pins in its window, which are 82 for requests, 14 for
 BIST, 65 for responses, 65 for speculative reads, 14 event pulses, 4 status

@@ -1636,7 +1636,12 @@ module rce_tb;
     resp_t r;
     logic [33:0] lines [$];
     logic [33:0] x;
+    logic [33:0] partial;
     start_case("PFT full");
+    partial = line_in(1, 230, 24'h0005fe, 6'd15);
+    allocate(partial, 6'd15, 8'h01, r);
+    complete_line(partial, 6'd15);
+    settle();
     for (int i = 0; i < PFT_ENTRIES; i++) begin
       x = line_in(1, i, 24'(24'h000500 + i), 6'd15);
       lines.push_back(x);
@@ -1645,6 +1650,8 @@ module rce_tb;
     x = line_in(1, 200, 24'h0005ff, 6'd15);
     lookup_and_wait(x, 6'd15, 8'hff, 1'b1, S_MISS, r);
     lookup_and_wait(lines[4], 6'd15, 8'h01, 1'b1, S_PENDING, r);
+    // a present line cannot grow either while no entry is free
+    lookup_and_wait(partial, 6'd15, 8'h03, 1'b1, S_MISS, r);
     foreach (lines[i]) complete_line(lines[i], 6'd15);
     settle();
     // every entry must have landed its own sectors in its own set
