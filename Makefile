@@ -10,15 +10,17 @@ export THREADS FLOW_HOME
 
 YOSYS := yosys
 OPENROAD := openroad -no_splash -exit
+KLAYOUT := klayout -b -r flow/stream.py -rd platform=$(FLOW_HOME)/platforms/asap7
+IMAGE := QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 BANK := build/rce_bank
 TOP := build/rce_top
 RTL := $(sort $(wildcard rtl/*.sv))
-TOOLS := $(shell $(YOSYS) -V; $(OPENROAD) -version)
+TOOLS := $(shell $(YOSYS) -V; openroad -version)
 
 .PHONY: all bank-synth bank-floorplan bank-pdn bank-place bank-abstract \
 	top-synth top-floorplan top-pdn top-place ci-flow check-bank check-top check-floorplan-bad \
-	check-sdc-bad ci ci-early bank-cts bank-route bank-final top-cts top-route top-final \
-	views signoff model clean FORCE
+	check-sdc-bad ci ci-early ci-bench ci-model bank-scan bank-cts bank-grt bank-route bank-final bank-views \
+	top-congestion top-scan top-cts top-grt top-route top-final top-views views signoff model clean FORCE
 
 all: bank-place top-place
 
@@ -55,19 +57,62 @@ $(BANK)/4_place.odb: $(BANK)/.place.hash
 	LEVEL=rce_bank $(OPENROAD) flow/place.tcl 2>&1 | tee $(BANK)/4_place.log
 	LEVEL=rce_bank QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(BANK)/4_place_image.log 2>&1
 
-# Abstract of the placed bank for the top
-$(BANK)/.abstract.hash: $(BANK)/4_place.odb
-$(BANK)/.abstract.hash: INPUTS = $(BANK)/4_place.odb flow/kit.tcl flow/abstract.tcl \
+# Scan chains, stitched by location
+$(BANK)/.scan.hash: $(BANK)/4_place.odb
+$(BANK)/.scan.hash: INPUTS = $(BANK)/4_place.odb flow/kit.tcl flow/scan_stitch.tcl
+$(BANK)/4_1_scan.odb $(BANK)/chains.txt &: $(BANK)/.scan.hash
+	LEVEL=rce_bank $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BANK)/4_1_scan.log
+
+# Clock tree and repair at SS and FF
+$(BANK)/.cts.hash: $(BANK)/4_1_scan.odb
+$(BANK)/.cts.hash: INPUTS = $(BANK)/4_1_scan.odb flow/kit.tcl flow/report.tcl flow/cts.tcl \
+	constraints/rce_bank.sdc
+$(BANK)/5_cts.odb: $(BANK)/.cts.hash
+	LEVEL=rce_bank CORNERS="SS FF" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BANK)/5_cts.log
+
+# Global route and repair
+$(BANK)/.grt.hash: $(BANK)/5_cts.odb
+$(BANK)/.grt.hash: INPUTS = $(BANK)/5_cts.odb flow/kit.tcl flow/report.tcl flow/global_route.tcl \
+	constraints/rce_bank.sdc
+$(BANK)/5_1_grt.odb: $(BANK)/.grt.hash
+	LEVEL=rce_bank CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BANK)/5_1_grt.log
+
+# Detailed route
+$(BANK)/.route.hash: $(BANK)/5_1_grt.odb
+$(BANK)/.route.hash: INPUTS = $(BANK)/5_1_grt.odb flow/kit.tcl flow/detail_route.tcl
+$(BANK)/5_2_route.odb: $(BANK)/.route.hash
+	LEVEL=rce_bank $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BANK)/5_2_route.log
+
+# Fill, final database, DEF and GDS
+$(BANK)/.final.hash: $(BANK)/5_2_route.odb
+$(BANK)/.final.hash: INPUTS = $(BANK)/5_2_route.odb flow/kit.tcl flow/final.tcl flow/stream.py flow/image.tcl
+$(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.gds &: $(BANK)/.final.hash
+	LEVEL=rce_bank $(OPENROAD) flow/final.tcl 2>&1 | tee $(BANK)/6_final.log
+	$(KLAYOUT) -rd level=rce_bank 2>&1 | tee $(BANK)/6_stream.log
+	LEVEL=rce_bank STAGE=6_final $(IMAGE) > $(BANK)/6_final_image.log 2>&1
+
+# Views of the bank for the top
+# The top is built on the routed bank. ABSTRACT_SOURCE=4_place gives views
+# of the placed bank instead, for CI's early runs.
+ABSTRACT_SOURCE ?= 6_final
+$(BANK)/.abstract.hash: $(BANK)/$(ABSTRACT_SOURCE).odb
+$(BANK)/.abstract.hash: INPUTS = $(BANK)/$(ABSTRACT_SOURCE).odb flow/kit.tcl flow/abstract.tcl \
 	constraints/rce_bank.sdc
 $(BANK)/rce_bank.lef $(BANK)/rce_bank_ss.lib $(BANK)/rce_bank_tt.lib $(BANK)/rce_bank_ff.lib &: $(BANK)/.abstract.hash
 	for corner in SS TT FF; do \
-	  LEVEL=rce_bank CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BANK)/abstract_$$corner.log; \
+	  LEVEL=rce_bank CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/abstract.tcl \
+	    2>&1 | tee $(BANK)/abstract_$$corner.log; \
 	done
 
 bank-synth: $(BANK)/1_synth.v
 bank-floorplan: $(BANK)/2_floorplan.odb
 bank-pdn: $(BANK)/3_pdn.odb
 bank-place: $(BANK)/4_place.odb
+bank-scan: $(BANK)/4_1_scan.odb
+bank-cts: $(BANK)/5_cts.odb
+bank-grt: $(BANK)/5_1_grt.odb
+bank-route: $(BANK)/5_2_route.odb
+bank-final: $(BANK)/6_final.odb $(BANK)/6_final.gds
 bank-abstract: $(BANK)/rce_bank.lef $(BANK)/rce_bank_ss.lib $(BANK)/rce_bank_tt.lib $(BANK)/rce_bank_ff.lib
 
 # Top
@@ -94,10 +139,76 @@ $(TOP)/4_place.odb: $(TOP)/.place.hash
 	LEVEL=rce_top $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/4_place.log
 	LEVEL=rce_top QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(TOP)/4_place_image.log 2>&1
 
+# Trial global route of the placed top: overflow and the congestion map
+top-congestion: $(TOP)/4_place.odb
+	LEVEL=rce_top $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(TOP)/congestion_trial.log
+
+$(TOP)/.scan.hash: $(TOP)/4_place.odb
+$(TOP)/.scan.hash: INPUTS = $(TOP)/4_place.odb flow/kit.tcl flow/scan_stitch.tcl
+$(TOP)/4_1_scan.odb $(TOP)/chains.txt &: $(TOP)/.scan.hash
+	LEVEL=rce_top $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(TOP)/4_1_scan.log
+
+$(TOP)/.cts.hash: $(TOP)/4_1_scan.odb
+$(TOP)/.cts.hash: INPUTS = $(TOP)/4_1_scan.odb flow/kit.tcl flow/report.tcl flow/cts.tcl \
+	constraints/rce_top.sdc
+$(TOP)/5_cts.odb: $(TOP)/.cts.hash
+	LEVEL=rce_top CORNERS="SS FF" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TOP)/5_cts.log
+
+$(TOP)/.grt.hash: $(TOP)/5_cts.odb
+$(TOP)/.grt.hash: INPUTS = $(TOP)/5_cts.odb flow/kit.tcl flow/report.tcl flow/global_route.tcl \
+	constraints/rce_top.sdc
+$(TOP)/5_1_grt.odb: $(TOP)/.grt.hash
+	LEVEL=rce_top CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/5_1_grt.log
+
+$(TOP)/.route.hash: $(TOP)/5_1_grt.odb
+$(TOP)/.route.hash: INPUTS = $(TOP)/5_1_grt.odb flow/kit.tcl flow/detail_route.tcl
+$(TOP)/5_2_route.odb: $(TOP)/.route.hash
+	LEVEL=rce_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/5_2_route.log
+
+$(TOP)/.final.hash: $(TOP)/5_2_route.odb $(BANK)/6_final.gds
+$(TOP)/.final.hash: INPUTS = $(TOP)/5_2_route.odb $(BANK)/6_final.gds flow/kit.tcl flow/final.tcl \
+	flow/stream.py flow/image.tcl
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.gds &: $(TOP)/.final.hash
+	LEVEL=rce_top $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/6_final.log
+	$(KLAYOUT) -rd level=rce_top 2>&1 | tee $(TOP)/6_stream.log
+	LEVEL=rce_top STAGE=6_final $(IMAGE) > $(TOP)/6_final_image.log 2>&1
+
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
+top-scan: $(TOP)/4_1_scan.odb
+top-cts: $(TOP)/5_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode
+bank-views: $(BANK)/views/rce_bank.spef
+top-views: $(TOP)/views/rce_top.spef
+views: bank-views top-views
+
+$(BANK)/views/rce_bank.spef: $(BANK)/6_final.odb $(BANK)/6_final.gds $(BANK)/rce_bank.lef $(BANK)/rce_bank_ss.lib \
+	$(BANK)/rce_bank_tt.lib $(BANK)/rce_bank_ff.lib flow/views.tcl
+	test "$(ABSTRACT_SOURCE)" = 6_final
+	mkdir -p $(BANK)/views
+	cp $(BANK)/6_final.gds $(BANK)/views/rce_bank.gds
+	cp $(BANK)/rce_bank.lef $(BANK)/rce_bank_ss.lib $(BANK)/rce_bank_tt.lib $(BANK)/rce_bank_ff.lib $(BANK)/views/
+	for mode in shift mbist func; do \
+	  LEVEL=rce_bank SDC_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(BANK)/views/views_$$mode.log; \
+	done
+
+$(TOP)/views/rce_top.spef: $(TOP)/6_final.odb $(TOP)/6_final.gds flow/abstract.tcl flow/views.tcl
+	mkdir -p $(TOP)/views
+	cp $(TOP)/6_final.gds $(TOP)/views/rce_top.gds
+	for corner in SS TT FF; do \
+	  LEVEL=rce_top CORNER=$$corner ABSTRACT_SOURCE=6_final $(OPENROAD) flow/abstract.tcl \
+	    2>&1 | tee $(TOP)/abstract_$$corner.log; \
+	done
+	cp $(TOP)/rce_top.lef $(TOP)/rce_top_ss.lib $(TOP)/rce_top_tt.lib $(TOP)/rce_top_ff.lib $(TOP)/views/
+	for mode in shift mbist func; do \
+	  LEVEL=rce_top SDC_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(TOP)/views/views_$$mode.log; \
+	done
 
 # CI: the bank through placement, then its floorplan and constraint checks
 ci-flow: check-bank
@@ -123,19 +234,29 @@ check-sdc-bad: $(BANK)/4_place.odb
 	grep -q '^FAIL sdc/func' $(BANK)/check_sdc_bad.log
 	grep -q '^FAIL constrained/func' $(BANK)/check_sdc_bad.log
 
-# Sign-off's early runs: the bank as placed, the top as synthesized
-ci-early: $(BANK)/4_place.odb $(TOP)/1_synth.v bank-abstract
+# Sign-off's early runs: the bank as placed, the top as synthesized on the
+# placed bank's views
+ci-early: $(BANK)/4_place.odb $(TOP)/1_synth.v
+	$(MAKE) bank-abstract ABSTRACT_SOURCE=4_place
 	signoff run signoff/rce_bank.toml --early $(BANK)/4_place.odb
 	signoff run signoff/rce_top.toml --early $(TOP)/1_synth.v
 
 # Everything CI runs on a landing
-ci: ci-flow ci-early
-	signoff run signoff/rce_bank.toml --only lock,design,bench
-	signoff run signoff/rce_top.toml --only lock,design,bench
+ci: ci-flow ci-early ci-bench ci-model
 
-# Stages not written yet
-bank-cts bank-route bank-final top-cts top-route top-final views signoff:
-	@echo "$@: this stage is not written yet"; exit 1
+# Bench, mutants and the bench's logs replayed through the reference model
+ci-bench:
+	signoff run signoff/rce_bank.toml --only lock,design,bench,mutants --out build/signoff/ci_rce_bank
+	signoff run signoff/rce_top.toml --only lock,design,bench,mutants --out build/signoff/ci_rce_top
+	python3 tests/check_bench_log.py build/signoff/ci_rce_top/bench/run.*.log
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+# Sign-off of both levels on the final databases, the bank first
+signoff: bank-final top-final
+	signoff run signoff/rce_bank.toml
+	signoff run signoff/rce_top.toml
 
 -include model/model.mk
 ifeq ($(wildcard model/model.mk),)

@@ -1,8 +1,7 @@
 # Top pins
 # Host and flash ports sit on the spine's west and east ends on M4, since the
-# banks block M1 to M6 above and below it. AHB and test pins are spread along
-# the north edge on M7, which runs over the north banks, and clk and rst_n
-# sit at the north end of the channel.
+# banks block M1 to M6 above and below it. AHB, test, clk and rst_n pins sit
+# on the north edge at the mouth of the channel between the north banks.
 proc ports_in_order {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -21,14 +20,39 @@ proc place_side {names x y_centre pitch} {
   }
 }
 
-# Pins on the north edge, west to east, spread evenly over a span
-proc place_north {names x0 x1 y} {
-  set pitch [expr {($x1 - $x0) / [llength $names]}]
-  set x [expr {$x0 + $pitch / 2}]
+# Pins on the north edge across a span, west to east
+# The global router takes the top routing layer over a hardened block as
+# blocked, so a pin over a north bank could reach the spine only through the
+# die margin. The pins therefore fill the channel's mouth on M7 and M5 tracks
+# and run straight down the channel. M5 tracks within 0.15 um of the top's
+# M5 straps are left out, since the straps reach the core's north edge.
+proc place_north {names x0 x1 y avoid} {
+  set slots {}
+  for {set x [expr {0.016 + ceil(($x0 - 0.016) / 0.064) * 0.064}]} {$x <= $x1} {set x [expr {$x + 0.064}]} {
+    lappend slots [list $x M7]
+  }
+  for {set x [expr {0.012 + ceil(($x0 - 0.012) / 0.096) * 0.096}]} {$x <= $x1} {set x [expr {$x + 0.096}]} {
+    set clear 1
+    foreach {low high} $avoid {
+      if {$x > $low - 0.15 && $x < $high + 0.15} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend slots [list $x M5]
+    }
+  }
+  set slots [lsort -real -index 0 $slots]
+  if {[llength $slots] < [llength $names]} {
+    error "pins_top: [llength $names] north pins, [llength $slots] slots between $x0 and $x1"
+  }
+  set step [expr {double([llength $slots]) / [llength $names]}]
+  set index 0
   foreach name $names {
-    set x_track [expr {0.016 + round(($x - 0.016) / 0.064) * 0.064}]
-    place_pin -pin_name $name -layer M7 -location [list $x_track $y] -pin_size {0.032 0.48} -placed_status
-    set x [expr {$x + $pitch}]
+    lassign [lindex $slots [expr {int($index * $step)}]] x layer
+    set width [dict get {M5 0.024 M7 0.032} $layer]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width 0.48] -placed_status
+    incr index
   }
 }
 
@@ -44,14 +68,20 @@ place_side $west [expr {$die_x0 + 0.24}] $spine_centre 0.288
 set east [ports_in_order {fread_valid fread_ready fread_data[*] fill_valid fill_ready fill_data[*]}]
 place_side $east [expr {$die_x1 - 0.24}] $spine_centre 0.288
 
-# North: AHB over the west bank, test over the east bank, clock in the channel
+# North: AHB, reset and clock in the middle, then test, across the channel
+# less 0.3 um at each bank edge. The top's M5 straps in the channel are found
+# from the strap pitch of the power grid (5.4 um from 0.3 um into the core).
 set north_y [expr {$die_y1 - 0.24}]
+set channel_x0 [expr {$west_x + $bank_width + 0.3}]
+set channel_x1 [expr {$east_x - 0.3}]
+set straps {}
+set core_x0 [lindex [ord::get_core_area] 0]
+for {set x [expr {$core_x0 + 0.3}]} {$x < $channel_x1} {set x [expr {$x + 5.4}]} {
+  lappend straps $x [expr {$x + 0.312}]
+}
 set ahb [ports_in_order {hclk hresetn ahb_*}]
-place_north $ahb [expr {$west_x + 10}] [expr {$west_x + $bank_width - 10}] $north_y
 set test [ports_in_order {test_mode scan_en mbist_en mbist_done mbist_fail scan_in[*] scan_out[*]}]
-place_north $test [expr {$east_x + 10}] [expr {$east_x + $bank_width - 10}] $north_y
-set channel_centre [expr {$west_x + $bank_width + $channel / 2}]
-place_north {rst_n clk} [expr {$channel_centre - 1.0}] [expr {$channel_centre + 1.0}] $north_y
+place_north [concat $ahb {rst_n clk} $test] $channel_x0 $channel_x1 $north_y $straps
 
 set placed [expr {[llength $west] + [llength $east] + [llength $ahb] + [llength $test] + 2}]
 if {$placed != [llength [get_ports *]]} {

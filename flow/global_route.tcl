@@ -1,0 +1,46 @@
+# Global route, repair on its parasitics, antenna check
+source flow/kit.tcl
+source flow/report.tcl
+read_db $out/5_cts.odb
+set ::sdc_test_free 1
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set top_layer [dict get {rce_bank M6 rce_top M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# Clock gates may be resized by repair, never added
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL*}
+
+# Layer adjustments
+# M2 and M3 carry the cells' pin access, so global routing leaves them half
+# and 40% free to keep detailed routing short. The upper layers keep the
+# platform's quarter.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-$top_layer 0.25
+
+global_route -verbose -congestion_report_file $out/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+
+# Repair on global-route parasitics
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# Antennas
+# The ASAP7 technology LEF has no antenna rules and the kit no diode cell,
+# so this only confirms that nothing is found.
+check_antennas -report_file $out/5_1_antennas.rpt
+
+report_stage 5_1_grt
+global_connect
+write_db $out/5_1_grt.odb
