@@ -36,17 +36,15 @@ queue at the two ends of the spine.
      - ``fread_``, ``fill_``
      - 108
    * - north
-     - the north end of the channel between the north banks
-     - ``clk``, ``rst_n``
-     - 2
-   * - north
-     - spread along the edge
-     - ``hclk``, ``hresetn``, ``ahb_``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_en``, ``mbist_done``, ``mbist_fail``
-     - 133
+     - the north end of the channel between the north banks, about 8 um wide
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``ahb_``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_en``, ``mbist_done``, ``mbist_fail``
+     - 135
 
 
-The north pins reach the spine on M7 over the north banks. The pin layers and
-the exact windows are set after the first floorplan of the top.
+The north pins sit on M7 and M5 tracks at the mouth of the channel and run
+straight down it to the spine. They were first spread along the north edge, to
+reach the spine on M7 over the north banks, but the global router takes M7 as
+full over a bank and sent those nets along the die edge instead.
 
 
 Clocks

@@ -1001,10 +1001,11 @@ The gap between the two north banks and between the two south banks is a channel
 of at most 10 um. The two stream macros (33.25 by 46.8 um) stand in the spine
 centre and face each other across the stream detector. The host interface and
 response merge sit at the west end, the speculative-read queue and fill router at
-the east end, and each bank's dispatch logic under its pin window. AHB and test
-pins are spread along the north edge and reach the spine on M7 over the north
-banks, since the banks route only up to M6. The ``clk`` pin is at the north end
-of the channel.
+the east end, and each bank's dispatch logic under its pin window. The ``clk``
+pin and all AHB and test pins sit at the north end of the channel and run down
+it to the spine. The banks route only up to M6, but the global router takes M7
+as full over a bank, so pins spread along the north edge were routed along the
+die edge instead of over the banks (see the record of the first routing run).
 
 The spine width comes from the wires that pass over a stream macro, where only M6
 runs horizontally for the top. We count them from the unit ports.

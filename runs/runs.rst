@@ -1,0 +1,150 @@
+====
+Runs
+====
+
+Every flow run that reached a stage is listed here, newest last. Slack is at the
+SS corner with 5% derates and 35 ps setup uncertainty. Until clock trees exist the
+clocks are ideal, so hold figures before routing say little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - trial-1
+     - before d4f8881
+     - rce_bank
+     - placement
+     - +0.027
+     - 0
+     - n/a
+     - GPL 0.10
+     - not routed
+     - 9,736 synthesized
+     - not recorded
+   * - trial-2
+     - d4f8881
+     - rce_bank
+     - placement
+     - +0.028
+     - 0
+     - +0.009 (ideal clocks)
+     - GPL 0.10
+     - not routed
+     - 9,736 synthesized, 10,377 placed
+     - core 14,391 um2, 53.7% placed
+   * - trial-2
+     - d4f8881
+     - rce_top
+     - placement
+     - +0.009
+     - 0
+     - +0.012 (ideal clocks)
+     - GPL 0.10
+     - not routed
+     - 30,538 synthesized, 30,551 placed
+     - die 254.7 x 321.3 um
+   * - route-1 B1
+     - 2313c6e
+     - rce_bank
+     - clock tree (failed)
+     - -0.091
+     - -2.97
+     - -0.126 SS / -0.162 FF
+     - n/a
+     - not routed
+     - 2,733 um2 cells
+     - 59.0%
+   * - route-1 B2
+     - 2313c6e
+     - rce_bank
+     - clock tree
+     - -0.059
+     - -1.31
+     - -0.126 SS / -0.091 FF
+     - n/a
+     - not routed
+     - 2,449 um2 cells
+     - 57.0%
+   * - route-1 B3
+     - 2313c6e
+     - rce_bank
+     - global route
+     - -0.062
+     - -0.145
+     - -0.128 SS / -0.094 FF
+     - 0
+     - not routed
+     - 2,462 um2 cells
+     - 57.1%
+   * - route-1 B4
+     - 2313c6e
+     - rce_bank
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 4,664 -> 0 in 4 passes
+     - 15,631 cells
+     - 57.1%
+   * - route-1 B5
+     - 2313c6e
+     - rce_bank
+     - final, extracted
+     - -0.030
+     - -0.060
+     - -0.164 SS / -0.110 FF
+     - 0
+     - 0 (router's checker)
+     - 15,631 cells, 4,377 hold buffers
+     - 57.1%
+   * - route-1 T0
+     - 2313c6e
+     - rce_top
+     - global route of the placed top
+     - n/a
+     - n/a
+     - n/a
+     - 0 after 12 extra iterations
+     - not routed
+     - 30,551 cells
+     - die 254.7 x 321.3 um
+   * - route-1 T1
+     - 2313c6e
+     - rce_top
+     - placement, north pins in the channel, global route
+     - -0.031
+     - -0.887
+     - +0.014 (ideal clocks)
+     - 0, no extra iterations
+     - not routed
+     - 5,420 um2 own cells
+     - 84.8% with banks
+   * - route-1 T2
+     - 2313c6e
+     - rce_top
+     - clock tree (failed, RSZ-0060)
+     - -0.373
+     - n/a
+     - -0.090 left
+     - n/a
+     - not routed
+     - 5,813 um2 own cells
+     - 85.2% with banks
+
+Records:
+
+* trial-placement: the first placement of both levels, with the bank's core
+  sized from its synthesis.
+* first-routing: the spine's global route, the routed bank and the top's first
+  clock tree.
