@@ -791,9 +791,20 @@ The job is power, so every register group that can stop does so.
   is offered or an op is in the input register or pipeline.
 * Every bank pipeline stage has its own gate, enabled by that stage's valid, and
   every PFT entry is gated by its write.
-* The top has a root gate for its own logic, enabled by any input valid or a busy
-  unit, and stage gates for the port registers, each dispatch, the response and
-  speculative-read buffers, the counters and the two stream row buffers.
+* The top has a root gate for its own logic, enabled only by flops: a port
+  register that holds a transfer, a queue that is not empty, a busy unit, MBIST,
+  reset and initialization. It has stage gates for each dispatch, the response
+  and speculative-read buffers, the counters and the two stream row buffers.
+* The port registers of ``lookup_``, ``winv_`` and ``fill_`` sit on their own
+  gates, fed from the ungated ``clk`` and enabled by the port's valid. The rest of
+  the top wakes one cycle after a transfer lands in a port register.
+
+A root gate sits near its clock's source, so its clock arrives early, while a
+port's budget counts from the registers' mean arrival. An enable taken straight
+from a port therefore misses setup at a root gate once the tree is built (by
+530 ps at the top in the first clock-tree run), which is why root gates see only
+flops. For the same reason a bank's gate enables take reset from its registered
+reset and not from its ``rst_n`` pin.
 
 Every gate enable also includes the domain's synchronized reset and
 initialization in progress. Reset is synchronous, and a flop behind a closed gate

@@ -50,7 +50,8 @@ module rce_bank
 
   assign core_rst_n = test_mode ? rst_n : reset_q;
 
-  // root clock gate
+  // Root clock gate. Its clock arrives early, so its enable is built from flops only. clear takes reset_q rather
+  // than the rst_n port, and req_valid and bist_valid leave flops at the top.
   logic clk_root;
   logic clear;
   logic busy;
@@ -163,6 +164,7 @@ module rce_bank
     .clk            (clk),
     .clk_root       (clk_root),
     .rst_n          (core_rst_n),
+    .reset_q        (reset_q),
     .scan_en        (scan_en),
     .req_valid      (req_valid),
     .req_ready      (req_ready),

@@ -10,6 +10,7 @@ module rce_bank_issue
   input  logic                      clk,
   input  logic                      clk_root,
   input  logic                      rst_n,
+  input  logic                      reset_q,
   input  logic                      scan_en,
 
   input  logic                      req_valid,
@@ -92,7 +93,8 @@ module rce_bank_issue
   logic accept_bist;
 
   assign init_last = addr == 8'hFF;
-  assign clear = !rst_n || init_busy;
+  // clear feeds every gate enable of the bank, so it is built from flops only
+  assign clear = !reset_q || init_busy;
   assign init_write = rst_n && init_busy;
 
   assign accept_req = req_valid && req_ready;

@@ -3,12 +3,14 @@
 // produced before it has been accepted at resp_, so the controller never writes new flash data into a slot
 // that an earlier response still points at. Each entry counts those responses down as resp_ accepts them.
 // Fill completions enter through a port register with a skid and go to the fill queue of the bank they name.
+// The fill port registers run on port_clk, the ungated clock, through their own gates.
 module rce_fread_q
   import rce_pkg::*;
 #(
   parameter int BUFFER_DEPTH = 2
 ) (
   input  logic                                  clk,
+  input  logic                                  port_clk,
   input  logic                                  rst_n,
   input  logic                                  scan_en,
   input  logic                                  init_busy,
@@ -209,7 +211,26 @@ module rce_fread_q
                          & !fill_skid_from_port
                          & !(fill_skid_valid & !fill_head_from_skid);
 
-  always_ff @(posedge clk) begin
+  // fill control gate
+  // With no fill at the port and the head and skid empty, only a change of fill_accept_enable moves these flops.
+  logic fill_control_enable;
+  logic fill_control_clk;
+
+  assign fill_control_enable = fill_valid
+                             | fill_head_valid
+                             | fill_skid_valid
+                             | (fill_ready != fill_accept_enable)
+                             | !rst_n
+                             | init_busy;
+
+  rce_clock_gate u_gate_fill_control (
+    .clk        (port_clk),
+    .enable     (fill_control_enable),
+    .test_enable(scan_en),
+    .gated_clk  (fill_control_clk)
+  );
+
+  always_ff @(posedge fill_control_clk) begin
     if (!rst_n) begin
       fill_head_valid <= 1'b0;
       fill_skid_valid <= 1'b0;
@@ -225,14 +246,14 @@ module rce_fread_q
   logic fill_skid_clk;
 
   rce_clock_gate u_gate_fill_head (
-    .clk        (clk),
+    .clk        (port_clk),
     .enable     (fill_head_from_skid | fill_head_from_port | !rst_n | init_busy),
     .test_enable(scan_en),
     .gated_clk  (fill_head_clk)
   );
 
   rce_clock_gate u_gate_fill_skid (
-    .clk        (clk),
+    .clk        (port_clk),
     .enable     (fill_skid_from_port | !rst_n | init_busy),
     .test_enable(scan_en),
     .gated_clk  (fill_skid_clk)
@@ -255,13 +276,12 @@ module rce_fread_q
   assign fill_word = fill_head[FILL_WIDTH-1:FL_ENTRY_LSB];
   assign fill_empty = !fill_head_valid & !fill_skid_valid;
 
+  // flops only, because this feeds the top's root gate
   assign active = (|buffer_used)
                 | fread_valid
                 | (|credit_return)
                 | (|bank_fread_valid)
                 | (|resp_accepted)
-                | fill_valid
-                | !fill_empty
-                | (fill_ready != fill_ready_next);
+                | !fill_empty;
 
 endmodule

@@ -2,11 +2,13 @@
 // invalidate taken in one cycle travel as a pair through a head register with a skid register behind it, so
 // both readies come from one flop and the order between the two ports is kept. The head pushes its
 // invalidate before its lookup and waits until every queue it needs has room. A lookup with a parity error
-// goes to its bank as a reject.
+// goes to its bank as a reject. The port registers run on port_clk, the ungated clock, through their own
+// gates, so they capture while the top's root gate is still closed.
 module rce_host_if
   import rce_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    port_clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic                    init_busy,
@@ -84,7 +86,27 @@ module rce_host_if
   assign head_from_port = head_free & !skid_full & (lookup_take | inval_take);
   assign skid_from_port = !head_free & (lookup_take | inval_take);
 
-  always_ff @(posedge clk) begin
+  // port control gate
+  // With no valid at the ports and the head and skid empty, only a change of accept_enable moves these flops.
+  logic control_enable;
+  logic control_clk;
+
+  assign control_enable = lookup_valid
+                        | winv_valid
+                        | head_full
+                        | skid_full
+                        | (port_ready != accept_enable)
+                        | !rst_n
+                        | init_busy;
+
+  rce_clock_gate u_gate_control (
+    .clk        (port_clk),
+    .enable     (control_enable),
+    .test_enable(scan_en),
+    .gated_clk  (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       head_lookup_valid <= 1'b0;
       head_inval_valid <= 1'b0;
@@ -134,28 +156,28 @@ module rce_host_if
   assign skid_inval_load = skid_from_port & inval_take;
 
   rce_clock_gate u_gate_head_lookup (
-    .clk        (clk),
+    .clk        (port_clk),
     .enable     (head_lookup_load | !rst_n | init_busy),
     .test_enable(scan_en),
     .gated_clk  (head_lookup_clk)
   );
 
   rce_clock_gate u_gate_head_inval (
-    .clk        (clk),
+    .clk        (port_clk),
     .enable     (head_inval_load | !rst_n | init_busy),
     .test_enable(scan_en),
     .gated_clk  (head_inval_clk)
   );
 
   rce_clock_gate u_gate_skid_lookup (
-    .clk        (clk),
+    .clk        (port_clk),
     .enable     (skid_lookup_load | !rst_n | init_busy),
     .test_enable(scan_en),
     .gated_clk  (skid_lookup_clk)
   );
 
   rce_clock_gate u_gate_skid_inval (
-    .clk        (clk),
+    .clk        (port_clk),
     .enable     (skid_inval_load | !rst_n | init_busy),
     .test_enable(scan_en),
     .gated_clk  (skid_inval_clk)
@@ -246,6 +268,7 @@ module rce_host_if
   end
 
   assign empty = !head_full & !skid_full;
-  assign active = head_full | skid_full | lookup_valid | winv_valid | train_valid | (port_ready != port_ready_next);
+  // flops only, because this feeds the top's root gate
+  assign active = head_full | skid_full | train_valid;
 
 endmodule

@@ -262,6 +262,7 @@ module rce_top
 
   rce_host_if u_host_if (
     .clk            (core_gclk),
+    .port_clk       (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .init_busy      (init_busy),
@@ -453,6 +454,7 @@ module rce_top
 
   rce_fread_q u_fread_q (
     .clk               (core_gclk),
+    .port_clk          (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .init_busy         (init_busy),
@@ -668,7 +670,8 @@ module rce_top
     end
   end
 
-  // root gate enable
+  // Root gate enable. The root gate's clock arrives early, so every term comes from flops, never from a port.
+  // The port registers sit on their own gates and wake the rest of the top one cycle after a transfer lands.
   logic       activity;
   logic [2:0] tail;
 
