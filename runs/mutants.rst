@@ -1,0 +1,63 @@
+=================
+Mutant survivors
+=================
+
+From ``signoff run --only mutants`` at commit 17bd116, with the first draw of
+each level. The bank is tested where it stands, through the top's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - rce_bank
+     - 26 of 30 (86.7%, bar 85%)
+     - 16 of 20 (80%, bar 70%)
+   * - rce_top
+     - 26 of 30 (86.7%, bar 85%)
+     - 17 of 20 (85%, bar 70%)
+
+Six survivors of the first draw got new bench cases: the READY term that waits
+for the banks' initialization, a PLRU address bit stuck at one, a PFT entry's
+sector bit stuck at zero, two faults in the PFT read-index compare, an eligible
+way lost from the PLRU walk's right half, and (control) a partial allocation let
+through with no free PFT entry. The survivors left are below, each with why no
+bench run reaches it. None is waived; they count against the bars above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the bench does not see it
+   * - bank root gate enable stuck at 1; resp-register gate enable stuck at 1
+       (twice); prefetch offset gate and a stream row-buffer gate with the reset
+       term broken; ``u_regs.active`` term
+     - A gate that opens more often changes power only. The proof that would set
+       these aside does not finish on the whole design.
+   * - a PFT entry's sector gate clocked on the falling edge
+     - The entry's flops take their new value half a cycle early in a zero-delay
+       simulation, which no output shows. A timing check would.
+   * - PLRU initialization skipped, or run over all 256 addresses
+     - A victim is chosen only among eight present ways, and all eight have been
+       touched since reset, which overwrites every bit of the set's tree. The
+       zeroing matters for four-state and gate-level starts, which the
+       four-state check and gatesim cover, not for function.
+   * - tag parity check of the tag field stuck at "good"
+     - The bench cannot corrupt a macro word, so no parity error ever reaches
+       the compare.
+   * - BIST compare stuck at "no mismatch"
+     - The macro models never fail, so MBIST never sees a mismatch.
+   * - ``u_pft.read_live`` stuck at 1
+     - A freed entry has no sectors left, so a completion for it is a stray by
+       the sector test as well.
+   * - ``u_issue.req_reject`` stuck at 0
+     - The term only keeps the macro address register from loading for a
+       rejected lookup. The address pins then move with no chip enable, which
+       changes power, not function.
+   * - ``stream_init_done`` dropped from READY
+     - The stream macros' 64-row zeroing always ends before the banks' 256-set
+       one, so READY does not move.
+   * - ``head_lookup_valid`` stuck at 1 in the host interface's pair test
+     - An invalidate alone is held back only when its bank's host queue has
+       exactly one free place, and then only by a cycle.
