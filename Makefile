@@ -19,8 +19,8 @@ TOOLS := $(shell $(YOSYS) -V; openroad -version)
 
 .PHONY: all bank-synth bank-floorplan bank-pdn bank-place bank-abstract \
 	top-synth top-floorplan top-pdn top-place ci-flow check-bank check-top check-floorplan-bad \
-	check-sdc-bad ci ci-early ci-bench ci-model bank-scan bank-cts bank-grt bank-route bank-final bank-views \
-	top-congestion top-scan top-cts top-grt top-route top-final top-views views signoff model clean FORCE
+	check-sdc-bad ci ci-early ci-bench ci-model bank-scan bank-cts bank-grt bank-route bank-eco bank-final bank-timing \
+	bank-views top-congestion top-scan top-cts top-grt top-route top-eco top-final top-timing top-views views signoff model clean FORCE
 
 all: bank-place top-place
 
@@ -83,13 +83,27 @@ $(BANK)/.route.hash: INPUTS = $(BANK)/5_1_grt.odb flow/kit.tcl flow/detail_route
 $(BANK)/5_2_route.odb: $(BANK)/.route.hash
 	LEVEL=rce_bank $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BANK)/5_2_route.log
 
+# Post-route hold repair on extracted parasitics, routed again incrementally
+$(BANK)/.eco.hash: $(BANK)/5_2_route.odb
+$(BANK)/.eco.hash: INPUTS = $(BANK)/5_2_route.odb flow/kit.tcl flow/report.tcl flow/eco_hold.tcl \
+	constraints/rce_bank.sdc
+$(BANK)/5_3_eco.odb: $(BANK)/.eco.hash
+	LEVEL=rce_bank CORNERS="SS FF" $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BANK)/5_3_eco.log
+
 # Fill, final database, DEF and GDS
-$(BANK)/.final.hash: $(BANK)/5_2_route.odb
-$(BANK)/.final.hash: INPUTS = $(BANK)/5_2_route.odb flow/kit.tcl flow/final.tcl flow/stream.py flow/image.tcl
+$(BANK)/.final.hash: $(BANK)/5_3_eco.odb
+$(BANK)/.final.hash: INPUTS = $(BANK)/5_3_eco.odb flow/kit.tcl flow/final.tcl flow/stream.py flow/image.tcl
 $(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.gds &: $(BANK)/.final.hash
 	LEVEL=rce_bank $(OPENROAD) flow/final.tcl 2>&1 | tee $(BANK)/6_final.log
 	$(KLAYOUT) -rd level=rce_bank 2>&1 | tee $(BANK)/6_stream.log
 	LEVEL=rce_bank STAGE=6_final $(IMAGE) > $(BANK)/6_final_image.log 2>&1
+
+# Final timing on extracted parasitics, a session for each corner
+$(BANK)/6_final_ss_timing.rpt $(BANK)/6_final_ff_timing.rpt &: $(BANK)/6_final.odb flow/kit.tcl flow/report.tcl \
+	flow/timing.tcl constraints/rce_bank.sdc
+	for corner in SS FF; do \
+	  LEVEL=rce_bank CORNER=$$corner $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BANK)/6_final_timing_$$corner.log; \
+	done
 
 # Views of the bank for the top
 # The top is built on the routed bank. ABSTRACT_SOURCE=4_place gives views
@@ -112,7 +126,9 @@ bank-scan: $(BANK)/4_1_scan.odb
 bank-cts: $(BANK)/5_cts.odb
 bank-grt: $(BANK)/5_1_grt.odb
 bank-route: $(BANK)/5_2_route.odb
+bank-eco: $(BANK)/5_3_eco.odb
 bank-final: $(BANK)/6_final.odb $(BANK)/6_final.gds
+bank-timing: $(BANK)/6_final_ss_timing.rpt $(BANK)/6_final_ff_timing.rpt
 bank-abstract: $(BANK)/rce_bank.lef $(BANK)/rce_bank_ss.lib $(BANK)/rce_bank_tt.lib $(BANK)/rce_bank_ff.lib
 
 # Top
@@ -165,13 +181,25 @@ $(TOP)/.route.hash: INPUTS = $(TOP)/5_1_grt.odb flow/kit.tcl flow/detail_route.t
 $(TOP)/5_2_route.odb: $(TOP)/.route.hash
 	LEVEL=rce_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/5_2_route.log
 
-$(TOP)/.final.hash: $(TOP)/5_2_route.odb $(BANK)/6_final.gds
-$(TOP)/.final.hash: INPUTS = $(TOP)/5_2_route.odb $(BANK)/6_final.gds flow/kit.tcl flow/final.tcl \
+$(TOP)/.eco.hash: $(TOP)/5_2_route.odb
+$(TOP)/.eco.hash: INPUTS = $(TOP)/5_2_route.odb flow/kit.tcl flow/report.tcl flow/eco_hold.tcl \
+	constraints/rce_top.sdc
+$(TOP)/5_3_eco.odb: $(TOP)/.eco.hash
+	LEVEL=rce_top CORNERS="SS FF" $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(TOP)/5_3_eco.log
+
+$(TOP)/.final.hash: $(TOP)/5_3_eco.odb $(BANK)/6_final.gds
+$(TOP)/.final.hash: INPUTS = $(TOP)/5_3_eco.odb $(BANK)/6_final.gds flow/kit.tcl flow/final.tcl \
 	flow/stream.py flow/image.tcl
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.gds &: $(TOP)/.final.hash
 	LEVEL=rce_top $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/6_final.log
 	$(KLAYOUT) -rd level=rce_top 2>&1 | tee $(TOP)/6_stream.log
 	LEVEL=rce_top STAGE=6_final $(IMAGE) > $(TOP)/6_final_image.log 2>&1
+
+$(TOP)/6_final_ss_timing.rpt $(TOP)/6_final_ff_timing.rpt &: $(TOP)/6_final.odb flow/kit.tcl flow/report.tcl \
+	flow/timing.tcl constraints/rce_top.sdc
+	for corner in SS FF; do \
+	  LEVEL=rce_top CORNER=$$corner $(OPENROAD) flow/timing.tcl 2>&1 | tee $(TOP)/6_final_timing_$$corner.log; \
+	done
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -181,7 +209,9 @@ top-scan: $(TOP)/4_1_scan.odb
 top-cts: $(TOP)/5_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+top-timing: $(TOP)/6_final_ss_timing.rpt $(TOP)/6_final_ff_timing.rpt
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode
 bank-views: $(BANK)/views/rce_bank.spef
@@ -242,12 +272,12 @@ ci-early: $(BANK)/4_place.odb $(TOP)/1_synth.v
 	signoff run signoff/rce_top.toml --early $(TOP)/1_synth.v
 
 # Everything CI runs on a landing
-ci: ci-flow ci-early ci-bench ci-model
+ci: ci-flow ci-early ci-bench ci-model check-four_state check-four_state-bad
 
 # Bench, mutants and the bench's logs replayed through the reference model
 ci-bench:
-	signoff run signoff/rce_bank.toml --only lock,design,bench,mutants --out build/signoff/ci_rce_bank
-	signoff run signoff/rce_top.toml --only lock,design,bench,mutants --out build/signoff/ci_rce_top
+	signoff run signoff/rce_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_rce_bank
+	signoff run signoff/rce_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_rce_top
 	python3 tests/check_bench_log.py build/signoff/ci_rce_top/bench/run.*.log
 
 ci-model:
@@ -259,6 +289,7 @@ signoff: bank-final top-final
 	signoff run signoff/rce_top.toml
 
 -include model/model.mk
+include checks/checks.mk
 ifeq ($(wildcard model/model.mk),)
 model:
 	@echo "model: model/model.mk is missing"; exit 1

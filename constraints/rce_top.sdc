@@ -152,4 +152,8 @@ if {$::sdc_test_free} {
   set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
   # The hold check stays on the launching edge.
   set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
+  # Into the hclk domain the crossing's one-period maximum delay would win
+  # over the multicycle path, so the same nine core cycles are given there
+  # as a maximum delay from the ports. Its hold is already false.
+  set_max_delay [expr {9 * $clk_period}] -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
 }

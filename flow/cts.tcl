@@ -94,7 +94,112 @@ foreach {iterm sinks} $macro_clocks {
 # Legalize the tree
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Skew trim
+# The tree builder pads the free and the root-gated branches with delay
+# buffers to meet the branches behind two gates, and overshoots by up to
+# 120 ps at SS. A leaf net that arrives late is moved up its chain of
+# buffers, never past a clock gate. Early branches are left alone. The
+# buffers left without a load are removed at the start of global routing,
+# because deleting them here leaves stale pins that crash repair_design.
+proc pin_arrival {inst pin_name} {
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name==$pin_name"]
+  foreach vertex [$pin vertices] {
+    if {$vertex ne "NULL"} {
+      set path [sta::vertex_worst_arrival_path $vertex max]
+      if {$path ne "NULL"} {
+        return [expr {[$path arrival] * 1e12}]
+      }
+    }
+  }
+  error "cts: no clock arrival at [$inst getName]/$pin_name"
+}
+
+proc clock_sinks {block} {
+  set sinks {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend sinks [$inst findITerm CLK]
+    } elseif {[string match fakeram* $master]} {
+      lappend sinks [$inst findITerm clk]
+    }
+  }
+  return $sinks
+}
+
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc trim_late_branches {block limit} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  set by_net [dict create]
+  foreach iterm [clock_sinks $block] {
+    set arrival [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+    if {![string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+      lappend arrivals $arrival
+    }
+    dict lappend by_net [[$iterm getNet] getName] $arrival
+  }
+  set target [median $arrivals]
+  puts "cts: register clock arrival [format %.1f [lindex [lsort -real $arrivals] 0]] to\
+[format %.1f [lindex [lsort -real $arrivals] end]] ps, median [format %.1f $target] ps"
+
+  set moved 0
+  dict for {net_name values} $by_net {
+    set late [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $target}]
+    if {$late < $limit} {
+      continue
+    }
+    set leaf_buffer [[driver_of [$block findNet $net_name]] getInst]
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      continue
+    }
+    set input [$leaf_buffer findITerm A]
+    set net [$input getNet]
+    set start [pin_arrival [[driver_of $net] getInst] [[[driver_of $net] getMTerm] getName]]
+    set best $net
+    set best_error $late
+    while {[llength [$net getBTerms]] == 0} {
+      set driver [[driver_of $net] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      if {[llength [$net getBTerms]] > 0} {
+        break
+      }
+      set upper [driver_of $net]
+      set error [expr {abs($late - ($start - [pin_arrival [$upper getInst] [[$upper getMTerm] getName]]))}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne [$input getNet]} {
+      set pin [get_pins [$leaf_buffer getName]/A]
+      disconnect_pin [get_nets [[$input getNet] getName]] $pin
+      connect_pin [get_nets [$best getName]] $pin
+      incr moved
+      puts "cts: $net_name [format %.0f $late] ps late, [$leaf_buffer getName] moved to [$best getName]"
+    }
+  }
+
+  puts "cts: $moved leaf nets moved up"
+  return $moved
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  if {[trim_late_branches $block 25] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 # Constraints again on the built tree: the port budgets follow the mean
 # clock arrival at the registers
@@ -108,7 +213,7 @@ report_stage 5_cts_before_repair
 # The hold margin of 10 ps is what a block loses in flat timing.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,6 +1,6 @@
 # Fill, final database and DEF
 source flow/kit.tcl
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 
 # Filler cells only: decap cells placed after routing can break spacing to
 # the wires, and the taps stay as they are. Each Vt has its own fillers,

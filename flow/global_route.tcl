@@ -2,6 +2,30 @@
 source flow/kit.tcl
 source flow/report.tcl
 read_db $out/5_cts.odb
+
+# Clock buffers left without a load by the tree's skew trim
+# They are deleted before the timer builds its graph.
+set block [ord::get_db_block]
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1
+        && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+    }
+  }
+}
+puts "global_route: $removed unloaded clock buffers removed"
+
 set ::sdc_test_free 1
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
@@ -28,7 +52,7 @@ report_stage 5_1_grt_before_repair
 # Repair on global-route parasitics
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 global_route -start_incremental
 detailed_placement

@@ -50,3 +50,13 @@ cell area [format %.0f $cell_area] um2, utilization [format %.1f $utilization]%"
   puts $handle $line
   close $handle
 }
+
+# Parasitics of the routed wires, extracted once and read for every corner
+proc read_extracted_parasitics {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner_name [sta::scenes] {
+    read_spef -corner $corner_name $spef
+  }
+}

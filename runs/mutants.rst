@@ -61,3 +61,12 @@ bench run reaches it. None is waived; they count against the bars above.
    * - ``head_lookup_valid`` stuck at 1 in the host interface's pair test
      - An invalidate alone is held back only when its bank's host queue has
        exactly one free place, and then only by a cycle.
+   * - top: the lowest-index pick of the oldest stream (``lowest_set`` of
+       ``oldest``) with its running OR stuck at 0
+     - Equivalent: ``oldest`` is already one-hot, because it requires every
+       lower-index stream to be strictly younger. The proof that replaces it
+       finished in one run at 17bd116 and not within its time in another, taken
+       while an 8-thread routing run shared the machine; the top then reaches
+       25 of 30 and the check fails. A run with ``patience = 3`` under the same
+       load still left it undecided. CI runs the mutants with 8 jobs on a machine
+       of its own, but the verdict still depends on the machine's load.

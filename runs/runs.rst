@@ -141,6 +141,50 @@ clocks are ideal, so hold figures before routing say little.
      - not routed
      - 5,813 um2 own cells
      - 85.2% with banks
+   * - route-2 S1
+     - 17bd116
+     - rce_bank
+     - placement
+     - +0.028
+     - 0
+     - +0.010 (ideal clocks)
+     - GPL
+     - not routed
+     - 9,526 synthesized
+     - 54% placed
+   * - route-2 C5
+     - 17bd116
+     - rce_bank
+     - clock tree, skew trim
+     - +0.011
+     - 0
+     - +0.020 SS / +0.010 FF
+     - n/a
+     - not routed
+     - 2,316 um2 cells, 2,734 hold buffers
+     - 56.1%
+   * - route-2 G1
+     - 17bd116
+     - rce_bank
+     - global route
+     - 0.000
+     - 0
+     - +0.015 SS / +0.010 FF
+     - 0
+     - not routed
+     - 2,339 um2 cells
+     - 56.3%
+   * - route-2 R1
+     - 17bd116
+     - rce_bank
+     - detailed route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 4,748 -> 9, stopped at 66 min
+     - n/a
+     - n/a
 
 Records:
 
@@ -148,3 +192,6 @@ Records:
   sized from its synthesis.
 * first-routing: the spine's global route, the routed bank and the top's first
   clock tree.
+* second-routing: the bank's second pass with flop-driven root gates, the skew
+  trim and the post-route hold stage.
+* mutants: the mutant survivors at both levels.

@@ -1,5 +1,7 @@
 include = "signoff/rce_bank.limits.toml"
 design = "designs/rce_bank.json"
+# a large design: every tool's time-out is multiplied
+patience = 3
 
 [files]
 synth = "build/rce_bank/1_synth.v"

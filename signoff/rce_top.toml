@@ -1,5 +1,7 @@
 include = "signoff/rce_top.limits.toml"
 design = "designs/rce_top.json"
+# a large design: every tool's time-out is multiplied
+patience = 3
 
 [files]
 synth = "build/rce_top/1_synth.v"
