@@ -32,7 +32,7 @@ estimate until the whole sign-off runs.
 | Top channels | <= 10 um | 8.088 um, spine 75.06 um | trial-2 |
 | Spine global route (plan review R11) | no overflow | 0, no extra iterations; 55% and 68% over the stream macros | route-1 T1 |
 | Vt mix | SLVT <= 25% of cells | 9.7% routed bank, 7.6% placed top | `make check-vt_mix` (4c11b81) on the route-1 databases |
-| Clock skew | <= 100 ps | 215 ps in the routed bank at SS (route-1); 69 ps at the bank's clock tree stage after the skew trim (route-2, not yet routed) | route-1 B5, route-2 C5 |
+| Clock skew | <= 100 ps | routed bank at SS (route-1): 215 ps by the first report, 120 ps as the spread of arrivals at registers and macros; 69 ps at the clock tree stage after the skew trim (route-2, not yet routed) | route-1 B5, route-2 C5 |
 | Flops behind clock gates | >= 90% | 99.7% bank, 99.3% top, 99.5% whole | `make check-gated_flops` (4c11b81) on the route-1 databases |
 | Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 9.4% / 36.4% (estimate: routed bank, placed top without tree) | `make check-power` (4c11b81) on the route-1 databases |
 | No macro enabled in an idle cycle | none | none of the 22 in the idle run's window | `make check-macro_idle` (4c11b81), RTL of 2313c6e |
