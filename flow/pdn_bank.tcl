@@ -51,6 +51,27 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# PLRU macro grid
+# The PLRU macro is 6 um tall, so only one M6 pair and two or three M5 straps
+# reach its M4 bars, and its whole current crowds into their few cuts. It
+# gets M5 stripes of its own at a fifth of the strap pitch, joined down to
+# its bars and up to the M6 pair that crosses it. pdngen takes the core
+# straps out of a macro grid's area, so the stripes are kept in phase with
+# them and carry them across the macro. The grid has no halo, because one of
+# 2 um would also cut the straps short of the tag macros' lower bars.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x28"} {
+    set plru $inst
+  }
+}
+set plru_x0 [ord::dbu_to_microns [[$plru getBBox] xMin]]
+set plru_offset [format %.3f [expr {fmod($core_x0 + $best_offset - $plru_x0, 1.08)}]]
+define_pdn_grid -name plru -voltage_domains CORE -macro -instances [$plru getName] \
+  -halo {0 0 0 0}
+add_pdn_stripe -grid plru -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset $plru_offset
+add_pdn_connect -grid plru -layers {M4 M5}
+add_pdn_connect -grid plru -layers {M5 M6}
+
 # Macros: their M4 supply bars join the M5 straps that cross them
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo {2.0 2.0 2.0 2.0}
