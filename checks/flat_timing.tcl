@@ -63,6 +63,7 @@ if {$mode eq "func"} {
   report_clock_latency -digits 3 >> $report
   foreach clock {clk hclk} {
     set late {}
+    set named {}
     foreach pin [get_pins -hierarchical */CLK] {
       set cell [get_cells -of_objects $pin]
       if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
@@ -71,7 +72,9 @@ if {$mode eq "func"} {
       if {[lsearch -exact [get_property $pin clocks] [get_clocks $clock]] < 0} {
         continue
       }
-      lappend late [get_property $pin arrival_max_rise]
+      set arrival [get_property $pin arrival_max_rise]
+      lappend late $arrival
+      lappend named [list $arrival [get_full_name $pin]]
     }
     if {[llength $late] == 0} {
       puts "flat_timing: no flop on $clock"
@@ -79,5 +82,22 @@ if {$mode eq "func"} {
     }
     set skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
     puts [format "SKEW %s %s %d %.1f" $corner $clock [llength $late] $skew]
+
+    # Earliest and latest flops, and how many lie over 50 ps from the median
+    set named [lsort -real -index 0 $named]
+    set median [lindex $named [expr {[llength $named] / 2}] 0]
+    set far 0
+    foreach item $named {
+      if {abs([lindex $item 0] - $median) > 50} {
+        incr far
+      }
+    }
+    set handle [open $report a]
+    puts $handle [format "skew %s %s: median %.1f ps, %d of %d flops over 50 ps from it" \
+      $corner $clock $median $far [llength $named]]
+    foreach item [concat [lrange $named 0 9] [lrange $named end-9 end]] {
+      puts $handle [format "  %8.1f  %s" {*}$item]
+    }
+    close $handle
   }
 }

@@ -40,6 +40,71 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
 
+# clock and reset crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta_reg"]
+reason = "core reset, asserted asynchronously and released through two flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_reset_sync.meta_reg"]
+reason = "AHB reset, asserted asynchronously and released through two flops on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+to = ["u_mbist_en_sync.meta_reg"]
+reason = "test pin, asynchronous to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_loaded_reg", "mbist_done_reg", "mbist_fail_reg", "ready_reg", "status_busy_reg",
+  "u_core_reset_sync.sync_reg"]
+to = ["u_regs.u_ahb.u_status_sync.meta*"]
+reason = "status bits read over AHB, each a level that changes rarely"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_request_reg", "u_regs.snapshot_request_reg", "u_regs.bist_request_reg"]
+to = ["u_regs.u_request_sync.meta*"]
+reason = "four-phase request from the AHB side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_acknowledge_reg", "u_regs.snapshot_acknowledge_reg", "u_regs.bist_acknowledge_reg"]
+to = ["u_regs.u_ahb.u_acknowledge_sync.meta*"]
+reason = "acknowledge of the four-phase request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_pf_en_reg", "u_regs.held_pf_dist*", "u_regs.held_pf_conf*", "u_regs.held_window*"]
+reason = "held on the AHB side while the configuration request is high; loaded on clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.count_snapshot*"]
+reason = "held on clk after the snapshot request; AHB reads them only once the synchronized acknowledge has fallen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.u_ahb.count_select*"]
+to = ["scan_out*"]
+reason = "end of the hclk scan chain; scan_out carries data only in shift mode, where one test clock drives both domains"
+
+# AHB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[13]",
+  "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+  "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+  "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+  "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+  "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "NONSEQ and SEQ transfers are handled alike, and no register field lies in write-data bits 6, 7 or 13 to 31"
+
 [power]
 workload = "test=peak"
 from_ns = "peak_start_ns"
