@@ -421,9 +421,18 @@ module rce_bank
     .bist_error      (bist_error)
   );
 
+  // checks start after the first reset, because the power-up state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // assertions: read and write never meet on a macro, one op accepted at a time
   always @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_armed) begin
       for (int k = 0; k < 4; k++) begin
         assert (!(tag_read[k] && tag_we[k]))
           else $error("rce_bank: read and write on tag macro %0d in one cycle", k);
@@ -457,11 +466,11 @@ module rce_bank
   end
 
   always @(posedge clk) begin
-    if (!clear && b0_valid) begin
+    if (checks_armed && !clear && b0_valid) begin
       assert (age_b0 < 4'd8)
         else $error("rce_bank: op waits %0d cycles in the input register", age_b0);
     end
-    if (!clear && b5_valid) begin
+    if (checks_armed && !clear && b5_valid) begin
       assert (age_b5 <= 4'd8)
         else $error("rce_bank: op reaches the response register after %0d cycles", age_b5);
     end
