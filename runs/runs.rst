@@ -306,6 +306,50 @@ clocks are ideal, so hold figures before routing say little.
      - 1.70% VDD, 1.44% VSS drop (passes 2.0%)
      - n/a
      - n/a
+   * - route-4
+     - ee7f4cc
+     - rce_top
+     - detailed route (make, 8 threads, route-3 bank)
+     - -0.038 extracted (-0.002 at global route)
+     - -1.892
+     - -0.003 SS / -0.014 FF
+     - 0 after 13 extra iterations
+     - 0 router violations after 22 iterations
+     - 6,500 um2 own cells, 4,951 hold buffers at the tree, 72 slew violations
+     - 86.1% with banks
+   * - route-4 E
+     - d2359c7 post-route stage on route-4
+     - rce_top
+     - post-route repair; reroute stopped at half its first pass
+     - +0.010 (estimate before the reroute)
+     - 0 (estimate)
+     - +0.004 (estimate)
+     - n/a
+     - not rerouted
+     - 13 slew buffers, 303 hold buffers, 47 resized
+     - n/a
+   * - trial R
+     - route-4 database (ee7f4cc), trial build, 4 threads
+     - rce_top
+     - fill, GDS, views and whole sign-off, without the post-route stage
+     - -0.038
+     - -1.892
+     - -0.003 SS / -0.014 FF
+     - n/a
+     - sign-off DRC and routing pass
+     - 72 slew, 140 clock slew violations
+     - 86.1% with banks
+   * - bank route-4
+     - d2359c7 grid and post-route stage, route-3 RTL, trial build, 6 threads
+     - rce_bank
+     - grid to GDS, whole sign-off: SIGNOFF PASS
+     - +0.038
+     - 0
+     - +0.020 SS / +0.003 FF
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 2,339 um2 cells, IR 0.308% / 0.322%
+     - 56.28%
 
 Records:
 
@@ -317,4 +361,6 @@ Records:
   trim and the post-route hold stage.
 * third-routing: the top's clock tree trials and gate enables, and route-3.
 * ir-grid: the grid-only IR runs of the top.
+* fourth-routing: the top routed in detail, its first whole sign-off run,
+  flat timing and power ratios, and the bank's PLRU macro grid.
 * mutants: the mutant survivors at both levels.

@@ -15,15 +15,15 @@ rce_bank,bench_quarter_start_ns,1503
 rce_bank,bench_sequential_end_ns,7657
 rce_bank,bench_sequential_start_ns,2097
 rce_bank,bench_train_drops,175
-rce_bank,cell_area_um2,2341.42
+rce_bank,cell_area_um2,2339.49
 rce_bank,core_area_um2,14390.6
 rce_bank,die_area_um2,14911.3
 rce_bank,excepted_endpoints,0
 rce_bank,exceptions,2
-rce_bank,hold_slack_ns,0.002392
+rce_bank,hold_slack_ns,0.002574
 rce_bank,period_ns,1.111
-rce_bank,power_mw,19.4674
-rce_bank,setup_slack_ns,0.031571
+rce_bank,power_mw,19.4651
+rce_bank,setup_slack_ns,0.037727
 rce_bank,synth_cells,9521
 rce_bank,timed_endpoints,21465
-rce_bank,wire_length_um,134112
+rce_bank,wire_length_um,134273

@@ -8,15 +8,18 @@ speculative flash reads, AHB-Lite registers and an MBIST controller for its 22
 SRAMs. It is built in ASAP7 at 900 MHz as four copies of one hardened partition
 (`rce_bank`) around a shared top (`rce_top`).
 
-<img src="runs/rce_top_place_route3.png" alt="placed top, route-3" width="240"> <img src="runs/rce_bank_route3.png" alt="routed bank, route-3" width="240">
+<img src="runs/rce_top_route4.png" alt="routed top, route-4" width="240"> <img src="runs/rce_bank_route4.png" alt="routed bank, route-4" width="240">
 
-The design is **not signed off**. The bank is routed to GDS, and its whole
-`signoff run` passes every check but IR drop (0.56% against its 0.4% share),
-which stands in `signoff/pending` (route-3). The top's clock tree now feeds the
-banks from its root, and with the latest RTL and gate trim it meets setup,
-gating checks included, and hold after repair at the clock tree (trial T6). The
-top is not routed yet, so its `signoff run`, flat timing across both levels and
-the power ratios on final netlists are still to come.
+The design is **not signed off**. Both levels are routed to GDS. With the
+PLRU macro grid and post-route stage of d2359c7, the bank's whole `signoff
+run` gives SIGNOFF PASS (bank route-4, a trial build on the RTL of ee7f4cc).
+The top routes clean (route-4), and its first whole `signoff run` (trial R, the
+routed top without the post-route stage) passes IR, LVS, DRC, equivalence,
+power, coverage, mutants and the constraint checks, and fails on setup
+(-38.5 ps), hold (-14.1 ps at FF), signal and clock slew and port skew. The post-route stage
+now repairs setup and slew as well as hold; its run on the top was not
+finished. Flat timing across both levels misses setup by 89 ps on the MBIST
+step into the banks' root gates, and skew is 194 ps against 100 ps.
 
 ## Targets and results
 
@@ -26,24 +29,24 @@ typical-only, so every power and IR figure here is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank +31.6 ps (SS), +86.8 ps (TT), +114.4 ps (FF) after extraction; top +20 ps at its clock tree after repair, gating checks included, and +12 ps (TNS -0.23 ns) after repair at global route, where hold is -9 / -21 ps (not routed in detail) | bank: route-3 sign-off (be1720b); top: T6 (acd7853 with 0a0b21f), T6 G (with f03b587) |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank +19.3 ps (SS), +2.4 ps (FF) in every mode; top +7 / +3 ps at its clock tree | route-3 sign-off (be1720b); T6 (acd7853 with 0a0b21f) |
-| Port budgets, modes func/shift/mbist | as the limits files | bank: sdc, constrained, exceptions and clocks pass, port skew 25 ps | route-3 sign-off (be1720b) |
-| Utilization of the routed bank | 56% | 56.29% | route-3 sign-off (be1720b) |
+| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank +37.7 ps (SS), +88.1 ps (TT), +113.0 ps (FF) after extraction; top -38.5 ps at SS on 171 endpoints after routing, +10.3 ps estimated after post-route repair (reroute not finished); flat -89.1 ps | bank: bank route-4 sign-off; top: trial R sign-off (route-4, ee7f4cc layout); repair: route-4 E (d2359c7); flat: trial R |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank +19.7 ps (SS), +2.6 ps (FF) in every mode; top -2.8 ps (SS), -14.1 ps (FF, 41 endpoints) after routing, +4.0 ps estimated after post-route repair | bank route-4 sign-off; trial R sign-off; route-4 E |
+| Port budgets, modes func/shift/mbist | as the limits files | bank: sdc, constrained, exceptions and clocks pass, port skew 23 ps; top: sdc, constrained and exceptions pass, port skew 67.7 ps against 55.6 ps on the `resp_data` registers | bank route-4 sign-off; trial R sign-off |
+| Utilization of the routed bank | 56% | 56.29% (route-3), 56.28% (route-4) | route-3 sign-off (be1720b); bank route-4 |
 | Top channels | <= 10 um | 8.088 um, spine 75.06 um | trial-2 (d4f8881) |
-| Spine global route (plan review R11) | no overflow | 0 in route-1; 0 in route-3 only after 33 extra router iterations, with 8,079 hold buffers in | route-1 (2313c6e), route-3 TG1 (15a826b) |
+| Spine global route (plan review R11) | no overflow | 0 after 13 extra router iterations; detailed route clean after 22 iterations | route-4 (ee7f4cc) |
 | Vt mix | SLVT <= 25% of cells | 10.2% routed bank, 6.7% placed top | `checks/vt_mix.sh` at 4bd3cdb on route-3 (bank final, top stitched placement) |
-| Clock skew | <= 100 ps across both levels | bank 57 ps (sign-off); top registers 527 to 663 ps at SS at its clock tree (136 ps), bank registers lined up within 10 ps of the top's median; flat figure not measured | route-3 sign-off (be1720b), T6 (acd7853 with 0a0b21f) |
+| Clock skew | <= 100 ps across both levels | bank 55 ps (sign-off); flat 194.4 ps (SS) and 131.3 ps (FF) on clk, 71.1 / 54.3 ps on hclk | bank route-4 sign-off; `make check-flat_timing` on trial R |
 | Flops behind clock gates | >= 90% | 99.7% bank, 99.3% top, 99.5% whole | `checks/gated_flops.sh` at 4bd3cdb on route-3 |
-| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 9.4% / 36.4% (estimate on route-1: routed bank, placed top without tree); not rerun on final netlists | route-1 (4c11b81 checks, 2313c6e databases) |
+| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 11.5% / 47.0% (fails) on the final netlists with extracted parasitics | `checks/power.sh` on trial R with the route-3 bank |
 | No macro enabled in an idle cycle | none | none of the 22 in the idle run's window | `make check-macro_idle` (4c11b81) |
-| Static IR drop | 0.4% bank, 2.0% top at peak | bank 0.543% VDD, 0.559% VSS (sign-off, open); top grid-only 1.70% VDD, 1.44% VSS | route-3 sign-off (be1720b); ir-grid-2 (flow/ir_grid.tcl of e0bd58d on trial T5 of 6e9e949) |
+| Static IR drop | 0.4% bank, 2.0% top at peak | bank 0.543% VDD, 0.559% VSS (route-3, fails), 0.308% / 0.322% with the PLRU macro grid (route-4); top 1.52% VDD, 1.38% VSS | route-3 sign-off (be1720b); bank route-4 (d2359c7 grid); trial R sign-off |
 | Scan | 20 chains shift with the right length | all 20 | `checks/scan_shift.sh` at 4bd3cdb on route-3 |
 | Throughput, evenly hashed lookups | >= 990 per 1000 cycles | fullrate 997, sequential 1000 | bench at acd7853 |
 | Mutants | 85% of 30, 70% of 20 | both levels pass (the top's known equivalent survivor can time out under load: `runs/mutants.rst`) | `make ci-bench` at acd7853 |
 | Murphi models | no failure | messages 77,336 states, pipeline 8,785,652 states, both pass | `make model` at 10f2db1 |
-| Coverage | 90% of lines and branches | passes at both levels | `make ci-bench` at acd7853 |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | bank: every check passes but ir, which is on the pending list; top: not run | route-3 (be1720b) |
+| Coverage | 90% of lines and branches | passes at both levels | `make ci-bench` at acd7853; trial R sign-off |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 26 checks (route-4; route-3 failed only ir); top: SIGNOFF FAIL, 21 checks pass, structure, crossings and gatesim pass since, slack, electrical, clocks, levels and record on the pending list | bank route-4 (d2359c7 scripts, ee7f4cc RTL); trial R (`runs/fourth-routing.rst`) |
 
 ## What is closed and what is open
 
@@ -58,35 +61,38 @@ Closed:
   Murphi models pass.
 * Scan: four chains in each bank and four in the top, stitched by location,
   all 20 shifting with the right length and polarity.
-* The bank, routed to GDS (route-3): setup, hold, skew, utilization, routing,
-  DRC, LVS, equivalence, crossings, electrical rules, port budgets, power and
-  gatesim (synthesized and final netlists, MBIST run included) all pass sign-off.
-  Its views (GDS, LEF, Liberty for each corner written one corner a session from
-  an SDC without a driving cell, netlist, SPEF, SDC for each mode) are built by
-  `make bank-views`.
-* The top's clock tree feeds the banks from its root and lines their registers
-  up with the top's; the gate trim brings the port registers to the median; the
-  root gate's enable is built from the wake terms and a tail register, and the
-  stream and response-buffer gates open on early terms
-  (`runs/third-routing.rst`).
-* The top's supply grid meets its 2.0% share in the grid-only IR run
-  (`runs/ir-grid.rst`), and the bump feed points for sign-off are generated
-  from the grid (`signoff/rce_top.bumps.toml`).
+* The bank, routed to GDS: every sign-off check passes (bank route-4, with the
+  PLRU macro grid that takes IR drop to 0.31% / 0.32% against 0.4%). Its
+  views are built by `make bank-views`.
+* The top, routed in detail without a violation (route-4), to GDS and views
+  (trial R). Sign-off passes its LVS, equivalence, grid, routing, placement,
+  power, IR, coverage, bench, RTL and constraint checks; the crossings and
+  unread AHB inputs are listed in its configuration, and its gate-level
+  simulation passes once the banks' assertions wait for reset (ca846a6).
+* The top's IR drop at the peak workload, 1.52% / 1.38% against 2.0%.
 
 Open:
 
-* The top is not routed in detail. Route-3's global route needed 33 extra
-  iterations, and its repair missed setup by 591 ps, partly from a clock leaf
-  net detoured in the south channel (`runs/third-routing.rst`). With the
-  top's own layer adjustments, trial T6's global route needed 14 and met setup
-  after repair; its hold repair and detailed route are the next run.
-* The top's registers spread over 136 ps at its clock tree against the 100 ps
-  target, and flat timing and skew across both levels are not measured.
-* The bank's IR drop (0.56% against 0.4%) needs a wider bank grid, which changes
-  its LEF and the top.
-* The power ratios on final netlists with extracted parasitics and the top's
-  `signoff run` wait for a routed top.
-* RTL freeze is not declared, since the routed top's timing has not been seen.
+* Top setup and hold after routing (-38.5 ps, -14.1 ps) and 72 signal-slew
+  misses. The post-route stage now repairs all three (+10.3 ps setup and
+  +4.0 ps hold before its reroute), but it reroutes every net, which takes
+  about two hours at the top, and that run was not finished.
+* Top clock slew, 180 ps against 60 ps at TT on 140 clock pins (stream row
+  buffers and stage 1 registers, hclk registers), and port skew, 67.7 ps
+  against 55.6 ps on the `resp_data` registers.
+* Flat timing: -89.1 ps from the banks' `bist_ready` through the MBIST step
+  into every bank's `bist_valid`, which enables its root clock gate. The
+  step is combinational, where the root gate needs a flop; registering it is
+  an RTL change. Response paths from the banks miss by 87 ps flat against
+  33 ps at the top alone. Skew across both levels is 194 ps.
+* Quarter-load power is 47.0% of full load against 40%: the top's clock runs
+  at quarter load almost as long as at full load (2.18 mW of clock power
+  against 2.57 mW).
+* The bank's IR fix (d2359c7) and the assertion change (ca846a6) are not yet
+  in the main build: the top was routed on the route-3 bank, and the bank
+  changes its netlist with ca846a6, so both levels run again in the next pass.
+* RTL freeze is not declared: the MBIST step and the quarter-load gating call
+  for RTL changes.
 * The top's own logic is 30,538 cells against the 17,000 estimate (within the
   1.5 times bound of its limits).
 
