@@ -56,7 +56,7 @@ first pass's markers were end-of-line keep-outs and shorts on M2 and M3:
      - 3 to 2
      - 0
 
-On extracted parasitics the routed top missed setup by 38.5 ps at SS on 262
+On extracted parasitics the routed top missed setup by 38.5 ps at SS on 171
 endpoints (TNS -1.89 ns), hold by 3 ps at SS and 14 ps at FF, and the slew
 limit of 320 ps on 72 pins of 13 nets, worst 388.5 ps. The setup misses are
 the stream's row-buffer writes from ``bist_write_cycle``, the response
@@ -75,7 +75,7 @@ with a 10 ps margin for the change that the second detailed route makes to
 nets that repair does not touch, and puts a buffer beside the driver of
 each net with a slew or capacitance miss, since ``repair_design`` estimates
 those nets from its own wire model and found nothing to do (tried on the
-bank below). On route-4's routed top, repair before the reroute gave::
+bank below). On route-4's routed top, the stage's log and repair reports read, in short::
 
    eco_hold: worst setup slack -38.5 ps, hold -14.1 ps, 72 slew and 0 capacitance violations
    13 nets buffered beside their drivers
