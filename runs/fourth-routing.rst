@@ -83,6 +83,9 @@ bank below). On route-4's routed top, the stage's log and repair reports read, i
    hold: 303 buffers for 307 endpoints, WNS +4.0 ps (estimate)
    eco_hold: 360 new, moved or resized cells
 
+Its first run on the top (route-4 E0) stopped in setup repair at RSZ-0089,
+since the stage had set no wire resistance for the nets that repair
+estimates; it now reads the platform's wire RC as the other stages do.
 The stage then routes every signal net again from the guides. That reroute
 ran at half the first route's speed beside the sign-off runs and was stopped
 at half of its first pass, since it would not end in this session, so its
@@ -221,6 +224,8 @@ the M4 bars. A macro grid now gives the PLRU macro its own M5 stripes at
 pair, with 104 M4 to M5 and 13 M5 to M6 vias a net. A 2.16 um pitch left
 2.83 mV in a grid-only estimate. The bank's LEF is unchanged.
 
+A first trial with the grid alone (bank IR trial) passed ir, DRC, LVS,
+routing and timing, and failed electrical on two pins of one net at 322 ps.
 Bank route-4 ran the bank from its grid onward with the scripts of d2359c7
 (``make bank-final bank-timing`` with 6 threads, in a trial build, on the
 netlist of ee7f4cc). Detailed routing left a scan flop's long net at 322 ps

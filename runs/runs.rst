@@ -317,6 +317,28 @@ clocks are ideal, so hold figures before routing say little.
      - 0 router violations after 22 iterations
      - 6,500 um2 own cells, 4,951 hold buffers at the tree, 72 slew violations
      - 86.1% with banks
+   * - route-4 E0
+     - working tree of d2359c7
+     - rce_top
+     - post-route repair, stopped at RSZ-0089 in setup repair (no wire RC set)
+     - -0.038 (extracted)
+     - -1.892
+     - -0.003 SS / -0.014 FF
+     - n/a
+     - not rerouted
+     - 13 slew buffers before the stop
+     - n/a
+   * - bank IR trial
+     - ee7f4cc with the PLRU macro grid (trial build, 6 threads)
+     - rce_bank
+     - grid to GDS; sign-off ir, drc, lvs, routing, timing and electrical
+     - +0.038 (sign-off)
+     - 0
+     - +0.018 SS / +0.005 FF (sign-off)
+     - 0
+     - 0 router violations; electrical fails, 2 pins at 322 ps against 320 ps
+     - 2,339 um2 cells, IR 0.308% / 0.322%
+     - 56.28%
    * - route-4 E
      - d2359c7 post-route stage on route-4
      - rce_top

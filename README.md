@@ -61,15 +61,18 @@ Closed:
   Murphi models pass.
 * Scan: four chains in each bank and four in the top, stitched by location,
   all 20 shifting with the right length and polarity.
-* The bank, routed to GDS: every sign-off check passes (bank route-4, with the
-  PLRU macro grid that takes IR drop to 0.31% / 0.32% against 0.4%). Its
-  views are built by `make bank-views`.
-* The top, routed in detail without a violation (route-4), to GDS and views
-  (trial R). Sign-off passes its LVS, equivalence, grid, routing, placement,
-  power, IR, coverage, bench, RTL and constraint checks; the crossings and
-  unread AHB inputs are listed in its configuration, and its gate-level
-  simulation passes once the banks' assertions wait for reset (ca846a6).
-* The top's IR drop at the peak workload, 1.52% / 1.38% against 2.0%.
+* The bank, routed to GDS: every sign-off check passes (bank route-4: the
+  scripts of d2359c7 on the RTL of ee7f4cc, in a trial build), with the PLRU
+  macro grid that takes IR drop to 0.31% / 0.32% against 0.4%. Its views are
+  built by `make bank-views`.
+* The top, routed in detail without a violation (route-4, ee7f4cc), to GDS
+  and views (trial R). Sign-off on trial R passes its DRC, LVS, equivalence,
+  grid, routing, placement, power, IR, coverage, bench, mutants, RTL and
+  constraint checks; the crossings and unread AHB inputs are listed in its
+  configuration (822363c), and its gate-level simulation passes once the
+  banks' assertions wait for reset (ca846a6), each shown on the same database.
+* The top's IR drop at the peak workload, 1.52% / 1.38% against 2.0%
+  (trial R sign-off).
 
 Open:
 
@@ -93,8 +96,12 @@ Open:
   changes its netlist with ca846a6, so both levels run again in the next pass.
 * RTL freeze is not declared: the MBIST step and the quarter-load gating call
   for RTL changes.
-* The top's own logic is 30,538 cells against the 17,000 estimate (within the
-  1.5 times bound of its limits).
+* The top's own logic is 29,988 cells in route-4's synthesis (ee7f4cc)
+  against the 17,000 estimate; sign-off's size check passes.
+* Noticed and left: the six-line block that arms assertions after the first
+  reset now stands in seven RTL modules (simulation only, one per module),
+  and flow/cts.tcl walks up a chain of clock buffers in two places (leaf trim
+  and gate trim).
 
 ## Layout
 
