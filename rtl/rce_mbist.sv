@@ -1,8 +1,12 @@
 // MBIST controller. A start first quiesces the block until every queue, bank and the stream detector are
 // quiet, then runs March C- over bank addresses 0 to 255, with the stream rows 0 to 63 tested in the same steps
-// whenever the address is below 64. Steps go to all four banks at once, only when every bank can take one, so
-// the banks stay in lock-step on their issue grid. Mismatches arrive a few cycles after their step, so we wait
-// for the pipelines to drain before done.
+// whenever the address is below 64. Each step is offered to all four banks at once, and the next waits until
+// every bank has taken it, so the banks stay in lock-step on their issue grid. Mismatches arrive a few cycles
+// after their step, so we wait for the pipelines to drain before done.
+//
+// A bank's bist_valid opens the bank's root clock gate, whose clock arrives early, so every bist_valid and the
+// stream's sbist_valid leave flops: a step is offered from a per-bank register that holds until the bank takes
+// it, and no valid depends on the banks' bist_ready in the same cycle.
 module rce_mbist
   import rce_pkg::*;
 (
@@ -13,7 +17,7 @@ module rce_mbist
   output logic                  quiesce,
   output logic                  run,
   input  logic                  all_quiet,
-  output logic                  bist_valid,
+  output logic [NUM_BANKS-1:0]  bist_valid,
   output logic [BIST_WIDTH-1:0] bist_data,
   input  logic [NUM_BANKS-1:0]  bist_ready,
   input  logic [NUM_BANKS-1:0]  bist_error,
@@ -58,7 +62,9 @@ module rce_mbist
   logic        element_wdata;
   logic        element_down;
   logic        last_address;
+  logic        launch;
   logic        step;
+  logic [NUM_BANKS-1:0] pending;
   logic        settled;
   logic        drained;
   logic        control_clk;
@@ -71,7 +77,10 @@ module rce_mbist
   assign element_down = (element == 3'd3) | (element == 3'd4);
   assign last_address = element_down ? (address == 8'd0) : (address == 8'hFF);
 
-  assign step = (state == BIST_MARCH) & (&bist_ready) & (count == 4'd0);
+  // a step is offered when no bank holds one and the element gap has passed, and completes in the cycle in
+  // which the last bank that holds it takes it
+  assign launch = (state == BIST_MARCH) & (pending == '0) & (count == 4'd0);
+  assign step = (pending != '0) & ((pending & ~bist_ready) == '0);
   assign settled = count == 4'(SETTLE_CYCLES - 1);
   assign drained = count == 4'(DRAIN_CYCLES - 1);
 
@@ -154,6 +163,21 @@ module rce_mbist
     end
   end
 
+  // step offers: one register per bank, and the stream's one-cycle strobe
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+      sbist_valid <= 1'b0;
+    end else begin
+      if (launch) begin
+        pending <= '1;
+      end else begin
+        pending <= pending & ~bist_ready;
+      end
+      sbist_valid <= launch & (address[7:6] == 2'b00);
+    end
+  end
+
   // result
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
@@ -180,14 +204,13 @@ module rce_mbist
 
   // step to banks and stream
   always_comb begin
-    bist_valid = step;
+    bist_valid = pending;
     bist_data = '0;
     bist_data[BI_ADDR_LSB +: 8] = address;
     bist_data[BI_READ_BIT] = element_read;
     bist_data[BI_EXPECT_BIT] = element_expect;
     bist_data[BI_WRITE_BIT] = element_write;
     bist_data[BI_WDATA_BIT] = element_wdata;
-    sbist_valid = step & (address[7:6] == 2'b00);
     sbist_addr = address[5:0];
     sbist_read = element_read;
     sbist_expect = element_expect;

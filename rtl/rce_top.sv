@@ -97,7 +97,7 @@ module rce_top
   logic                  mbist_quiesce;
   logic                  mbist_run;
   logic                  all_quiet;
-  logic                  bist_valid;
+  logic [NUM_BANKS-1:0]  bist_valid;
   logic [BIST_WIDTH-1:0] bist_data;
   logic                  sbist_valid;
   logic [5:0]            sbist_addr;
@@ -123,7 +123,7 @@ module rce_top
     .req_valid (bank_req_valid[0]),
     .req_ready (bank_req_ready[0]),
     .req_data  (bank_req_data[0]),
-    .bist_valid(bist_valid),
+    .bist_valid(bist_valid[0]),
     .bist_ready(bank_bist_ready[0]),
     .bist_data (bist_data),
     .resp_valid(bank_resp_valid[0]),
@@ -149,7 +149,7 @@ module rce_top
     .req_valid (bank_req_valid[1]),
     .req_ready (bank_req_ready[1]),
     .req_data  (bank_req_data[1]),
-    .bist_valid(bist_valid),
+    .bist_valid(bist_valid[1]),
     .bist_ready(bank_bist_ready[1]),
     .bist_data (bist_data),
     .resp_valid(bank_resp_valid[1]),
@@ -175,7 +175,7 @@ module rce_top
     .req_valid (bank_req_valid[2]),
     .req_ready (bank_req_ready[2]),
     .req_data  (bank_req_data[2]),
-    .bist_valid(bist_valid),
+    .bist_valid(bist_valid[2]),
     .bist_ready(bank_bist_ready[2]),
     .bist_data (bist_data),
     .resp_valid(bank_resp_valid[2]),
@@ -201,7 +201,7 @@ module rce_top
     .req_valid (bank_req_valid[3]),
     .req_ready (bank_req_ready[3]),
     .req_data  (bank_req_data[3]),
-    .bist_valid(bist_valid),
+    .bist_valid(bist_valid[3]),
     .bist_ready(bank_bist_ready[3]),
     .bist_data (bist_data),
     .resp_valid(bank_resp_valid[3]),
