@@ -170,6 +170,16 @@ module rce_tb;
     forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
   end
 
+  // The design's assertions start once the first reset has reached every register: the state before it is
+  // arbitrary, and random in the gate-level runs. The reset passes the top's two-flop synchronizer and the
+  // bank's own register, so six clk edges in reset cover it; the power-on reset lasts 20 cycles.
+  initial begin
+    $assertoff(0, dut);
+    @(posedge clk iff rst_n === 1'b0);
+    repeat (5) @(posedge clk);
+    $asserton(0, dut);
+  end
+
   initial begin
     #(period_ns * WATCHDOG_CYCLES);
     $display("BENCH FAIL watchdog: run still going after %0d cycles", WATCHDOG_CYCLES);
