@@ -5,6 +5,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 4
+BANK_THREADS ?= $(THREADS)
+TOP_THREADS ?= $(THREADS)
 FLOW_HOME ?= /opt/orfs/flow
 export THREADS FLOW_HOME
 
@@ -25,84 +27,86 @@ TOOLS := $(shell $(YOSYS) -V; openroad -version)
 all: bank-place top-place
 
 # Stage stamps
-# A stamp holds the hash of a stage's inputs, the tool versions and THREADS.
+# A stamp holds the hash of a stage's inputs, the tool versions and the
+# level's thread count (BANK_THREADS or TOP_THREADS, THREADS unless set).
 # It is rewritten only when that hash changes, so a stage reruns when the
 # content of its inputs changes, never for a date alone.
 %.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(TOOLS) THREADS=$(THREADS)"; sha256sum $(INPUTS); } | sha256sum > $@.new
+	@{ echo "$(TOOLS) THREADS=$(if $(filter $(BANK)/%,$@),$(BANK_THREADS),$(TOP_THREADS))"; \
+	  sha256sum $(INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Bank
 $(BANK)/.synth.hash: INPUTS = $(RTL) flow/synth.tcl
 $(BANK)/1_synth.v: $(BANK)/.synth.hash
-	LEVEL=rce_bank $(YOSYS) -q -l $(BANK)/1_synth.log -c flow/synth.tcl
+	LEVEL=rce_bank THREADS=$(BANK_THREADS) $(YOSYS) -q -l $(BANK)/1_synth.log -c flow/synth.tcl
 	@sed -n '/Chip area/,$$p;/cells$$/p' $(BANK)/synth_stat.rpt | head -3
 
 $(BANK)/.floorplan.hash: $(BANK)/1_synth.v
 $(BANK)/.floorplan.hash: INPUTS = $(BANK)/1_synth.v flow/kit.tcl flow/floorplan_bank.tcl \
 	flow/pins_bank.tcl flow/scan_swap.tcl
 $(BANK)/2_floorplan.odb: $(BANK)/.floorplan.hash
-	LEVEL=rce_bank $(OPENROAD) flow/floorplan_bank.tcl 2>&1 | tee $(BANK)/2_floorplan.log
+	LEVEL=rce_bank THREADS=$(BANK_THREADS) $(OPENROAD) flow/floorplan_bank.tcl 2>&1 | tee $(BANK)/2_floorplan.log
 
 $(BANK)/.pdn.hash: $(BANK)/2_floorplan.odb
 $(BANK)/.pdn.hash: INPUTS = $(BANK)/2_floorplan.odb flow/kit.tcl flow/pdn_bank.tcl
 $(BANK)/3_pdn.odb: $(BANK)/.pdn.hash
-	LEVEL=rce_bank $(OPENROAD) flow/pdn_bank.tcl 2>&1 | tee $(BANK)/3_pdn.log
+	LEVEL=rce_bank THREADS=$(BANK_THREADS) $(OPENROAD) flow/pdn_bank.tcl 2>&1 | tee $(BANK)/3_pdn.log
 
 $(BANK)/.place.hash: $(BANK)/3_pdn.odb
 $(BANK)/.place.hash: INPUTS = $(BANK)/3_pdn.odb flow/kit.tcl flow/place.tcl flow/image.tcl \
 	constraints/rce_bank.sdc
 $(BANK)/4_place.odb: $(BANK)/.place.hash
-	LEVEL=rce_bank $(OPENROAD) flow/place.tcl 2>&1 | tee $(BANK)/4_place.log
-	LEVEL=rce_bank QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(BANK)/4_place_image.log 2>&1
+	LEVEL=rce_bank THREADS=$(BANK_THREADS) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BANK)/4_place.log
+	LEVEL=rce_bank THREADS=$(BANK_THREADS) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(BANK)/4_place_image.log 2>&1
 
 # Scan chains, stitched by location
 $(BANK)/.scan.hash: $(BANK)/4_place.odb
 $(BANK)/.scan.hash: INPUTS = $(BANK)/4_place.odb flow/kit.tcl flow/scan_stitch.tcl
 $(BANK)/4_1_scan.odb $(BANK)/chains.txt &: $(BANK)/.scan.hash
-	LEVEL=rce_bank $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BANK)/4_1_scan.log
+	LEVEL=rce_bank THREADS=$(BANK_THREADS) $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BANK)/4_1_scan.log
 
 # Clock tree and repair at SS and FF
 $(BANK)/.cts.hash: $(BANK)/4_1_scan.odb
 $(BANK)/.cts.hash: INPUTS = $(BANK)/4_1_scan.odb flow/kit.tcl flow/report.tcl flow/cts.tcl \
 	constraints/rce_bank.sdc
 $(BANK)/5_cts.odb: $(BANK)/.cts.hash
-	LEVEL=rce_bank CORNERS="SS FF" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BANK)/5_cts.log
+	LEVEL=rce_bank THREADS=$(BANK_THREADS) CORNERS="SS FF" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BANK)/5_cts.log
 
 # Global route and repair
 $(BANK)/.grt.hash: $(BANK)/5_cts.odb
 $(BANK)/.grt.hash: INPUTS = $(BANK)/5_cts.odb flow/kit.tcl flow/report.tcl flow/global_route.tcl \
 	constraints/rce_bank.sdc
 $(BANK)/5_1_grt.odb: $(BANK)/.grt.hash
-	LEVEL=rce_bank CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BANK)/5_1_grt.log
+	LEVEL=rce_bank THREADS=$(BANK_THREADS) CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BANK)/5_1_grt.log
 
 # Detailed route
 $(BANK)/.route.hash: $(BANK)/5_1_grt.odb
 $(BANK)/.route.hash: INPUTS = $(BANK)/5_1_grt.odb flow/kit.tcl flow/detail_route.tcl
 $(BANK)/5_2_route.odb: $(BANK)/.route.hash
-	LEVEL=rce_bank $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BANK)/5_2_route.log
+	LEVEL=rce_bank THREADS=$(BANK_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BANK)/5_2_route.log
 
 # Post-route hold repair on extracted parasitics, routed again incrementally
 $(BANK)/.eco.hash: $(BANK)/5_2_route.odb
 $(BANK)/.eco.hash: INPUTS = $(BANK)/5_2_route.odb flow/kit.tcl flow/report.tcl flow/eco_hold.tcl \
 	constraints/rce_bank.sdc
 $(BANK)/5_3_eco.odb: $(BANK)/.eco.hash
-	LEVEL=rce_bank CORNERS="SS FF" $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BANK)/5_3_eco.log
+	LEVEL=rce_bank THREADS=$(BANK_THREADS) CORNERS="SS FF" $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BANK)/5_3_eco.log
 
 # Fill, final database, DEF and GDS
 $(BANK)/.final.hash: $(BANK)/5_3_eco.odb
 $(BANK)/.final.hash: INPUTS = $(BANK)/5_3_eco.odb flow/kit.tcl flow/final.tcl flow/stream.py flow/image.tcl
 $(BANK)/6_final.odb $(BANK)/6_final.def $(BANK)/6_final.gds &: $(BANK)/.final.hash
-	LEVEL=rce_bank $(OPENROAD) flow/final.tcl 2>&1 | tee $(BANK)/6_final.log
+	LEVEL=rce_bank THREADS=$(BANK_THREADS) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BANK)/6_final.log
 	$(KLAYOUT) -rd level=rce_bank 2>&1 | tee $(BANK)/6_stream.log
-	LEVEL=rce_bank STAGE=6_final $(IMAGE) > $(BANK)/6_final_image.log 2>&1
+	LEVEL=rce_bank THREADS=$(BANK_THREADS) STAGE=6_final $(IMAGE) > $(BANK)/6_final_image.log 2>&1
 
 # Final timing on extracted parasitics, a session for each corner
 $(BANK)/6_final_ss_timing.rpt $(BANK)/6_final_ff_timing.rpt &: $(BANK)/6_final.odb flow/kit.tcl flow/report.tcl \
 	flow/timing.tcl constraints/rce_bank.sdc
 	for corner in SS FF; do \
-	  LEVEL=rce_bank CORNER=$$corner $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BANK)/6_final_timing_$$corner.log; \
+	  LEVEL=rce_bank THREADS=$(BANK_THREADS) CORNER=$$corner $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BANK)/6_final_timing_$$corner.log; \
 	done
 
 # Views of the bank for the top
@@ -115,7 +119,7 @@ $(BANK)/.abstract.hash: INPUTS = $(BANK)/$(ABSTRACT_SOURCE).odb flow/kit.tcl flo
 $(BANK)/rce_bank.lef $(BANK)/rce_bank_ss.lib $(BANK)/rce_bank_tt.lib $(BANK)/rce_bank_ff.lib \
 	$(BANK)/rce_bank_ss.latency &: $(BANK)/.abstract.hash
 	for corner in SS TT FF; do \
-	  LEVEL=rce_bank CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/abstract.tcl \
+	  LEVEL=rce_bank THREADS=$(BANK_THREADS) CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/abstract.tcl \
 	    2>&1 | tee $(BANK)/abstract_$$corner.log; \
 	done
 
@@ -135,71 +139,75 @@ bank-abstract: $(BANK)/rce_bank.lef $(BANK)/rce_bank_ss.lib $(BANK)/rce_bank_tt.
 # Top
 $(TOP)/.synth.hash: INPUTS = $(RTL) flow/synth.tcl
 $(TOP)/1_synth.v: $(TOP)/.synth.hash
-	LEVEL=rce_top $(YOSYS) -q -l $(TOP)/1_synth.log -c flow/synth.tcl
+	LEVEL=rce_top THREADS=$(TOP_THREADS) $(YOSYS) -q -l $(TOP)/1_synth.log -c flow/synth.tcl
 	@sed -n '/Chip area/,$$p;/cells$$/p' $(TOP)/synth_stat.rpt | head -3
 
 $(TOP)/.floorplan.hash: $(TOP)/1_synth.v $(BANK)/rce_bank.lef $(BANK)/rce_bank_ss.lib
 $(TOP)/.floorplan.hash: INPUTS = $(TOP)/1_synth.v $(BANK)/rce_bank.lef $(BANK)/rce_bank_ss.lib \
 	flow/kit.tcl flow/floorplan_top.tcl flow/pins_top.tcl flow/scan_swap.tcl
 $(TOP)/2_floorplan.odb: $(TOP)/.floorplan.hash
-	LEVEL=rce_top $(OPENROAD) flow/floorplan_top.tcl 2>&1 | tee $(TOP)/2_floorplan.log
+	LEVEL=rce_top THREADS=$(TOP_THREADS) $(OPENROAD) flow/floorplan_top.tcl 2>&1 | tee $(TOP)/2_floorplan.log
 
 $(TOP)/.pdn.hash: $(TOP)/2_floorplan.odb
 $(TOP)/.pdn.hash: INPUTS = $(TOP)/2_floorplan.odb flow/kit.tcl flow/pdn_top.tcl
 $(TOP)/3_pdn.odb: $(TOP)/.pdn.hash
-	LEVEL=rce_top $(OPENROAD) flow/pdn_top.tcl 2>&1 | tee $(TOP)/3_pdn.log
+	LEVEL=rce_top THREADS=$(TOP_THREADS) $(OPENROAD) flow/pdn_top.tcl 2>&1 | tee $(TOP)/3_pdn.log
 
 $(TOP)/.place.hash: $(TOP)/3_pdn.odb
 $(TOP)/.place.hash: INPUTS = $(TOP)/3_pdn.odb flow/kit.tcl flow/place.tcl flow/image.tcl \
 	constraints/rce_top.sdc
 $(TOP)/4_place.odb: $(TOP)/.place.hash
-	LEVEL=rce_top $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/4_place.log
-	LEVEL=rce_top QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(TOP)/4_place_image.log 2>&1
+	LEVEL=rce_top THREADS=$(TOP_THREADS) $(OPENROAD) flow/place.tcl 2>&1 | tee $(TOP)/4_place.log
+	LEVEL=rce_top THREADS=$(TOP_THREADS) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(TOP)/4_place_image.log 2>&1
 
 # Trial global route of the placed top: overflow and the congestion map
 top-congestion: $(TOP)/4_place.odb
-	LEVEL=rce_top $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(TOP)/congestion_trial.log
+	LEVEL=rce_top THREADS=$(TOP_THREADS) $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(TOP)/congestion_trial.log
 
 $(TOP)/.scan.hash: $(TOP)/4_place.odb
 $(TOP)/.scan.hash: INPUTS = $(TOP)/4_place.odb flow/kit.tcl flow/scan_stitch.tcl
 $(TOP)/4_1_scan.odb $(TOP)/chains.txt &: $(TOP)/.scan.hash
-	LEVEL=rce_top $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(TOP)/4_1_scan.log
+	LEVEL=rce_top THREADS=$(TOP_THREADS) $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(TOP)/4_1_scan.log
 
 $(TOP)/.cts.hash: $(TOP)/4_1_scan.odb $(BANK)/rce_bank_ss.latency
 $(TOP)/.cts.hash: INPUTS = $(TOP)/4_1_scan.odb $(BANK)/rce_bank_ss.latency flow/kit.tcl flow/report.tcl \
 	flow/cts.tcl constraints/rce_top.sdc
 $(TOP)/5_cts.odb: $(TOP)/.cts.hash
-	LEVEL=rce_top CORNERS="SS FF" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TOP)/5_cts.log
+	LEVEL=rce_top THREADS=$(TOP_THREADS) CORNERS="SS FF" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TOP)/5_cts.log
 
 $(TOP)/.grt.hash: $(TOP)/5_cts.odb
 $(TOP)/.grt.hash: INPUTS = $(TOP)/5_cts.odb flow/kit.tcl flow/report.tcl flow/global_route.tcl \
 	constraints/rce_top.sdc
 $(TOP)/5_1_grt.odb: $(TOP)/.grt.hash
-	LEVEL=rce_top CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/5_1_grt.log
+	LEVEL=rce_top THREADS=$(TOP_THREADS) CORNERS="SS FF" $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(TOP)/5_1_grt.log
 
 $(TOP)/.route.hash: $(TOP)/5_1_grt.odb
 $(TOP)/.route.hash: INPUTS = $(TOP)/5_1_grt.odb flow/kit.tcl flow/detail_route.tcl
 $(TOP)/5_2_route.odb: $(TOP)/.route.hash
-	LEVEL=rce_top $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/5_2_route.log
+	LEVEL=rce_top THREADS=$(TOP_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/5_2_route.log
 
+# Post-route repair on extracted parasitics, with only the changed nets routed
+# again. The bank's stage (flow/eco_hold.tcl) still routes every signal net
+# again, as its signed-off database was built so; it takes this stage on its
+# next rebuild.
 $(TOP)/.eco.hash: $(TOP)/5_2_route.odb
-$(TOP)/.eco.hash: INPUTS = $(TOP)/5_2_route.odb flow/kit.tcl flow/report.tcl flow/eco_hold.tcl \
-	constraints/rce_top.sdc
+$(TOP)/.eco.hash: INPUTS = $(TOP)/5_2_route.odb flow/kit.tcl flow/report.tcl flow/eco_route.tcl \
+	flow/extract.tcl constraints/rce_top.sdc
 $(TOP)/5_3_eco.odb: $(TOP)/.eco.hash
-	LEVEL=rce_top CORNERS="SS FF" $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(TOP)/5_3_eco.log
+	LEVEL=rce_top THREADS=$(TOP_THREADS) CORNERS="SS FF" $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(TOP)/5_3_eco.log
 
 $(TOP)/.final.hash: $(TOP)/5_3_eco.odb $(BANK)/6_final.gds
 $(TOP)/.final.hash: INPUTS = $(TOP)/5_3_eco.odb $(BANK)/6_final.gds flow/kit.tcl flow/final.tcl \
 	flow/stream.py flow/image.tcl
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.gds &: $(TOP)/.final.hash
-	LEVEL=rce_top $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/6_final.log
+	LEVEL=rce_top THREADS=$(TOP_THREADS) $(OPENROAD) flow/final.tcl 2>&1 | tee $(TOP)/6_final.log
 	$(KLAYOUT) -rd level=rce_top 2>&1 | tee $(TOP)/6_stream.log
-	LEVEL=rce_top STAGE=6_final $(IMAGE) > $(TOP)/6_final_image.log 2>&1
+	LEVEL=rce_top THREADS=$(TOP_THREADS) STAGE=6_final $(IMAGE) > $(TOP)/6_final_image.log 2>&1
 
 $(TOP)/6_final_ss_timing.rpt $(TOP)/6_final_ff_timing.rpt &: $(TOP)/6_final.odb flow/kit.tcl flow/report.tcl \
 	flow/timing.tcl constraints/rce_top.sdc
 	for corner in SS FF; do \
-	  LEVEL=rce_top CORNER=$$corner $(OPENROAD) flow/timing.tcl 2>&1 | tee $(TOP)/6_final_timing_$$corner.log; \
+	  LEVEL=rce_top THREADS=$(TOP_THREADS) CORNER=$$corner $(OPENROAD) flow/timing.tcl 2>&1 | tee $(TOP)/6_final_timing_$$corner.log; \
 	done
 
 # Bump feed points of the top's grid, for sign-off's IR check
@@ -208,10 +216,10 @@ top-bumps: $(TOP)/3_pdn.odb flow/bumps.py
 
 # Grid-only IR drop of the placed top at its bumps, and its bad case
 top-ir-grid: $(TOP)/4_place.odb $(BANK)/rce_bank_tt.lib signoff/rce_top.bumps.toml
-	LEVEL=rce_top $(OPENROAD) flow/ir_grid.tcl 2>&1 | tee $(TOP)/ir_grid.log
+	LEVEL=rce_top THREADS=$(TOP_THREADS) $(OPENROAD) flow/ir_grid.tcl 2>&1 | tee $(TOP)/ir_grid.log
 
 top-ir-grid-bad: $(TOP)/4_place.odb $(BANK)/rce_bank_tt.lib
-	! LEVEL=rce_top BUMPS=tests/cases/ir_grid_corner_bumps.toml $(OPENROAD) flow/ir_grid.tcl \
+	! LEVEL=rce_top THREADS=$(TOP_THREADS) BUMPS=tests/cases/ir_grid_corner_bumps.toml $(OPENROAD) flow/ir_grid.tcl \
 		2>&1 | tee $(TOP)/ir_grid_bad.log
 	grep -q '^CHECK ir_grid FAIL VDD=' $(TOP)/ir_grid_bad.log
 
@@ -239,19 +247,19 @@ $(BANK)/views/rce_bank.spef: $(BANK)/6_final.odb $(BANK)/6_final.gds $(BANK)/rce
 	cp $(BANK)/6_final.gds $(BANK)/views/rce_bank.gds
 	cp $(BANK)/rce_bank.lef $(BANK)/rce_bank_ss.lib $(BANK)/rce_bank_tt.lib $(BANK)/rce_bank_ff.lib $(BANK)/views/
 	for mode in shift mbist func; do \
-	  LEVEL=rce_bank SDC_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(BANK)/views/views_$$mode.log; \
+	  LEVEL=rce_bank THREADS=$(BANK_THREADS) SDC_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(BANK)/views/views_$$mode.log; \
 	done
 
 $(TOP)/views/rce_top.spef: $(TOP)/6_final.odb $(TOP)/6_final.gds flow/abstract.tcl flow/views.tcl
 	mkdir -p $(TOP)/views
 	cp $(TOP)/6_final.gds $(TOP)/views/rce_top.gds
 	for corner in SS TT FF; do \
-	  LEVEL=rce_top CORNER=$$corner ABSTRACT_SOURCE=6_final $(OPENROAD) flow/abstract.tcl \
+	  LEVEL=rce_top THREADS=$(TOP_THREADS) CORNER=$$corner ABSTRACT_SOURCE=6_final $(OPENROAD) flow/abstract.tcl \
 	    2>&1 | tee $(TOP)/abstract_$$corner.log; \
 	done
 	cp $(TOP)/rce_top.lef $(TOP)/rce_top_ss.lib $(TOP)/rce_top_tt.lib $(TOP)/rce_top_ff.lib $(TOP)/views/
 	for mode in shift mbist func; do \
-	  LEVEL=rce_top SDC_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(TOP)/views/views_$$mode.log; \
+	  LEVEL=rce_top THREADS=$(TOP_THREADS) SDC_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(TOP)/views/views_$$mode.log; \
 	done
 
 # CI: the bank through placement, then its floorplan and constraint checks
@@ -267,13 +275,13 @@ check-bank check-top: check-%: build/rce_%/4_place.odb
 
 # Each check must fail on its bad case
 check-floorplan-bad: $(BANK)/4_place.odb
-	! LEVEL=rce_bank CHECK_CASE=tests/cases/floorplan_bad.tcl $(OPENROAD) flow/check_floorplan.tcl \
+	! LEVEL=rce_bank THREADS=$(BANK_THREADS) CHECK_CASE=tests/cases/floorplan_bad.tcl $(OPENROAD) flow/check_floorplan.tcl \
 		2>&1 | tee $(BANK)/check_floorplan_bad.log
 	grep -q '^FAIL bank/tag_orient' $(BANK)/check_floorplan_bad.log
 	grep -q '^FAIL bank/pin_side' $(BANK)/check_floorplan_bad.log
 
 check-sdc-bad: $(BANK)/4_place.odb
-	! LEVEL=rce_bank SDC_MODE=func SDC_EXTRA=tests/cases/sdc_bad.sdc $(OPENROAD) flow/check_sdc.tcl \
+	! LEVEL=rce_bank THREADS=$(BANK_THREADS) SDC_MODE=func SDC_EXTRA=tests/cases/sdc_bad.sdc $(OPENROAD) flow/check_sdc.tcl \
 		2>&1 | tee $(BANK)/check_sdc_bad.log
 	grep -q '^FAIL sdc/func' $(BANK)/check_sdc_bad.log
 	grep -q '^FAIL constrained/func' $(BANK)/check_sdc_bad.log

@@ -1,0 +1,243 @@
+# Post-route setup, slew, capacitance and hold repair on extracted parasitics,
+# with only the changed nets routed again
+source flow/kit.tcl
+source flow/report.tcl
+read_db $out/5_2_route.odb
+set ::sdc_test_free 1
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set top_layer [dict get {rce_bank M6 rce_top M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG*}
+set block [ord::get_db_block]
+
+# Extraction runs in a session of its own (flow/extract.tcl), since it drops
+# the router's patches from the database that it reads, and this session
+# keeps every wire that the repair does not touch. Without a repair the
+# routed database is kept as it is.
+set env(EXTRACT_DB) $out/5_2_route.odb
+set env(EXTRACT_SPEF) $out/5_2_route.spef
+exec openroad -no_splash -exit flow/extract.tcl >& $out/5_3_eco_extract.log
+foreach corner_name [sta::scenes] {
+  read_spef -corner $corner_name $out/5_2_route.spef
+}
+report_stage 5_3_eco_before_repair
+
+# Clock leaf nets that the tree builder spread too far
+# Sign-off limits the slew at clock pins (60 ps at TT). The tree builder
+# leaves some leaf nets with sinks up to 100 um apart, where the wire alone
+# breaks that limit. Each clock net with a sink over the limit at the slow
+# corner, which is slower than TT, gets its sinks grouped on a 25 um grid and
+# each group a buffer at its centre. Setup and hold repair below then see the
+# new clock arrivals.
+set clock_slew_limit 60
+set clock_group_pitch 25.0
+set clock_nets [dict create]
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $clock_slew_limit} {
+    set net [get_nets -of_objects $pin]
+    dict set clock_nets [get_full_name $net] $net
+  }
+}
+
+# Only a real miss starts a round, since each one reroutes. Detailed
+# routing can push a long net past the slew limit that global route left it
+# under, and it took 36 ps of setup from the top, so setup and electrical
+# misses count as well as hold.
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "eco_route: worst setup slack [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps,\
+$slew_violations slew and $cap_violations capacitance violations"
+if {[dict size $clock_nets] == 0 && $setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $cap_violations == 0} {
+  puts "eco_route: no repair"
+  file copy -force $out/5_2_route.odb $out/5_3_eco.odb
+  exit
+}
+
+# Each cell's master and place, and each signal net's pins, before repair
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+set connected [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connected [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+
+# Clock leaf nets, grouped
+set clock_buffers 0
+foreach {name net} $clock_nets {
+  set groups [dict create]
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set key "[expr {int($x / $clock_group_pitch)}],[expr {int($y / $clock_group_pitch)}]"
+    dict lappend groups $key [list $pin $x $y]
+  }
+  foreach {key members} $groups {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign $member pin x y
+      lappend pins $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    incr clock_buffers
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+      -buffer_name eco_clock$clock_buffers -net_name eco_clock_net$clock_buffers \
+      -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  }
+  puts "eco_route: clock net $name split into [dict size $groups] groups"
+}
+puts "eco_route: $clock_buffers clock buffers on [dict size $clock_nets] nets with a clock pin over\
+$clock_slew_limit ps"
+
+# Slew and capacitance repair
+# repair_design sizes from its own wire estimate, which reads these nets as
+# clean, so each net with a violating pin gets a buffer beside its driver.
+if {$slew_violations > 0 || $cap_violations > 0} {
+  set report $out/5_3_eco_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set nets [dict create]
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      set net [get_nets -of_objects [get_pins $pin_name]]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  close $handle
+  if {[dict size $nets] == 0} {
+    error "eco_route: no violating pin read from $report"
+  }
+  set count 0
+  foreach {name net} $nets {
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      error "eco_route: net $name has no single driving pin"
+    }
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+    incr count
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net \
+      -buffer_name eco_drive$count -net_name eco_drive_net$count \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts "eco_route: $name buffered after [get_full_name $driver]"
+  }
+}
+
+# Setup repair
+# The margin covers the small change that the second detailed route makes
+# to nets that repair did not touch.
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+}
+
+# Hold repair to the same margin as before routing
+set hold_margin {rce_bank 10 rce_top 4}
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin [dict get $hold_margin $level] -max_buffer_percent 40
+}
+
+# Existing cells are held in place, so only new and resized ones move.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+      && [lindex [dict get $placed $name] 0] eq [$inst getMaster]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+if {$level eq "rce_top"} {
+  detailed_placement -max_displacement {150 150}
+} else {
+  detailed_placement
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Only the changed nets are torn up: those on a new, moved or resized cell,
+# and those whose pins changed (new nets, buffered nets, swapped pins). The
+# router keeps every other wire.
+set torn [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set torn [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $torn $name]} {
+    continue
+  }
+  if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
+    dict set torn $name $net
+  }
+}
+foreach {name net} $torn {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_route: $changed new, moved or resized cells, [dict size $torn] nets routed again"
+global_route -end_incremental -congestion_report_file $out/5_3_congestion.rpt
+
+detailed_route \
+  -output_drc $out/5_3_eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  error "eco_route: $unrouted nets are not routed"
+}
+global_connect
+write_db $out/5_3_eco.odb
+
+read_extracted_parasitics $out/5_3_eco.spef
+report_stage 5_3_eco
