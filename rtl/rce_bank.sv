@@ -421,16 +421,19 @@ module rce_bank
     .bist_error      (bist_error)
   );
 
+  // The checks hold outside reset. The reset port gates them as well as its registered copy, because that copy
+  // holds its power-up value until the first clock edge in reset.
+
   // assertions: read and write never meet on a macro, one op accepted at a time
   always @(posedge clk) begin
     if (core_rst_n) begin
       for (int k = 0; k < 4; k++) begin
-        assert (!(tag_read[k] && tag_we[k]))
+        assert (!rst_n || !(tag_read[k] && tag_we[k]))
           else $error("rce_bank: read and write on tag macro %0d in one cycle", k);
       end
-      assert (!(plru_read && plru_we))
+      assert (!rst_n || !(plru_read && plru_we))
         else $error("rce_bank: read and write on the PLRU macro in one cycle");
-      assert (!(req_valid && req_ready && bist_valid && bist_ready))
+      assert (!rst_n || !(req_valid && req_ready && bist_valid && bist_ready))
         else $error("rce_bank: request and BIST step accepted in one cycle");
     end
   end
@@ -458,11 +461,11 @@ module rce_bank
 
   always @(posedge clk) begin
     if (!clear && b0_valid) begin
-      assert (age_b0 < 4'd8)
+      assert (!rst_n || !core_rst_n || age_b0 < 4'd8)
         else $error("rce_bank: op waits %0d cycles in the input register", age_b0);
     end
     if (!clear && b5_valid) begin
-      assert (age_b5 <= 4'd8)
+      assert (!rst_n || !core_rst_n || age_b5 <= 4'd8)
         else $error("rce_bank: op reaches the response register after %0d cycles", age_b5);
     end
   end
