@@ -30,7 +30,7 @@ iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb \
   tb/models/*.v "$out/fakeram_256x128.v" $rtl \
   > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; fail "Icarus could not compile the design"; }
 
-vvp -n "$out/four_state.vvp" +sram_x > "$out/four_state.log" 2>&1
+vvp -n "$out/four_state.vvp" > "$out/four_state.log" 2>&1
 grep -v '^VCD\|\$finish' "$out/four_state.log"
 grep -q '^CHECK four_state PASS' "$out/four_state.log" && exit 0
 grep -q '^CHECK four_state' "$out/four_state.log" || echo "CHECK four_state FAIL not-run 0"

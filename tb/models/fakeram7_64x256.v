@@ -18,22 +18,6 @@ module fakeram7_64x256 (
   reg [255:0] mem [0:63];
 
   integer i;
-  integer k;
-  integer seed;
-  integer w;
-
-  // The array powers up with arbitrary content, as an SRAM does, so the bench sees only what the
-  // design's initialization writes. The content comes from a generator of its own, so the bench's
-  // stimulus draws stay as they are. +sram_x leaves it unknown instead, for four-state runs.
-  initial begin
-    if (!$test$plusargs("sram_x")) begin
-      seed = 32'h5EED_6400;
-      for (k = 0; k < 64; k = k + 1) begin
-        for (w = 0; w < 8; w = w + 1)
-          mem[k][w * 32 +: 32] = $random(seed);
-      end
-    end
-  end
 
   always @(posedge clk) begin
     if (ce_in) begin
