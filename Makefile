@@ -7,6 +7,9 @@ SHELL := /bin/bash
 THREADS ?= 4
 BANK_THREADS ?= $(THREADS)
 TOP_THREADS ?= $(THREADS)
+# TOP_ECO=skip keeps the routed top as the router left it, without the
+# post-route stage and its second detailed route; the stage's stamp records it.
+TOP_ECO ?= route
 FLOW_HOME ?= /opt/orfs/flow
 export THREADS FLOW_HOME
 
@@ -33,7 +36,8 @@ all: bank-place top-place
 # content of its inputs changes, never for a date alone.
 %.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(TOOLS) THREADS=$(if $(filter $(BANK)/%,$@),$(BANK_THREADS),$(TOP_THREADS))"; \
+	@{ echo "$(TOOLS) THREADS=$(if $(filter $(BANK)/%,$@),$(BANK_THREADS),$(TOP_THREADS))$(if \
+	  $(filter $(TOP)/.eco.hash,$@),$(if $(filter skip,$(TOP_ECO)), TOP_ECO=skip))"; \
 	  sha256sum $(INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -194,7 +198,12 @@ $(TOP)/.eco.hash: $(TOP)/5_2_route.odb
 $(TOP)/.eco.hash: INPUTS = $(TOP)/5_2_route.odb flow/kit.tcl flow/report.tcl flow/eco_route.tcl \
 	flow/extract.tcl constraints/rce_top.sdc
 $(TOP)/5_3_eco.odb: $(TOP)/.eco.hash
-	LEVEL=rce_top THREADS=$(TOP_THREADS) CORNERS="SS FF" $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(TOP)/5_3_eco.log
+	if [ "$(TOP_ECO)" = skip ]; then \
+	  cp $(TOP)/5_2_route.odb $@; \
+	  echo "eco: skipped (TOP_ECO=skip), the routed database is kept as it is" | tee $(TOP)/5_3_eco.log; \
+	else \
+	  LEVEL=rce_top THREADS=$(TOP_THREADS) CORNERS="SS FF" $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(TOP)/5_3_eco.log; \
+	fi
 
 $(TOP)/.final.hash: $(TOP)/5_3_eco.odb $(BANK)/6_final.gds
 $(TOP)/.final.hash: INPUTS = $(TOP)/5_3_eco.odb $(BANK)/6_final.gds flow/kit.tcl flow/final.tcl \
