@@ -985,7 +985,11 @@ MBIST
 ``rce_mbist`` runs March C- on all 22 macros, with the elements up(w0),
 up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0). Bank macros are tested
 through the bank pipeline as BIST ops, all four banks in lock-step, with one way
-select per cycle as for any other op. A BIST step reads all four tag macros at
+select per cycle as for any other op. Each bank's ``bist_valid`` comes from a
+register of its own, which holds the step until that bank takes it, and the next
+step waits until all four have taken it; no ``bist_valid`` depends on a bank's
+``bist_ready`` in the same cycle, since it opens the bank's root clock gate. The
+stream's step strobe is registered too. A BIST step reads all four tag macros at
 one address and, below address 64, the PLRU row. It compares every bit with the
 expected all-0 or all-1 word in B3 and writes the next value at B4. The two
 stream macros are tested in parallel, one row per step.

@@ -372,6 +372,61 @@ clocks are ideal, so hold figures before routing say little.
      - 0 router violations; sign-off DRC passes
      - 2,339 um2 cells, IR 0.308% / 0.322%
      - 56.28%
+   * - eco trial on route-4
+     - 5ecc470 post-route stage on route-4's routed top, scratch build, 6 threads
+     - rce_top
+     - post-route repair and the router's first pass over changed nets; stopped in its second pass
+     - -0.039 before
+     - -1.892 before
+     - -0.014 FF before
+     - n/a
+     - 4,645 after the first pass (route-4: 14,796)
+     - 780 changed cells, 1,592 nets torn up, 36 clock buffers
+     - n/a
+   * - bank power draws
+     - bank route-4 database, bench models of e55a9ba and 9e9ec2a
+     - rce_bank
+     - ``signoff run --only power`` with each SRAM model changed alone and both as before
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24.63 / 24.67 / 19.465 mW at peak
+     - n/a
+   * - bank sign-off
+     - 986ca16, the project's build (bank route-4 layout, same netlist)
+     - rce_bank
+     - whole sign-off with --record: SIGNOFF PASS, 27 checks
+     - +0.038
+     - 0
+     - +0.020 SS / +0.003 FF
+     - 0
+     - sign-off DRC passes
+     - IR 0.308% / 0.322%, 19.47 mW
+     - 56.28%
+   * - route-5
+     - RTL of 05e82b7, flow of a4137f0, make, 8 threads on the bank above; TOP_ECO=skip
+     - rce_top
+     - synthesis to GDS and views; whole sign-off with --record: SIGNOFF FAIL, 22 pass
+     - -0.087
+     - -3.259
+     - +0.001 SS / -0.005 FF
+     - 0 after 19 extra iterations
+     - 2 router violations after 57 iterations (one M6 short)
+     - 6,745 hold buffers at the tree; 10 slew, 198 clock slew violations
+     - 85.9% with banks
+   * - route-5 E
+     - a4137f0 post-route stage on route-5's routed top, scratch build, 6 threads
+     - rce_top
+     - post-route repair; stopped at 10% of the router's first pass
+     - -0.088 before
+     - -3.304 before
+     - -0.005 FF before, +0.004 estimated after
+     - n/a
+     - not finished
+     - 71 clock buffers on 28 nets, 357 hold buffers, 75 resized; 1,011 nets torn up
+     - n/a
 
 Records:
 
@@ -386,3 +441,5 @@ Records:
 * fourth-routing: the top routed in detail, its first whole sign-off run,
   flat timing and power ratios, and the bank's PLRU macro grid.
 * mutants: the mutant survivors at both levels.
+* fifth-routing: both levels from one commit (route-5), the MBIST step,
+  the top's post-route stage trials and the sign-off runs of both levels.

@@ -27,3 +27,32 @@ rce_bank,setup_slack_ns,0.037727
 rce_bank,synth_cells,9521
 rce_bank,timed_endpoints,21465
 rce_bank,wire_length_um,134273
+rce_top,bench_case6_train_drops,180
+rce_top,bench_cycles,3000
+rce_top,bench_four_namespace_freads,10
+rce_top,bench_fullrate_end_ns,7063
+rce_top,bench_fullrate_start_ns,1503
+rce_top,bench_idle_end_ns,3760
+rce_top,bench_idle_start_ns,424
+rce_top,bench_lookups_per_kcycle,997
+rce_top,bench_peak_end_ns,4015
+rce_top,bench_peak_start_ns,679
+rce_top,bench_quarter_end_ns,5951
+rce_top,bench_quarter_lookups_per_kcycle,250
+rce_top,bench_quarter_start_ns,1503
+rce_top,bench_sequential_end_ns,7657
+rce_top,bench_sequential_start_ns,2097
+rce_top,bench_train_drops,175
+rce_top,cell_area_um2,6372.39
+rce_top,core_area_um2,80584.1
+rce_top,die_area_um2,81823.5
+rce_top,excepted_endpoints,3162
+rce_top,exceptions,13
+rce_top,hold_slack_ns,-0.004939
+rce_top,max_delays_ns,13.611
+rce_top,period_ns,1.111
+rce_top,power_mw,89.3934
+rce_top,setup_slack_ns,-0.086788
+rce_top,synth_cells,30347
+rce_top,timed_endpoints,56152
+rce_top,wire_length_um,410510

@@ -8,18 +8,22 @@ speculative flash reads, AHB-Lite registers and an MBIST controller for its 22
 SRAMs. It is built in ASAP7 at 900 MHz as four copies of one hardened partition
 (`rce_bank`) around a shared top (`rce_top`).
 
-<img src="runs/rce_top_route4.png" alt="routed top, route-4" width="240"> <img src="runs/rce_bank_route4.png" alt="routed bank, route-4" width="240">
+<img src="runs/rce_top_route5.png" alt="routed top, route-5" width="240"> <img src="runs/rce_bank_route4.png" alt="routed bank, route-4" width="240">
 
-The design is **not signed off**. Both levels are routed to GDS. With the
-PLRU macro grid and post-route stage of d2359c7, the bank's whole `signoff
-run` gives SIGNOFF PASS (bank route-4, a trial build on the RTL of ee7f4cc).
-The top routes clean (route-4), and its first whole `signoff run` (trial R, the
-routed top without the post-route stage) passes IR, LVS, DRC, equivalence,
-power, coverage, mutants and the constraint checks, and fails on setup
-(-38.5 ps), hold (-14.1 ps at FF), signal and clock slew and port skew. The post-route stage
-now repairs setup and slew as well as hold; its run on the top was not
-finished. Flat timing across both levels misses setup by 89 ps on the MBIST
-step into the banks' root gates, and skew is 194 ps against 100 ps.
+The design is **not signed off**. Both levels now come from one commit: the
+bank's layout (bank route-4) is built from the netlist that the final RTL
+synthesizes byte for byte, and its whole `signoff run` in the project's
+build gives SIGNOFF PASS at 986ca16. The top (route-5) was built by `make`
+on that bank's views through detailed routing, fill, GDS and views, without
+the post-route stage (`TOP_ECO=skip`). Its whole `signoff run` (route-5,
+a4137f0) passes 22 checks, among them DRC, IR (1.52% / 1.38% against 2.0%),
+equivalence, gate-level simulation (22 of 22), crossings, port skew and
+levels, and ends in SIGNOFF FAIL. It fails on one short left by the router
+beside bank 1 (routing, LVS), setup (-86.8 ps at SS from `resp_ready`), hold (-4.9 ps at
+FF), signal and clock slew, and the top's mutant score (83.3%). The MBIST
+step now leaves flops, and the 89 ps flat miss on it is gone; flat timing
+still misses setup (-221.2 ps on scan inputs timed in functional mode,
+-93.6 ps on the first functional path) and skew (237.9 ps).
 
 ## Targets and results
 
@@ -29,24 +33,24 @@ typical-only, so every power and IR figure here is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank +37.7 ps (SS), +88.1 ps (TT), +113.0 ps (FF) after extraction; top -38.5 ps at SS on 171 endpoints after routing, +10.3 ps estimated after post-route repair (reroute not finished); flat -89.1 ps | bank: bank route-4 sign-off; top: trial R sign-off (route-4, ee7f4cc layout); repair: route-4 E (d2359c7); flat: trial R |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank +19.7 ps (SS), +2.6 ps (FF) in every mode; top -2.8 ps (SS), -14.1 ps (FF, 41 endpoints) after routing, +4.0 ps estimated after post-route repair | bank route-4 sign-off; trial R sign-off; route-4 E |
-| Port budgets, modes func/shift/mbist | as the limits files | bank: sdc, constrained, exceptions and clocks pass, port skew 23 ps; top: sdc, constrained and exceptions pass, port skew 67.7 ps against 55.6 ps on the `resp_data` registers | bank route-4 sign-off; trial R sign-off |
-| Utilization of the routed bank | 56% | 56.29% (route-3), 56.28% (route-4) | route-3 sign-off (be1720b); bank route-4 |
-| Top channels | <= 10 um | 8.088 um, spine 75.06 um | trial-2 (d4f8881) |
-| Spine global route (plan review R11) | no overflow | 0 after 13 extra router iterations; detailed route clean after 22 iterations | route-4 (ee7f4cc) |
-| Vt mix | SLVT <= 25% of cells | 10.2% routed bank, 6.7% placed top | `checks/vt_mix.sh` at 4bd3cdb on route-3 (bank final, top stitched placement) |
-| Clock skew | <= 100 ps across both levels | bank 55 ps (sign-off); flat 194.4 ps (SS) and 131.3 ps (FF) on clk, 71.1 / 54.3 ps on hclk | bank route-4 sign-off; `make check-flat_timing` on trial R |
-| Flops behind clock gates | >= 90% | 99.7% bank, 99.3% top, 99.5% whole | `checks/gated_flops.sh` at 4bd3cdb on route-3 |
-| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 11.5% / 47.0% (fails) on the final netlists with extracted parasitics | `checks/power.sh` on trial R with the route-3 bank |
+| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank +37.7 ps (SS), +88.1 ps (TT), +113.0 ps (FF) after extraction; top -86.8 ps at SS on 166 endpoints, TNS -3.26 ns, without the post-route stage; flat -221.2 ps (scan inputs in functional mode), -93.6 ps on the first functional path | bank: sign-off at 986ca16 (bank route-4 layout); top: route-5 sign-off (a4137f0); flat: `checks/flat_timing.sh` on route-5 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank +19.7 ps (SS), +2.6 ps (FF) in every mode; top -4.9 ps at FF on 29 endpoints, -0.7 ps at TT on 1; flat -6.5 ps at FF | bank sign-off at 986ca16; route-5 sign-off; flat timing on route-5 |
+| Port budgets, modes func/shift/mbist | as the limits files | bank: sdc, constrained, exceptions and clocks pass, port skew 22.7 ps; top: sdc, constrained and exceptions pass, port skew within 55.6 ps at every corner | bank sign-off at 986ca16; route-5 sign-off |
+| Utilization of the routed bank | 56% | 56.28% (sign-off), 56.3% (own check) | bank sign-off at 986ca16; `checks/utilization.sh` on route-5 |
+| Top channels | <= 10 um | 8.088 um, spine 75.06 um | `checks/utilization.sh` on route-5 |
+| Spine global route (plan review R11) | no overflow | 0 after 19 extra router iterations; detailed route left 2 violations (one short) after 57 iterations | route-5 (a4137f0 flow, 05e82b7 RTL) |
+| Vt mix | SLVT <= 25% of cells | 10.2% bank, 6.6% top | `checks/vt_mix.sh` on route-5 |
+| Clock skew | <= 100 ps across both levels | bank 55 ps (sign-off); flat 237.9 ps (SS) and 163.7 ps (FF) on clk, 62.2 / 56.0 ps on hclk | bank sign-off; `checks/flat_timing.sh` on route-5 |
+| Flops behind clock gates | >= 90% | 99.7% bank, 99.3% top, 99.5% whole | `checks/gated_flops.sh` on route-5 |
+| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 11.4% / 47.3% (fails) on the final netlists with extracted parasitics | `checks/power.sh` on route-5 |
 | No macro enabled in an idle cycle | none | none of the 22 in the idle run's window | `make check-macro_idle` (4c11b81) |
-| Static IR drop | 0.4% bank, 2.0% top at peak | bank 0.543% VDD, 0.559% VSS (route-3, fails), 0.308% / 0.322% with the PLRU macro grid (route-4); top 1.52% VDD, 1.38% VSS | route-3 sign-off (be1720b); bank route-4 (d2359c7 grid); trial R sign-off |
-| Scan | 20 chains shift with the right length | all 20 | `checks/scan_shift.sh` at 4bd3cdb on route-3 |
-| Throughput, evenly hashed lookups | >= 990 per 1000 cycles | fullrate 997, sequential 1000 | bench at acd7853 |
-| Mutants | 85% of 30, 70% of 20 | both levels pass (the top's known equivalent survivor can time out under load: `runs/mutants.rst`) | `make ci-bench` at acd7853 |
+| Static IR drop | 0.4% bank, 2.0% top at peak | bank 0.308% VDD, 0.322% VSS; top 1.52% VDD, 1.38% VSS at 89.4 mW | bank sign-off at 986ca16; route-5 sign-off |
+| Scan | 20 chains shift with the right length | all 20 | `checks/scan_shift.sh` on route-5 |
+| Throughput, evenly hashed lookups | >= 990 per 1000 cycles | fullrate 997 (sequential 1000 at acd7853) | bank sign-off at 986ca16 (bench figure) |
+| Mutants | 85% of 30, 70% of 20 | bank passes; top 25 of 30 (83.3%), every survivor argued unobservable at the ports in `signoff/pending` | `make ci-bench` at b989d00; route-5 sign-off |
 | Murphi models | no failure | messages 77,336 states, pipeline 8,785,652 states, both pass | `make model` at 10f2db1 |
-| Coverage | 90% of lines and branches | passes at both levels | `make ci-bench` at acd7853; trial R sign-off |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 26 checks (route-4; route-3 failed only ir); top: SIGNOFF FAIL, 21 checks pass, structure, crossings and gatesim pass since, slack, electrical, clocks, levels and record on the pending list | bank route-4 (d2359c7 scripts, ee7f4cc RTL); trial R (`runs/fourth-routing.rst`) |
+| Coverage | 90% of lines and branches | passes at both levels | bank sign-off at 986ca16; route-5 sign-off |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL, 22 checks pass; routing and LVS (one short), slack, electrical, clock slew and mutants fail, each in `signoff/pending`; levels and record failed only on rows that the pass had cleared, now removed | bank at 986ca16; route-5 at a4137f0 (`runs/fifth-routing.rst`) |
 
 ## What is closed and what is open
 
@@ -59,49 +63,59 @@ Closed:
   `PFT_ENTRIES` = 48. The testbench's eleven runs pass at both levels, the
   throughput goal is met, and the Python model replays every bench log. The
   Murphi models pass.
+* The MBIST step leaves flops (05e82b7): each bank's `bist_valid` comes from a
+  register that holds the step until that bank takes it. Flat timing no
+  longer shows the 89 ps loop through the banks' root gates.
 * Scan: four chains in each bank and four in the top, stitched by location,
-  all 20 shifting with the right length and polarity.
-* The bank, routed to GDS: every sign-off check passes (bank route-4: the
-  scripts of d2359c7 on the RTL of ee7f4cc, in a trial build), with the PLRU
-  macro grid that takes IR drop to 0.31% / 0.32% against 0.4%. Its views are
-  built by `make bank-views`.
-* The top, routed in detail without a violation (route-4, ee7f4cc), to GDS
-  and views (trial R). Sign-off on trial R passes its DRC, LVS, equivalence,
-  grid, routing, placement, power, IR, coverage, bench, mutants, RTL and
-  constraint checks; the crossings and unread AHB inputs are listed in its
-  configuration (822363c), and its gate-level simulation passes once the
-  banks' assertions wait for reset (ca846a6), each shown on the same database.
-* The top's IR drop at the peak workload, 1.52% / 1.38% against 2.0%
-  (trial R sign-off).
+  all 20 shifting with the right length and polarity (route-5).
+* Both levels from one commit. The bank, routed to GDS, signs off whole in
+  the project's build (SIGNOFF PASS, 27 checks, 986ca16); its netlist is the
+  one bank route-4 was built from, byte for byte, and `make` keeps that layout.
+  Its views are built by `make bank-views`.
+* The top, built by `make` on those views through GDS and views (route-5,
+  `TOP_ECO=skip`), and its whole `signoff run` with `--record`: 22 checks
+  pass, DRC, IR, LVS apart from the short, equivalence, gate-level
+  simulation, crossings, port skew and levels among them (the bank's whole
+  run at this RTL and GDS passes).
+* The top's post-route stage (`flow/eco_route.tcl`) extracts in a session of
+  its own and tears up only the changed nets, and splits spread clock leaf
+  nets; the bank keeps `flow/eco_hold.tcl`, with which its signed-off layout
+  was built, until its next rebuild.
 
 Open:
 
-* Top setup and hold after routing (-38.5 ps, -14.1 ps) and 72 signal-slew
-  misses. The post-route stage now repairs all three (+10.3 ps setup and
-  +4.0 ps hold before its reroute), but it reroutes every net, which takes
-  about two hours at the top, and that run was not finished.
-* Top clock slew, 180 ps against 60 ps at TT on 140 clock pins (stream row
-  buffers and stage 1 registers, hclk registers), and port skew, 67.7 ps
-  against 55.6 ps on the `resp_data` registers.
-* Flat timing: -89.1 ps from the banks' `bist_ready` through the MBIST step
-  into every bank's `bist_valid`, which enables its root clock gate. The
-  step is combinational, where the root gate needs a flop; registering it is
-  an RTL change. Response paths from the banks miss by 87 ps flat against
-  33 ps at the top alone. Skew across both levels is 194 ps.
-* Quarter-load power is 47.0% of full load against 40%: the top's clock runs
-  at quarter load almost as long as at full load (2.18 mW of clock power
-  against 2.57 mW).
-* The bank's IR fix (d2359c7) and the assertion change (ca846a6) are not yet
-  in the main build: the top was routed on the route-3 bank, and the bank
-  changes its netlist with ca846a6, so both levels run again in the next pass.
-* RTL freeze is not declared: the MBIST step and the quarter-load gating call
-  for RTL changes.
-* The top's own logic is 29,988 cells in route-4's synthesis (ee7f4cc)
-  against the 17,000 estimate; sign-off's size check passes.
+* The top's short: detailed routing of route-5 ended at its iteration limit
+  with 2 violations, one M6 short between `net13623` and VDD beside bank 1
+  (routing and LVS fail).
+* Top setup -86.8 ps at SS (166 endpoints), from `resp_ready` through a
+  BUFx2 that hold repair put on the port net at the tree stage; hold -4.9 ps
+  at FF; 10 signal-slew misses (worst 598 ps) and clock slew 184.6 ps against
+  60 ps at TT on 198 clock pins. The post-route stage repairs them (route-5 E:
+  71 clock buffers, 357 hold buffers, 75 cells resized), but its second
+  detailed route at the top was not run to its end in this pass.
+* Flat timing: setup -221.2 ps on scan inputs into the banks' first chain
+  flops, timed at the core clock in functional mode (the top alone, on the
+  bank's view, shows no such miss; not examined), -93.6 ps on `resp_ready`;
+  hold -6.5 ps; skew 237.9 ps at SS.
+* Quarter-load power is 47.3% of full load against 40%: the top's clock
+  power falls only from 2.68 to 2.30 mW at quarter rate, as its root gate
+  stays open. This needs an RTL change in the top's gating.
+* The top's mutant score, 83.3% against 85%: the draw moved with the MBIST
+  change, and the five survivors change only power or nothing that the
+  ports show (`signoff/pending`).
+* RTL freeze is not declared: the quarter-load gating calls for an RTL change.
+* Weaknesses noticed: the peak run's power depends on the bench's random
+  draw (the bank read 24.6 mW instead of 19.5 mW on another draw, and IR
+  0.46% against 0.4%); the flow's stage summaries print the first path
+  group's slack as "setup WNS", not the worst (`flow/report.tcl`); the top's
+  synthesis names twelve nets of the root-enable cone in an order that
+  changes between runs, so its stamps can move while its netlist does not;
+  the top's own logic is about 30,000 cells against the 17,000 estimate
+  (sign-off's size check passes).
 * Noticed and left: the six-line block that arms assertions after the first
-  reset now stands in seven RTL modules (simulation only, one per module),
-  and flow/cts.tcl walks up a chain of clock buffers in two places (leaf trim
-  and gate trim).
+  reset stands in six RTL modules of the top (simulation only, one per
+  module), and flow/cts.tcl walks up a chain of clock buffers in two places
+  (leaf trim and gate trim).
 
 ## Layout
 
