@@ -201,6 +201,15 @@ Top, route-5 at a4137f0 (``signoff run signoff/rce_top.toml --record -j 6``,
    * - levels, record
      - the bank's run says PASS and 29 figures were written; both failed only on their pending rows from route-4, now removed
 
+Run again at 7145ef4 (``signoff run signoff/rce_top.toml -j 10``, 20
+minutes) with signoff/pending brought up to date, the top ends in SIGNOFF
+OPEN: 24 checks pass, levels and record among them (31 figures within 2% of
+the recorded run), and mutants, routing, lvs, slack, clocks and electrical
+are open, each on its pending row::
+
+   SIGNOFF OPEN rce_top (not signed off): 24 passed; open: mutants, routing, lvs, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
 The top's die is 254.664 x 321.3 um (81,823.5 um2), its cell area 6,372 um2
 beside 62,758 um2 of macros and banks.
 

@@ -408,7 +408,7 @@ clocks are ideal, so hold figures before routing say little.
    * - route-5
      - RTL of 05e82b7, flow of a4137f0, make, 8 threads on the bank above; TOP_ECO=skip
      - rce_top
-     - synthesis to GDS and views; whole sign-off with --record: SIGNOFF FAIL, 22 pass
+     - synthesis to GDS and views; whole sign-off with --record: SIGNOFF FAIL, 22 pass; again at 7145ef4 with the pending list brought up to date: SIGNOFF OPEN, 24 pass
      - -0.087
      - -3.259
      - +0.001 SS / -0.005 FF

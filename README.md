@@ -18,8 +18,11 @@ on that bank's views through detailed routing, fill, GDS and views, without
 the post-route stage (`TOP_ECO=skip`). Its whole `signoff run` (route-5,
 a4137f0) passes 22 checks, among them DRC, IR (1.52% / 1.38% against 2.0%),
 equivalence, gate-level simulation (22 of 22), crossings, port skew and
-levels, and ends in SIGNOFF FAIL. It fails on one short left by the router
-beside bank 1 (routing, LVS), setup (-86.8 ps at SS from `resp_ready`), hold (-4.9 ps at
+levels. Run again at 7145ef4 with `signoff/pending` brought up to date, it
+ends in SIGNOFF OPEN: 24 checks pass, levels and record among them (the
+record's 31 figures within 2% of the recorded run), and every failure is on
+the pending list: one short left by the router beside bank 1 (routing, LVS),
+setup (-86.8 ps at SS from `resp_ready`), hold (-4.9 ps at
 FF), signal and clock slew, and the top's mutant score (83.3%). The MBIST
 step now leaves flops, and the 89 ps flat miss on it is gone; flat timing
 still misses setup (-221.2 ps on scan inputs timed in functional mode,
@@ -50,7 +53,7 @@ typical-only, so every power and IR figure here is an estimate.
 | Mutants | 85% of 30, 70% of 20 | bank passes; top 25 of 30 (83.3%), every survivor argued unobservable at the ports in `signoff/pending` | `make ci-bench` at b989d00; route-5 sign-off |
 | Murphi models | no failure | messages 77,336 states, pipeline 8,785,652 states, both pass | `make model` at 10f2db1 |
 | Coverage | 90% of lines and branches | passes at both levels | bank sign-off at 986ca16; route-5 sign-off |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL, 22 checks pass; routing and LVS (one short), slack, electrical, clock slew and mutants fail, each in `signoff/pending`; levels and record failed only on rows that the pass had cleared, now removed | bank at 986ca16; route-5 at a4137f0 (`runs/fifth-routing.rst`) |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 27 checks; top: SIGNOFF OPEN, 24 checks pass, routing and LVS (one short), slack, electrical, clock slew and mutants open in `signoff/pending` (the recorded run, before the pending list was brought up to date, said SIGNOFF FAIL with 22) | bank at 986ca16; route-5: recorded run at a4137f0, rerun at 7145ef4 (`runs/fifth-routing.rst`) |
 
 ## What is closed and what is open
 
