@@ -79,7 +79,8 @@ Closed:
   `TOP_ECO=skip`), and its whole `signoff run` with `--record`: 22 checks
   pass, DRC, IR, LVS apart from the short, equivalence, gate-level
   simulation, crossings, port skew and levels among them (the bank's whole
-  run at this RTL and GDS passes).
+  run at this RTL and GDS passes); run again with the pending list up to
+  date, SIGNOFF OPEN with 24 checks passing.
 * The top's post-route stage (`flow/eco_route.tcl`) extracts in a session of
   its own and tears up only the changed nets, and splits spread clock leaf
   nets; the bank keeps `flow/eco_hold.tcl`, with which its signed-off layout
@@ -93,9 +94,11 @@ Open:
 * Top setup -86.8 ps at SS (166 endpoints), from `resp_ready` through a
   BUFx2 that hold repair put on the port net at the tree stage; hold -4.9 ps
   at FF; 10 signal-slew misses (worst 598 ps) and clock slew 184.6 ps against
-  60 ps at TT on 198 clock pins. The post-route stage repairs them (route-5 E:
-  71 clock buffers, 357 hold buffers, 75 cells resized), but its second
-  detailed route at the top was not run to its end in this pass.
+  60 ps at TT on 198 clock pins. The post-route stage takes them on (route-5 E:
+  71 clock buffers, 357 hold buffers, 75 cells resized, with setup repair
+  ending short of every miss, RSZ-0062), but its second detailed route at
+  the top was not run to its end in this pass, so its figures after routing
+  are not known.
 * Flat timing: setup -221.2 ps on scan inputs into the banks' first chain
   flops, timed at the core clock in functional mode (the top alone, on the
   bank's view, shows no such miss; not examined), -93.6 ps on `resp_ready`;
