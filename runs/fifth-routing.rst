@@ -101,7 +101,8 @@ buffers) setup was 130 ps short at SS, TNS -5.02 ns::
      hold13812/Y (BUFx2_ASAP7_75t_R)   fanout 2, 25.6 fF, slew 211.5 ps, delay 89.5 ps
                                   -130.360   slack (VIOLATED)
 
-A hold buffer of the tree stage drives the ready port's load alone; the
+``hold13812``, one of the 41 hold buffers of the global-route stage (it is
+not in the tree stage's database), drives the ready port's load alone; the
 next misses, -104 to -112 ps, are the same port into the response buffers
 and the dispatch credits. The stage summaries' "setup WNS" reads only the
 first path group that the timer returns (-0.047 ns here, the scan input
@@ -163,7 +164,15 @@ stopped in its reroute) read and did, in short::
 
 The clock split itself cost hold: 314 endpoints missed after it, 29 before.
 Its router pass was at 10% after 11 minutes when it was stopped, so its
-extracted figures are not known.
+extracted figures are not known. A first trial on route-4, before the clock
+split was written (360 changed cells, 805 nets torn up), read 1,195
+violations at 30% of its first pass, against 3,445 in route-4's first
+route, and was stopped for the trial with the split.
+
+A short trial tore up only ``net13623`` on route-5's routed database and
+routed again (5 threads); the router's first pass over the die was at 10%
+after 10 minutes, with no violation there, when it was stopped, so whether
+it clears the short is not known.
 
 Sign-off of both levels
 =======================

@@ -372,6 +372,17 @@ clocks are ideal, so hold figures before routing say little.
      - 0 router violations; sign-off DRC passes
      - 2,339 um2 cells, IR 0.308% / 0.322%
      - 56.28%
+   * - eco trial on route-4, first
+     - post-route stage of 5ecc470 before the clock split, route-4's routed top, scratch build, 4 threads
+     - rce_top
+     - post-route repair and the router's first pass; stopped at 60% of it for the trial below
+     - -0.039 before
+     - -1.892 before
+     - -0.014 FF before
+     - n/a
+     - 1,195 at 30% of the first pass (route-4's first route: 3,445)
+     - 360 changed cells, 805 nets torn up
+     - n/a
    * - eco trial on route-4
      - 5ecc470 post-route stage on route-4's routed top, scratch build, 6 threads
      - rce_top
@@ -426,6 +437,17 @@ clocks are ideal, so hold figures before routing say little.
      - n/a
      - not finished
      - 71 clock buffers on 28 nets, 357 hold buffers, 75 resized; 1,011 nets torn up
+     - n/a
+   * - short trial
+     - route-5's routed top, only net13623 torn up, scratch build, 5 threads
+     - rce_top
+     - detailed route of the one net; stopped at 10% of its first pass (0 violations there), no result
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not known
+     - 1 net
      - n/a
 
 Records:

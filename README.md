@@ -36,23 +36,23 @@ typical-only, so every power and IR figure here is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank +37.7 ps (SS), +88.1 ps (TT), +113.0 ps (FF) after extraction; top -86.8 ps at SS on 166 endpoints, TNS -3.26 ns, without the post-route stage; flat -221.2 ps (scan inputs in functional mode), -93.6 ps on the first functional path | bank: sign-off at 986ca16 (bank route-4 layout); top: route-5 sign-off (a4137f0); flat: `checks/flat_timing.sh` on route-5 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank +19.7 ps (SS), +2.6 ps (FF) in every mode; top -4.9 ps at FF on 29 endpoints, -0.7 ps at TT on 1; flat -6.5 ps at FF | bank sign-off at 986ca16; route-5 sign-off; flat timing on route-5 |
-| Port budgets, modes func/shift/mbist | as the limits files | bank: sdc, constrained, exceptions and clocks pass, port skew 22.7 ps; top: sdc, constrained and exceptions pass, port skew within 55.6 ps at every corner | bank sign-off at 986ca16; route-5 sign-off |
-| Utilization of the routed bank | 56% | 56.28% (sign-off), 56.3% (own check) | bank sign-off at 986ca16; `checks/utilization.sh` on route-5 |
-| Top channels | <= 10 um | 8.088 um, spine 75.06 um | `checks/utilization.sh` on route-5 |
+| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank +37.7 ps (SS), +88.1 ps (TT), +113.0 ps (FF) after extraction; top -86.8 ps at SS on 166 endpoints, TNS -3.26 ns, without the post-route stage; flat -221.2 ps (scan inputs in functional mode), -93.6 ps on the first functional path | bank: sign-off at 986ca16 (bank route-4 layout); top: route-5 sign-off at a4137f0; flat: `checks/flat_timing.sh` on route-5 (a4137f0) (a4137f0) |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank +19.7 ps (SS), +2.6 ps (FF) in every mode; top -4.9 ps at FF on 29 endpoints, -0.7 ps at TT on 1; flat -6.5 ps at FF | bank sign-off at 986ca16; route-5 sign-off at a4137f0; flat timing on route-5 (a4137f0) |
+| Port budgets, modes func/shift/mbist | as the limits files | bank: sdc, constrained, exceptions and clocks pass, port skew 22.7 ps; top: sdc, constrained and exceptions pass, port skew within 55.6 ps at every corner | bank sign-off at 986ca16; route-5 sign-off at a4137f0 |
+| Utilization of the routed bank | 56% | 56.28% (sign-off), 56.3% (own check) | bank sign-off at 986ca16; `checks/utilization.sh` on route-5 (a4137f0) |
+| Top channels | <= 10 um | 8.088 um, spine 75.06 um | `checks/utilization.sh` on route-5 (a4137f0) |
 | Spine global route (plan review R11) | no overflow | 0 after 19 extra router iterations; detailed route left 2 violations (one short) after 57 iterations | route-5 (a4137f0 flow, 05e82b7 RTL) |
-| Vt mix | SLVT <= 25% of cells | 10.2% bank, 6.6% top | `checks/vt_mix.sh` on route-5 |
-| Clock skew | <= 100 ps across both levels | bank 55 ps (sign-off); flat 237.9 ps (SS) and 163.7 ps (FF) on clk, 62.2 / 56.0 ps on hclk | bank sign-off; `checks/flat_timing.sh` on route-5 |
-| Flops behind clock gates | >= 90% | 99.7% bank, 99.3% top, 99.5% whole | `checks/gated_flops.sh` on route-5 |
-| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 11.4% / 47.3% (fails) on the final netlists with extracted parasitics | `checks/power.sh` on route-5 |
-| No macro enabled in an idle cycle | none | none of the 22 in the idle run's window | `make check-macro_idle` (4c11b81) |
-| Static IR drop | 0.4% bank, 2.0% top at peak | bank 0.308% VDD, 0.322% VSS; top 1.52% VDD, 1.38% VSS at 89.4 mW | bank sign-off at 986ca16; route-5 sign-off |
-| Scan | 20 chains shift with the right length | all 20 | `checks/scan_shift.sh` on route-5 |
+| Vt mix | SLVT <= 25% of cells | 10.2% bank, 6.6% top | `checks/vt_mix.sh` on route-5 (a4137f0) |
+| Clock skew | <= 100 ps across both levels | bank 55 ps (sign-off); flat 237.9 ps (SS) and 163.7 ps (FF) on clk, 62.2 / 56.0 ps on hclk | bank sign-off at 986ca16; `checks/flat_timing.sh` on route-5 (a4137f0) |
+| Flops behind clock gates | >= 90% | 99.7% bank, 99.3% top, 99.5% whole | `checks/gated_flops.sh` on route-5 (a4137f0) |
+| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 11.4% / 47.3% (fails) on the final netlists with extracted parasitics | `checks/power.sh` on route-5 (a4137f0) |
+| No macro enabled in an idle cycle | none | none of the 22 in the idle run's window | `checks/macro_idle.sh` at a4137f0 (RTL and bench of 986ca16) |
+| Static IR drop | 0.4% bank, 2.0% top at peak | bank 0.308% VDD, 0.322% VSS; top 1.52% VDD, 1.38% VSS at 89.4 mW | bank sign-off at 986ca16; route-5 sign-off at a4137f0 |
+| Scan | 20 chains shift with the right length | all 20 | `checks/scan_shift.sh` on route-5 (a4137f0) |
 | Throughput, evenly hashed lookups | >= 990 per 1000 cycles | fullrate 997 (sequential 1000 at acd7853) | bank sign-off at 986ca16 (bench figure) |
-| Mutants | 85% of 30, 70% of 20 | bank passes; top 25 of 30 (83.3%), every survivor argued unobservable at the ports in `signoff/pending` | `make ci-bench` at b989d00; route-5 sign-off |
+| Mutants | 85% of 30, 70% of 20 | bank passes; top 25 of 30 (83.3%), every survivor argued unobservable at the ports in `signoff/pending` | `make ci-bench` at b989d00; route-5 sign-off at a4137f0 |
 | Murphi models | no failure | messages 77,336 states, pipeline 8,785,652 states, both pass | `make model` at 10f2db1 |
-| Coverage | 90% of lines and branches | passes at both levels | bank sign-off at 986ca16; route-5 sign-off |
+| Coverage | 90% of lines and branches | passes at both levels | bank sign-off at 986ca16; route-5 sign-off at a4137f0 |
 | Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 27 checks; top: SIGNOFF OPEN, 24 checks pass, routing and LVS (one short), slack, electrical, clock slew and mutants open in `signoff/pending` (the recorded run, before the pending list was brought up to date, said SIGNOFF FAIL with 22) | bank at 986ca16; route-5: recorded run at a4137f0, rerun at 7145ef4 (`runs/fifth-routing.rst`) |
 
 ## What is closed and what is open
@@ -92,7 +92,7 @@ Open:
   with 2 violations, one M6 short between `net13623` and VDD beside bank 1
   (routing and LVS fail).
 * Top setup -86.8 ps at SS (166 endpoints), from `resp_ready` through a
-  BUFx2 that hold repair put on the port net at the tree stage; hold -4.9 ps
+  BUFx2 that the global-route stage's hold repair put on the port net; hold -4.9 ps
   at FF; 10 signal-slew misses (worst 598 ps) and clock slew 184.6 ps against
   60 ps at TT on 198 clock pins. The post-route stage takes them on (route-5 E:
   71 clock buffers, 357 hold buffers, 75 cells resized, with setup repair
@@ -120,8 +120,11 @@ Open:
   (sign-off's size check passes).
 * Noticed and left: the six-line block that arms assertions after the first
   reset stands in six RTL modules of the top (simulation only, one per
-  module), and flow/cts.tcl walks up a chain of clock buffers in two places
-  (leaf trim and gate trim).
+  module); flow/cts.tcl walks up a chain of clock buffers in two places
+  (leaf trim and gate trim); `flow/eco_route.tcl` repeats about 60 lines of
+  `flow/eco_hold.tcl` (its repair part), kept apart until the bank moves to
+  the new stage, and its count of unrouted nets repeats
+  `flow/detail_route.tcl`.
 
 ## Layout
 
