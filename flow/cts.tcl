@@ -367,8 +367,9 @@ proc trim_late_gates {block limit} {
 }
 
 # Bank feed
-# Each bank gets a buffer beside its clock pin, fed by one buffer at the
-# centre of the four pins from the net after the clock port's buffer. The
+# Each bank gets a buffer beside its clock pin, fed by a buffer for its side,
+# and the two side buffers by one at the centre of the four pins, from the
+# net after the clock port's buffer. The
 # banks' registers must line up with the top's, so the feed or the top's
 # tree gets a chain of delay buffers above every gate, whichever is early.
 proc new_buffer {name master x y input_net} {
@@ -438,12 +439,31 @@ if {[llength $bank_clocks] > 0} {
   }
   set feed [new_buffer clkbuf_bank_feed $buffer_master $centre_x $centre_y $root_net]
   set feed_net [[$feed findITerm Y] getNet]
+  # One buffer for each side, at the height of the centre and in the column
+  # of its pair's clock pins, so that the west and east branches are the same
+  # straight wires. With the one feed net to all four buffers, the router
+  # took the east branch round the stream macros, and the east banks' pins
+  # came 50 ps after the west ones on route-5.
+  set sides {}
   foreach iterm $bank_clocks {
-    set bank [$iterm getInst]
     set box [$iterm getBBox]
-    set buffer [new_buffer clkbuf_bank_[string map {. _} [$bank getName]] $buffer_master \
-      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $feed_net]
-    $iterm connect [[$buffer findITerm Y] getNet]
+    dict lappend sides [expr {([$box xMin] + [$box xMax]) / 2 < $centre_x ? "west" : "east"}] $iterm
+  }
+  dict for {side iterms} $sides {
+    set side_x 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      incr side_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
+    }
+    set side_buffer [new_buffer clkbuf_bank_feed_$side $buffer_master $side_x $centre_y $feed_net]
+    set side_net [[$side_buffer findITerm Y] getNet]
+    foreach iterm $iterms {
+      set bank [$iterm getInst]
+      set box [$iterm getBBox]
+      set buffer [new_buffer clkbuf_bank_[string map {. _} [$bank getName]] $buffer_master \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $side_net]
+      $iterm connect [[$buffer findITerm Y] getNet]
+    }
   }
 
   set_placement_padding -global -left 0 -right 0

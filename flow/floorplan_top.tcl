@@ -91,6 +91,24 @@ tapcell -distance 25 \
   -halo_width_x 2 \
   -halo_width_y 2
 
+# Channels kept for wires
+# Global placement spreads the top's logic into the two channels between the
+# banks: on route-5 about 2,500 cells, with stream and dispatch registers up
+# to 120 um from the rest of their module, whose clock branches then spanned
+# the channel (44 clock buffers over 100 um from a sink in a trial of the
+# RTL freeze). Soft blockages keep global placement out of the south channel
+# and of the north channel below its mouth; the legalizer ignores them, so
+# repair and clock buffers may still stand there. The mouth's top 10 um stays
+# open for the north pins' port buffers.
+set keep_x0 [expr {$west_x + $bank_width}]
+set keep_x1 $east_x
+foreach {y0 y1} [list $margin $spine_y0 $spine_y1 [expr {$core_y1 - 10.0}]] {
+  set blockage [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu $keep_x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $keep_x1] [ord::microns_to_dbu $y1]]
+  $blockage setSoft
+}
+
 # Pins
 source flow/pins_top.tcl
 
