@@ -42,11 +42,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL*}
 # them half and 40% free to keep detailed routing short. The top's spine is
 # denser, and with the bank's figures its route needed 33 extra iterations and
 # sent clock leaf nets far round; it keeps 30% on both. The upper layers keep
-# the platform's quarter.
-set lower_adjustment [dict get {rce_bank {0.5 0.4} rce_top {0.3 0.3}} $level]
-set_global_routing_layer_adjustment M2 [lindex $lower_adjustment 0]
-set_global_routing_layer_adjustment M3 [lindex $lower_adjustment 1]
-set_global_routing_layer_adjustment M4-$top_layer 0.25
+# the platform's quarter in the bank and a fifth in the top: with the
+# channels kept free of logic, the top's route ended after 50 extra
+# iterations with 4 gcells one track over on M2 and M6 above the east stream
+# macro's corner (GRT-0116; the router asked for 22%), while M5 to M7 were
+# at most 21% used.
+set adjustments [dict get {rce_bank {0.5 0.4 0.25} rce_top {0.3 0.3 0.2}} $level]
+set_global_routing_layer_adjustment M2 [lindex $adjustments 0]
+set_global_routing_layer_adjustment M3 [lindex $adjustments 1]
+set_global_routing_layer_adjustment M4-$top_layer [lindex $adjustments 2]
 
 global_route -verbose -congestion_report_file $out/5_1_congestion.rpt
 estimate_parasitics -global_routing
