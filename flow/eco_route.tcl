@@ -29,11 +29,12 @@ report_stage 5_3_eco_before_repair
 # Clock leaf nets that the tree builder spread too far
 # Sign-off limits the slew at clock pins (60 ps at TT). The tree builder
 # leaves some leaf nets with sinks up to 100 um apart, where the wire alone
-# breaks that limit. Each clock net with a sink over the limit at the slow
+# breaks that limit. Each clock net with a sink over 55 ps at the slow
 # corner, which is slower than TT, gets its sinks grouped on a 25 um grid and
 # each group a buffer at its centre. Setup and hold repair below then see the
-# new clock arrivals.
-set clock_slew_limit 60
+# new clock arrivals. The 5 ps below the limit cover the second route, after
+# which route-5 E2 had 7 clock pins up to 63.1 ps at TT.
+set clock_slew_limit 55
 set clock_group_pitch 25.0
 set clock_nets [dict create]
 foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
@@ -118,6 +119,13 @@ proc pin_location {name} {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# The scan reads the loads against a limit 20 ps under the design's 320 ps,
+# since the second route took 12 pins of route-5 E2 from under the limit to
+# up to 333.5 ps.
+set slew_scan_limit 300
+set_max_transition $slew_scan_limit [current_design]
+set slew_violations [sta::max_slew_violation_count]
+puts "eco_route: $slew_violations pins over $slew_scan_limit ps"
 if {$slew_violations > 0 || $cap_violations > 0} {
   set report $out/5_3_eco_electrical.rpt
   report_check_types -max_slew -max_capacitance -violators > $report
@@ -201,6 +209,8 @@ if {$slew_violations > 0 || $cap_violations > 0} {
   }
 }
 
+set_max_transition 320 [current_design]
+
 # Setup repair
 # The margin covers the small change that the second detailed route makes
 # to nets that repair did not touch.
@@ -208,8 +218,10 @@ if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 10 -repair_tns 100
 }
 
-# Hold repair to the same margin as before routing
-set hold_margin {rce_bank 10 rce_top 4}
+# Hold repair
+# The second route moved route-5 E2's hold by up to 12 ps from the stage's
+# estimate (repaired to 4 ps, -8.3 ps at sign-off), so the top repairs to 12.
+set hold_margin {rce_bank 10 rce_top 12}
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin [dict get $hold_margin $level] -max_buffer_percent 40
 }
