@@ -107,6 +107,13 @@ $clock_slew_limit ps"
 # clean. Each violating load gets a line of buffers instead, one every 60 um
 # of the straight path back to its driver, or one beside the driver on a
 # short net.
+proc driver_net {driver} {
+  if {[get_pins -quiet [get_full_name $driver]] ne ""} {
+    return [get_nets -of_objects $driver]
+  }
+  return [get_nets [[[[ord::get_db_block] findBTerm [get_full_name $driver]] getNet] getName]]
+}
+
 proc pin_location {name} {
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
@@ -149,7 +156,12 @@ if {$slew_violations > 0 || $cap_violations > 0} {
     } else {
       set net [get_nets [[[$block findBTerm $load_name] getNet] getName]]
     }
+    # An input port drives its net directly when no port buffer stands there
+    # (the scan inputs, over 300 ps on route-6).
     set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 0} {
+      set driver [get_ports -quiet -of_objects $net -filter "direction==input"]
+    }
     if {[llength $driver] != 1} {
       error "eco_route: net [get_full_name $net] has no single driving pin"
     }
@@ -162,7 +174,10 @@ if {$slew_violations > 0 || $cap_violations > 0} {
 
   set count 0
   foreach {driver_name members} $groups {
-    set driver [get_pins $driver_name]
+    set driver [get_pins -quiet $driver_name]
+    if {$driver eq ""} {
+      set driver [get_ports $driver_name]
+    }
     lassign [pin_location $driver_name] driver_x driver_y
     set near 0
     if {[llength $members] == 0} {
@@ -175,7 +190,7 @@ if {$slew_violations > 0 || $cap_violations > 0} {
         set near 1
         continue
       }
-      set db_net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+      set db_net [sta::sta_to_db_net [driver_net $driver]]
       set single [expr {[llength [$db_net getITerms]] + [llength [$db_net getBTerms]] == 2}]
       # On a net of one load each buffer goes in after the driver, otherwise
       # ahead of the load and then of each new buffer.
@@ -187,7 +202,7 @@ if {$slew_violations > 0 || $cap_violations > 0} {
         set y [expr {$driver_y + ($load_y - $driver_y) * $fraction}]
         incr count
         if {$single} {
-          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $driver] \
+          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [driver_net $driver] \
             -buffer_name eco_drive$count -net_name eco_drive_net$count -location [list $x $y]
         } else {
           insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load \
@@ -202,7 +217,7 @@ if {$slew_violations > 0 || $cap_violations > 0} {
     # loads near the driver, or a driver over its own limit
     if {$near} {
       incr count
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $driver] \
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [driver_net $driver] \
         -buffer_name eco_drive$count -net_name eco_drive_net$count -location [list $driver_x $driver_y]
       puts "eco_route: $driver_name buffered beside itself"
     }
