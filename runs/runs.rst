@@ -515,6 +515,39 @@ clocks are ideal, so hold figures before routing say little.
      - not routed
      - 126 buffers moved, 35 over 100 um from a sink
      - n/a
+   * - bank at the freeze
+     - f6d98be's flow, make, 6 threads (and again for the scripts of ea69bd8 and 1c20589)
+     - rce_bank
+     - synthesis, clock tree, global route, views; the same netlist and the same clock-tree and global-route databases byte for byte, so routing and the final database stand
+     - +0.001 at global route (first path group)
+     - 0
+     - +0.011 SS / +0.010 FF at global route
+     - 0
+     - unchanged (route-4)
+     - register latency 376.2 ps SS, 272.8 TT, 214.4 FF in the views
+     - 56.28% (route-4)
+   * - route-6 A
+     - ea69bd8, make, 8 threads
+     - rce_top
+     - synthesis to global route; global route ended with 4 gcells one track over after 50 extra iterations (GRT-0116)
+     - +0.056 at the tree (first path group)
+     - 0 at the tree
+     - +0.010 SS / +0.004 FF at the tree
+     - 4 (M2 1, M6 3)
+     - not routed
+     - channels: 0 cells south, 249 north (2,480 on route-5); 6 clock drivers over 100 um from a load; 2,948 hold buffers at the tree; quarter load 40.1%, idle 10.0% at the tree (estimates)
+     - 85.6% with banks
+   * - route-6
+     - 1c20589 for global and detailed route, make, 8 threads; post-route stage of e844d3e
+     - rce_top
+     - global route (0 overflow after 16 extra iterations), detailed route (0 violations after 32 iterations, 1 h 50 min, 15.5 GB); the post-route stage of b928812 stopped on a net driven by an input port (fixed in e844d3e)
+     - -0.068 after global-route repair; -0.1015 after detailed route (extracted)
+     - -4.557; -18.942 after detailed route
+     - +0.012 SS / +0.004 FF; -0.0072 FF after detailed route
+     - 0
+     - 0 after 32 iterations
+     - 1,324 hold buffers at global route; 71 pins over 320 ps after detailed route (worst 1,150 ps, ``u_bank3/scan_in[3]``)
+     - 85.7% with banks
 
 Records:
 
@@ -533,3 +566,6 @@ Records:
   the top's post-route stage trials and the sign-off runs of both levels.
 * sixth-routing: the top's post-route stage run to its end (route-5 E2), the
   quarter-load power, the queue gates and the top's tree.
+* seventh-routing: the bank's views at the freeze and the top built again at
+  the freeze (route-6), with the channels kept free of logic, the bank feed
+  split and the top's global-route and post-route changes.

@@ -1,0 +1,184 @@
+=====================================================
+Route-6: the top at the RTL freeze, channels kept free
+=====================================================
+
+This pass built the top again at the RTL freeze (f6d98be), on the bank's
+timing views with wires, by ``make BANK_THREADS=6 TOP_THREADS=8`` in the
+project's build. Three changes went in first, each from what the route-6
+trial and route-5 showed (``runs/sixth-routing.rst``).
+
+Bank views rebuilt
+==================
+
+The bank's flow ran again at the freeze (same make call). Synthesis gave
+the same netlist, the clock-tree and global-route databases came out byte
+for byte the same as before (the global-route database's SHA-256 begins
+``e2d9dfcdfdb00cfb`` before and after), so detailed routing, the post-route
+stage and the final database were not run again. Only the views changed:
+the bank's median register latency at SS is now 376.2 ps (331.4 to
+390.8 ps), 272.8 ps at TT and 214.4 ps at FF.
+
+Channels kept free (ea69bd8)
+============================
+
+Route-5's placement put 2,480 cells into the two 8.088 um channels between
+the banks, the freeze trial 2,591: stream registers up to 60 um up and down
+from the spine and a tenth of dispatch 3's host-queue registers down the
+south channel, whose clock branches then spanned the channel.
+``flow/floorplan_top.tcl`` now puts soft placement blockages over the south
+channel and over the north channel up to 10 um short of its mouth, where the
+north pins stand. Global placement keeps out of them; the legalizer does
+not read soft blockages, so repair and clock buffers may still stand there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (scratch count on the scanned placement)
+     - Route-5
+     - Freeze trial
+     - Route-6
+   * - Cells in the south channel
+     - 1,176
+     - 1,259
+     - 0
+   * - Cells in the north channel
+     - 1,304
+     - 1,332
+     - 249, of them 189 in the mouth's open 10 um: 95 port buffers, 53
+       repair buffers, 22 flops and 79 other cells in all (20 repair
+       buffers, 16 flops and 24 other cells stand below the mouth)
+   * - Clock drivers over 100 um from a load after the tree
+     - 7
+     - 42
+     - 6 (five on ``hclk``, whose registers sit at the north pins and in the spine)
+
+.. image:: rce_top_place_route6.png
+
+Bank feed split (ea69bd8)
+=========================
+
+On route-5 the four bank clock buffers hung on one net from a feed buffer
+between the stream macros. The router took that net's west branch straight
+along M6 and its east branch round the east stream macro (guides up to
+y = 194 um and down an M5 column at x = 196 um), so the east buffers' inputs
+came 46 to 54 ps after the west ones at SS (282.0 and 273.9 ps against
+228.0 and 227.3 ps, read with the routed parasitics in a scratch session).
+Each side now has a buffer of its own in its pair's pin column, at the
+height of the centre, so that both branches are the same straight wires.
+
+Global route (1c20589)
+======================
+
+With the channels free of logic, the first global route of route-6 ended
+after all 50 extra iterations with four gcells one track over, all above the
+north-west corner of the east stream macro (x 141 to 148 um, y 183 to
+186 um, M2 and M6)::
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 22%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+M5 to M7 were at most 21% used. The top now leaves a fifth of M4 to M7 free
+instead of a quarter (the bank keeps its quarter); the bank's global-route
+stage ran again for the script change and gave the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-5
+     - Freeze trial
+     - Route-6
+   * - Extra global-route iterations, overflow
+     - 19, 0
+     - 44, 0
+     - 16, 0
+   * - Global-route wire length
+     - not recorded
+     - 541,604 um
+     - 460,467 um
+   * - Hold before the stage's repair, SS / FF
+     - -45 / -48 ps
+     - -666 ps (-923 ps in trial B)
+     - -26 / -55 ps
+   * - Setup TNS before / after the stage's repair
+     - -48.2 / -5.0 ns
+     - -40.6 ns / not reached
+     - -20.9 / -4.6 ns
+   * - Hold buffers added by the tree stage / the global-route stage
+     - not recorded
+     - not recorded
+     - 2,948 / 1,324
+
+The worst setup path after the stage's repair, -68.2 ps on global-route
+parasitics, runs from ``u_stream.stage2_forward_fits_reg`` into the
+stream's row buffers: the flop's QN drives 28 fF at a 370 ps edge (the
+scan flops are not resized). With placement-estimated wires the same
+database reads only 12 violating endpoints, 11 from ``resp_ready``
+(-8.2 ps) and one into ``u_bank1/req_ready`` (-9.9 ps).
+
+Power at the clock-tree stage
+=============================
+
+The power check's method on route-6's clock-tree database (placement wires,
+the bank's routed database; scratch, an estimate and not the check's
+figure): idle 10.0%, quarter load 40.1% (4.987 against 12.436 mW). A
+split of the top's cells at quarter load (scratch session, same waves):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of the top
+     - Quarter (mW)
+     - Full rate (mW)
+   * - Tree buffers under the root gate up to the stage gates (46: 7 BUFx12, 39 BUFx8, driving 146 gates)
+     - 0.334
+     - 0.334
+   * - Leaf buffers of the root gate's own registers
+     - 0.096
+     - 0.096
+   * - Branch-match delay chains (49) and the other delay buffers (19), every cycle at every load
+     - 0.175
+     - 0.175
+   * - Bank feed buffers (7)
+     - 0.050
+     - 0.050
+   * - All other clock buffers
+     - 0.334
+     - 0.829
+   * - Flops
+     - 0.524
+     - 1.441
+
+The root gate stays open at a quarter of the lookup rate, so the trunk to
+the stage gates runs at full rate; the route-5 figure on routed wires was
+1.8 points over its clock-tree estimate.
+
+Detailed route
+==============
+
+Detailed routing of route-6 (1c20589's global route, 8 threads) ended with
+no violation after 32 iterations (14,805, 2,149, 1,602, 85 and 5 after the
+first five) in 1 h 50 min, at 15.5 GB. Extracted at the post-route stage's
+start, the routed top read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS unless named
+     - Route-6 after detailed route
+   * - Setup
+     - -101.5 ps, TNS -18.9 ns; the worst paths from
+       ``u_stream.stage2_forward_fits_reg`` into the row buffers, whose QN
+       edge is 427 ps
+   * - Hold
+     - -7.2 ps at FF, +0.002 ns at SS
+   * - Pins over 320 ps
+     - 71, worst 1,150 ps at ``u_bank3/scan_in[3]``; 87 over 300 ps
+
+The post-route stage of b928812 then stopped on its first electrical load::
+
+   Error: eco_route.tcl, 210 eco_route: net scan_in[17] has no single driving pin
+
+The load, a port buffer's input, sits on a net that the input port drives
+itself, and the stage looked only for a driving pin. It now takes the port
+as the driver (e844d3e).

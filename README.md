@@ -27,10 +27,15 @@ timing, all on `signoff/pending`.
 queue pointers, the speculative-read buffers' control and the counters'
 increment registers gates of their own, for the quarter-load power. The same
 commit takes the tree builder's delay buffers out of the top's clock tree
-and gives the bank's timing views their wires. The layouts in the build are
-those of the RTL before the freeze (05e82b7 for the top, the bank's netlist
-being the same at both); the top is to be built again at the freeze, which
-this pass judged only up to the clock tree and global route.
+and gives the bank's timing views their wires. The bank's netlist is the
+same at the freeze, and its views are rebuilt with wires. The top is being
+built again at the freeze (route-6, `runs/seventh-routing.rst`): with the
+channels between the banks kept free of logic and the bank feed split per
+side, it is placed, clock-tree built, globally routed with no overflow and
+routed in detail with no violation; its post-route stage, final database,
+views and sign-off are not yet done. Until they are, route-5 E2 (RTL 05e82b7)
+stays the top's signed-off figure, and a sign-off of the top at HEAD would
+not match its RTL.
 
 ## Targets and results
 
@@ -46,11 +51,11 @@ models are typical-only, so every power and IR figure here is an estimate.
 | Port budgets, modes func/shift/mbist | as the limits files | bank: sdc, constrained, exceptions and clocks pass, port skew 22.7 ps; top: sdc, constrained and exceptions pass, port skew 47.5 ps | bank sign-off at 986ca16; route-5 E2 sign-off at eb09d17 |
 | Utilization of the routed bank | 56% | 56.28% (sign-off), 56.3% (own check) | bank sign-off at 986ca16; `checks/utilization.sh` on route-5 E2 at eb09d17 |
 | Top channels | <= 10 um | 8.088 um, spine 75.06 um | `checks/utilization.sh` on route-5 E2 at eb09d17 |
-| Spine global route (plan review R11) | no overflow | 0 after 19 extra router iterations; the post-route stage's second detailed route ended clean after 25 iterations | route-5 (a4137f0 flow), route-5 E2 (6d44a01) |
+| Spine global route (plan review R11) | no overflow | 0 after 19 extra router iterations; the post-route stage's second detailed route ended clean after 25 iterations. At the freeze, 0 after 16 extra iterations, and detailed route clean after 32 | route-5 (a4137f0 flow), route-5 E2 (6d44a01); route-6 (1c20589) |
 | Vt mix | SLVT <= 25% of cells | 10.2% bank, 6.7% top | `checks/vt_mix.sh` on route-5 E2 at eb09d17 |
 | Clock skew | <= 100 ps across both levels | bank 55 ps (sign-off); flat 233.7 ps (SS) and 161.3 ps (FF) on clk, 83.0 / 61.1 ps on hclk | bank sign-off at 986ca16; `checks/flat_timing.sh` on route-5 E2 at eb09d17 |
 | Flops behind clock gates | >= 90% | 99.7% bank, 99.3% top, 99.5% whole | `checks/gated_flops.sh` on route-5 E2 at eb09d17 |
-| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 11.7% / 47.6% (fails) on the final netlists with extracted parasitics; at the freeze 9.5% / 40.3% at the clock-tree stage with placement wires (estimate, not the check's figure) | `checks/power.sh` on route-5 E2 at eb09d17; route-6 trial, scratch build of f6d98be's RTL and tree (`runs/sixth-routing.rst`) |
+| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 11.7% / 47.6% (fails) on the final netlists with extracted parasitics; at the freeze 10.0% / 40.1% at the clock-tree stage with placement wires (estimate, not the check's figure) | `checks/power.sh` on route-5 E2 at eb09d17; the check's method on route-6's clock-tree database (`runs/seventh-routing.rst`) |
 | No macro enabled in an idle cycle | none | none of the 22 in the idle run's window | `checks/macro_idle.sh` at eb09d17 (RTL of 05e82b7) |
 | Static IR drop | 0.4% bank, 2.0% top at peak | bank 0.308% VDD, 0.322% VSS; top 1.52% at 89.5 mW | bank sign-off at 986ca16; route-5 E2 sign-off at eb09d17 |
 | Scan | 20 chains shift with the right length | all 20 | `checks/scan_shift.sh` on route-5 E2 at eb09d17 |
@@ -88,17 +93,24 @@ Closed:
 * The quarter-load analysis: at a quarter of the lookup rate the top's root
   gate stays open, and 2.03 mW of clock cells and 398 ungated flops ran every
   cycle on route-5 (`runs/sixth-routing.rst`).
+* The channels between the banks are kept free of logic by soft placement
+  blockages (route-5 had 2,480 cells there, route-6 none in the south channel
+  and 249 in the north one, most at the pins), and each side's bank pair has
+  a feed buffer of its own (the east pins were 46 to 54 ps after the west
+  ones on route-5). At the freeze the top then needed 16 extra global-route
+  iterations instead of 44 and read hold -26 / -55 ps before repair instead
+  of -666 ps, and its detailed route ended clean (route-6,
+  `runs/seventh-routing.rst`).
 
 Open:
 
-* The top at the freeze: RTL, clock tree, bank views and transition limit of
-  f6d98be are not yet built past global route. A trial at the freeze read
-  hold -666 ps before global-route repair (-744 ps with the old tree): the
-  registers of dispatch 3's host queue lie spread over more than 120 um, a
-  tenth of them down the south channel, and 44 clock buffers sit over 100 um
-  from a sink. Moving the buffers to their
-  loads did not help (`runs/sixth-routing.rst`); the placement of those
-  registers has to.
+* The top at the freeze (route-6): routed in detail, but its post-route
+  stage, final database, views, own checks and sign-off are not yet run.
+  After detailed routing it read setup -101.5 ps (from
+  `u_stream.stage2_forward_fits_reg`, whose QN edge is 427 ps), hold -7.2 ps
+  at FF and 71 pins over the 320 ps limit (the banks' scan inputs worst);
+  the post-route stage now repairs with margins for its second route (hold
+  to 12 ps, loads over 300 ps, clock leaf nets over 55 ps).
 * Top setup -45.3 ps at SS (196 endpoints): 158 from
   `u_stream.bist_write_cycle_reg`, whose select net the repair could not
   buffer, and 33 from `resp_ready` (worst -32.1 ps); hold -8.3 ps at FF on
@@ -108,9 +120,10 @@ Open:
   clock-tree-stage estimate to 40.3%, still over.
 * Flat timing on route-5 E2: setup -66.8 ps and hold -8.3 ps, skew 233.7 ps
   at SS. The bank's views were written without its wires, so the top's tree
-  lined up with a bank latency 48 ps short (fixed at the freeze, not yet
-  built); the east banks' clock pins sit 52 to 63 ps after the west ones,
-  behind one feed buffer, and the top's own flops spread 214 ps on route-5.
+  lined up with a bank latency 48 ps short (fixed at the freeze); the east
+  banks' clock pins sat 52 to 63 ps after the west ones, behind one feed
+  buffer (split per side at ea69bd8), and the top's own flops spread 214 ps
+  on route-5. Route-6 carries both fixes; its flat timing is not yet run.
 * Weaknesses noticed: the peak run's power depends on the bench's random
   draw (the bank read 24.6 mW instead of 19.5 mW on another draw, and IR
   0.46% against 0.4%); the flow's stage summaries print the first path
