@@ -153,6 +153,15 @@ The root gate stays open at a quarter of the lookup rate, so the trunk to
 the stage gates runs at full rate; the route-5 figure on routed wires was
 1.8 points over its clock-tree estimate.
 
+The tree builder itself moves clock gates: between the scanned placement
+and the clock-tree database of route-6, 149 of the 166 gates moved by more
+than 5 um, the root gate from (200.8, 173.3) to (130.1, 163.6) um, the
+centre of the spine. A scratch trial that set the stage gates beside the
+root gate before the tree (to shorten the trunk that runs at quarter load)
+therefore came out with the gates where the builder puts them anyway (14
+within 20 um of the root gate, as without the move) and the same trunk of 46
+buffers; its power was not measured, and the trial is not kept.
+
 Detailed route
 ==============
 
@@ -182,3 +191,27 @@ The post-route stage of b928812 then stopped on its first electrical load::
 The load, a port buffer's input, sits on a net that the input port drives
 itself, and the stage looked only for a driving pin. It now takes the port
 as the driver (e844d3e).
+
+Flat timing of the routed top before its post-route stage (the project's
+``checks/flat_timing.tcl`` run by hand in the func mode on route-6's
+detailed-route netlist and the stage's extraction, with the bank's views;
+not the check's figure, which needs the final database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-5 E2 (the check, final)
+     - Route-6 after detailed route
+   * - Clock skew of ``clk`` over every flop of both levels, SS / FF
+     - 233.7 / 161.3 ps
+     - 107.1 / 102.2 ps (38 of 21,224 flops over 50 ps from the 558.0 ps median at SS)
+   * - Clock skew of ``hclk``, SS / FF
+     - 83.0 / 61.1 ps
+     - 102.8 / 77.2 ps
+   * - Setup at SS, hold at FF
+     - -66.8 ps, -8.3 ps
+     - -194.7 ps (``scan_in[15]`` into bank 3, 569 ps on one unbuffered wire from the north pins), -7.2 ps
+
+At SS the earliest flops are the top's own ``fill_word`` registers (510 ps),
+the latest its MBIST and configuration flags (617 ps).
