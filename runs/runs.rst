@@ -548,6 +548,17 @@ clocks are ideal, so hold figures before routing say little.
      - 0 after 32 iterations
      - 1,324 hold buffers at global route; 71 pins over 320 ps after detailed route (worst 1,150 ps, ``u_bank3/scan_in[3]``)
      - 85.7% with banks
+   * - route-6 post-route
+     - e844d3e, make, 8 threads, on route-6's routed top; own checks at 890e88e
+     - rce_top
+     - post-route stage with every signal net routed again, fill, GDS, views; own checks (flat timing and power fail, the rest pass); sign-off not run
+     - -0.0697 (stage report on its extraction)
+     - -4.413
+     - +0.005 SS / -0.019 FF (stage report); -0.032 FF flat, on hclk
+     - n/a
+     - 0 after 25 iterations (1 h 30 min, 17.6 GB)
+     - 100 clock buffers, 4,406 hold buffers, 72 resized, 37 loads or drivers buffered; 65 pins over 320 ps (worst 482.7 ps); quarter load 42.9%, idle 11.2%; flat skew 122.2 ps SS on clk
+     - 86.1% with banks
 
 Records:
 

@@ -215,3 +215,81 @@ not the check's figure, which needs the final database):
 
 At SS the earliest flops are the top's own ``fill_word`` registers (510 ps),
 the latest its MBIST and configuration flags (617 ps).
+
+Post-route stage (e844d3e)
+==========================
+
+The stage (8 threads) split 32 clock leaf nets with 100 buffers, buffered
+the 87 loads over 300 ps (32 loads with buffers along their path, 5 drivers
+with a buffer beside them), repaired setup to +10.1 ps on its estimate (72
+cells resized, 5 pin swaps, one clone) and hold to its 12 ps margin (4,252
+endpoints, 4,406 buffers), and routed all 38,656 signal nets again: 15,058,
+2,259, 1,749, 67 and 5 violations after the first five iterations, none
+after 25 (1 h 30 min, 17.6 GB). Then fill, GDS, views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (the stage's report on its extraction)
+     - Route-5 E2
+     - Route-6
+   * - Setup at SS
+     - -45.3 ps (sign-off), TNS -3.12 ns
+     - -69.7 ps, TNS -4.41 ns; worst ``u_stream.stage2_buffer_reg`` into
+       ``u_stream.buffer_dirty``, then ``u_bank0``'s response into
+       ``resp_data`` (-49.1 ps)
+   * - Hold
+     - -8.3 ps at FF (sign-off)
+     - -18.6 ps at FF (``u_stream.fifo_words[57]_reg`` into
+       ``cand_remaining[1]_reg``), -13.9 ps on the row-buffer scan chain;
+       +5.4 ps at SS
+   * - Pins over 320 ps at SS
+     - 12 (sign-off), worst 333.5 ps
+     - 65, worst 482.7 ps
+
+Most of the slew misses come from the stage itself. A driver with loads
+near it gets a BUFx4 beside it that takes over the whole net: ``net5611``
+of the stream (67 loads) had been driven by a BUFx5 repair buffer
+(``place5612``) and is now driven by that BUFx4, at 482.7 ps on its loads.
+The hold repair to 12 ps on the stage's estimate did not hold through the
+second route either: the new buffers' own nets are estimated, not
+extracted, when the repair reads them. The next round has to size the
+buffer beside a driver to the driver, and read hold on the routed wires.
+
+.. image:: rce_top_route6.png
+
+Own checks on route-6
+=====================
+
+Run at 890e88e on route-6's final database and views (``checks/*.sh``,
+4 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing (both levels, every corner and mode)
+     - FAIL: setup -69.7 ps at SS, hold -32.2 ps at FF (``u_regs.u_ahb.state[2]_reg``
+       into ``ahb_hrdata[17]_reg``, on ``hclk``); skew on ``clk`` 122.2 ps at SS and
+       93.4 ps at FF, on ``hclk`` 133.3 and 106.2 ps
+   * - Vt mix
+     - PASS: SLVT 10.2% bank, 5.7% top
+   * - Flops behind clock gates
+     - PASS: 99.7% bank, 99.3% top, 99.5% whole
+   * - Utilization and channels
+     - PASS: bank 56.3%, channels 8.088 um
+   * - Scan shift
+     - PASS: 20 of 20 chains
+   * - Macro enables in idle
+     - PASS: none of the 22 in the idle window
+   * - Power ratios
+     - FAIL: idle 11.2%, quarter load 42.9% (5.689 against 13.252 mW of
+       standard cells), peak 18.77 mW; the top's clock network 1.74 mW at
+       quarter load and 2.31 mW at full rate (1.07 and 1.58 mW at the
+       clock-tree stage with placement wires)
+
+Route-6 comes out worse than route-5 E2 in setup, hold and slew, all from
+the post-route stage, and better in clock skew (122.2 against 233.7 ps on
+``clk``) and quarter-load power (42.9% against 47.6%). Its sign-off run is
+the next step, after the post-route stage's two fixes above.

@@ -8,7 +8,7 @@ speculative flash reads, AHB-Lite registers and an MBIST controller for its 22
 SRAMs. It is built in ASAP7 at 900 MHz as four copies of one hardened partition
 (`rce_bank`) around a shared top (`rce_top`).
 
-<img src="runs/rce_top_route5e2.png" alt="routed top, route-5 E2" width="240"> <img src="runs/rce_bank_route4.png" alt="routed bank, route-4" width="240">
+<img src="runs/rce_top_route6.png" alt="routed top, route-6 (the RTL freeze)" width="240"> <img src="runs/rce_bank_route4.png" alt="routed bank, route-4" width="240">
 
 The design is **not signed off**. The bank signs off whole in the project's
 build (SIGNOFF PASS, 27 checks, 986ca16). The top's best routed database is
@@ -28,14 +28,16 @@ queue pointers, the speculative-read buffers' control and the counters'
 increment registers gates of their own, for the quarter-load power. The same
 commit takes the tree builder's delay buffers out of the top's clock tree
 and gives the bank's timing views their wires. The bank's netlist is the
-same at the freeze, and its views are rebuilt with wires. The top is being
-built again at the freeze (route-6, `runs/seventh-routing.rst`): with the
-channels between the banks kept free of logic and the bank feed split per
-side, it is placed, clock-tree built, globally routed with no overflow and
-routed in detail with no violation; its post-route stage, final database,
-views and sign-off are not yet done. Until they are, route-5 E2 (RTL 05e82b7)
-stays the top's signed-off figure, and a sign-off of the top at HEAD would
-not match its RTL.
+same at the freeze, and its views are rebuilt with wires. The top is built
+again at the freeze (route-6, `runs/seventh-routing.rst`): with the channels
+between the banks kept free of logic and the bank feed split per side, it
+is routed clean twice (detailed route, then the post-route stage's second
+route) to GDS and views in the project's build. `signoff run` has not been
+run on it; route-5 E2 (RTL 05e82b7) stays the top's signed-off figure, and
+`signoff/pending` still holds route-5 E2's figures. By the post-route
+stage's own report, route-6 misses setup by 69.7 ps, hold by 18.6 ps at FF
+and the slew limit on 65 pins, worse than route-5 E2, mostly from that
+stage's own buffers.
 
 ## Targets and results
 
@@ -46,19 +48,19 @@ models are typical-only, so every power and IR figure here is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank +37.7 ps (SS), +88.1 ps (TT), +113.0 ps (FF) after extraction; top -45.3 ps at SS on 196 endpoints, TNS -3.12 ns (158 from one select net of the stream, 33 from `resp_ready`); flat -66.8 ps from `resp_ready` | bank: sign-off at 986ca16 (bank route-4 layout); top: route-5 E2 sign-off at eb09d17; flat: `checks/flat_timing.sh` on route-5 E2 at eb09d17 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank +19.7 ps (SS), +2.6 ps (FF) in every mode; top -8.3 ps at FF on 17 endpoints, -2.6 ps at SS on 2; flat -8.3 ps at FF | bank sign-off at 986ca16; route-5 E2 sign-off at eb09d17; flat timing on route-5 E2 at eb09d17 |
+| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank +37.7 ps (SS), +88.1 ps (TT), +113.0 ps (FF) after extraction; top -45.3 ps at SS on 196 endpoints, TNS -3.12 ns (158 from one select net of the stream, 33 from `resp_ready`); flat -66.8 ps from `resp_ready`. At the freeze (route-6): top -69.7 ps, TNS -4.41 ns by the post-route stage's report, flat -69.7 ps | bank: sign-off at 986ca16 (bank route-4 layout); top: route-5 E2 sign-off at eb09d17; flat: `checks/flat_timing.sh` on route-5 E2 at eb09d17; route-6: post-route stage of e844d3e, flat timing at 890e88e |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank +19.7 ps (SS), +2.6 ps (FF) in every mode; top -8.3 ps at FF on 17 endpoints, -2.6 ps at SS on 2; flat -8.3 ps at FF. Route-6: top -18.6 ps at FF (stage report), flat -32.2 ps at FF on `hclk` | bank sign-off at 986ca16; route-5 E2 sign-off at eb09d17; flat timing on route-5 E2 at eb09d17; route-6 as above |
 | Port budgets, modes func/shift/mbist | as the limits files | bank: sdc, constrained, exceptions and clocks pass, port skew 22.7 ps; top: sdc, constrained and exceptions pass, port skew 47.5 ps | bank sign-off at 986ca16; route-5 E2 sign-off at eb09d17 |
 | Utilization of the routed bank | 56% | 56.28% (sign-off), 56.3% (own check) | bank sign-off at 986ca16; `checks/utilization.sh` on route-5 E2 at eb09d17 |
-| Top channels | <= 10 um | 8.088 um, spine 75.06 um | `checks/utilization.sh` on route-5 E2 at eb09d17 |
+| Top channels | <= 10 um | 8.088 um, spine 75.06 um | `checks/utilization.sh` on route-6 at 890e88e and on route-5 E2 at eb09d17 |
 | Spine global route (plan review R11) | no overflow | 0 after 19 extra router iterations; the post-route stage's second detailed route ended clean after 25 iterations. At the freeze, 0 after 16 extra iterations, and detailed route clean after 32 | route-5 (a4137f0 flow), route-5 E2 (6d44a01); route-6 (1c20589) |
-| Vt mix | SLVT <= 25% of cells | 10.2% bank, 6.7% top | `checks/vt_mix.sh` on route-5 E2 at eb09d17 |
-| Clock skew | <= 100 ps across both levels | bank 55 ps (sign-off); flat 233.7 ps (SS) and 161.3 ps (FF) on clk, 83.0 / 61.1 ps on hclk | bank sign-off at 986ca16; `checks/flat_timing.sh` on route-5 E2 at eb09d17 |
-| Flops behind clock gates | >= 90% | 99.7% bank, 99.3% top, 99.5% whole | `checks/gated_flops.sh` on route-5 E2 at eb09d17 |
-| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 11.7% / 47.6% (fails) on the final netlists with extracted parasitics; at the freeze 10.0% / 40.1% at the clock-tree stage with placement wires (estimate, not the check's figure) | `checks/power.sh` on route-5 E2 at eb09d17; the check's method on route-6's clock-tree database (`runs/seventh-routing.rst`) |
-| No macro enabled in an idle cycle | none | none of the 22 in the idle run's window | `checks/macro_idle.sh` at eb09d17 (RTL of 05e82b7) |
+| Vt mix | SLVT <= 25% of cells | 10.2% bank, 5.7% top (route-6); 6.7% top on route-5 E2 | `checks/vt_mix.sh` on route-6 at 890e88e; on route-5 E2 at eb09d17 |
+| Clock skew | <= 100 ps across both levels | bank 55 ps (sign-off); flat on route-6 122.2 ps (SS) and 93.4 ps (FF) on clk, 133.3 / 106.2 ps on hclk; on route-5 E2 233.7 / 161.3 ps on clk, 83.0 / 61.1 ps on hclk | bank sign-off at 986ca16; `checks/flat_timing.sh` on route-6 at 890e88e and on route-5 E2 at eb09d17 |
+| Flops behind clock gates | >= 90% | 99.7% bank, 99.3% top, 99.5% whole (route-6 and route-5 E2 alike) | `checks/gated_flops.sh` on route-6 at 890e88e and on route-5 E2 at eb09d17 |
+| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 11.2% / 42.9% (fails) on route-6's final netlists with extracted parasitics (route-5 E2: 11.7% / 47.6%); 10.0% / 40.1% on route-6's clock-tree database with placement wires (estimate) | `checks/power.sh` on route-6 at 890e88e and on route-5 E2 at eb09d17; the check's method on route-6's clock-tree database (`runs/seventh-routing.rst`) |
+| No macro enabled in an idle cycle | none | none of the 22 in the idle run's window | `checks/macro_idle.sh` at 890e88e (freeze RTL) and at eb09d17 (RTL of 05e82b7) |
 | Static IR drop | 0.4% bank, 2.0% top at peak | bank 0.308% VDD, 0.322% VSS; top 1.52% at 89.5 mW | bank sign-off at 986ca16; route-5 E2 sign-off at eb09d17 |
-| Scan | 20 chains shift with the right length | all 20 | `checks/scan_shift.sh` on route-5 E2 at eb09d17 |
+| Scan | 20 chains shift with the right length | all 20 (route-6 and route-5 E2) | `checks/scan_shift.sh` on route-6 at 890e88e and on route-5 E2 at eb09d17 |
 | Throughput, evenly hashed lookups | >= 990 per 1000 cycles | fullrate 997 (sequential 1000 at acd7853) | route-5 E2 sign-off at eb09d17 (bench figure) |
 | Mutants | 85% of 30, 70% of 20 | bank passes; top at the freeze 26 of 30 (86.7%) and 17 of 20; top before the freeze 25 of 30 | `make ci-bench` in CI's runs at f6d98be and 191aae5 (bank 26 of 30 and 16 of 20); route-5 E2 sign-off at eb09d17 |
 | Murphi models | no failure | messages 77,336 states, pipeline 8,785,652 states, both pass | `make model` at 10f2db1 |
@@ -104,26 +106,35 @@ Closed:
 
 Open:
 
-* The top at the freeze (route-6): routed in detail, but its post-route
-  stage, final database, views, own checks and sign-off are not yet run.
-  After detailed routing it read setup -101.5 ps (from
-  `u_stream.stage2_forward_fits_reg`, whose QN edge is 427 ps), hold -7.2 ps
-  at FF and 71 pins over the 320 ps limit (the banks' scan inputs worst);
-  the post-route stage now repairs with margins for its second route (hold
-  to 12 ps, loads over 300 ps, clock leaf nets over 55 ps).
+* The top at the freeze (route-6, e844d3e's post-route stage): routed and
+  streamed, sign-off not run. After detailed routing it read setup
+  -101.5 ps, hold -7.2 ps at FF and 71 pins over 320 ps; after the
+  post-route stage, -69.7 ps (TNS -4.41 ns), -18.6 ps at FF and 65 pins
+  (worst 482.7 ps). The stage's buffer beside a driver with near loads is a
+  BUFx4 that takes over the whole net, weaker than some drivers it relieves
+  (a BUFx5 on 67 stream loads), and its hold repair to 12 ps reads the new
+  buffers' nets from an estimate, so the second route moved hold by up to
+  30 ps. Both are the next round's fixes.
 * Top setup -45.3 ps at SS (196 endpoints): 158 from
   `u_stream.bist_write_cycle_reg`, whose select net the repair could not
   buffer, and 33 from `resp_ready` (worst -32.1 ps); hold -8.3 ps at FF on
   the stream's row-buffer scan chain; 12 signal-slew misses (worst 333.5 ps)
   and 7 clock pins over 60 ps (worst 63.1 ps). All route-5 E2.
-* Quarter-load power 47.6% against 40% on route-5 E2; the freeze brings the
-  clock-tree-stage estimate to 40.3%, still over.
-* Flat timing on route-5 E2: setup -66.8 ps and hold -8.3 ps, skew 233.7 ps
-  at SS. The bank's views were written without its wires, so the top's tree
-  lined up with a bank latency 48 ps short (fixed at the freeze); the east
-  banks' clock pins sat 52 to 63 ps after the west ones, behind one feed
-  buffer (split per side at ea69bd8), and the top's own flops spread 214 ps
-  on route-5. Route-6 carries both fixes; its flat timing is not yet run.
+* Quarter-load power 42.9% against 40% on route-6 (47.6% on route-5 E2).
+  The top's root gate stays open at a quarter of the lookup rate, so the
+  trunk under it runs at full rate, and the top's clock network took
+  1.74 mW at quarter load on routed wires against 1.07 mW estimated at the
+  clock-tree stage. The tree builder places every gate at the centre of its
+  loads, so the trunk reaches 146 gates across the spine.
+* Flat timing: on route-6 setup -69.7 ps, hold -32.2 ps at FF (from
+  `u_regs.u_ahb.state[2]_reg` into `ahb_hrdata[17]_reg`, on `hclk`), skew
+  122.2 ps at SS and 93.4 ps at FF on `clk` (233.7 / 161.3 ps on route-5
+  E2, where the bank latency was 48 ps short and the east banks' pins came
+  52 to 63 ps late), and 133.3 / 106.2 ps on `hclk`, whose leaf nets the
+  post-route stage split. On `clk` at SS the earliest flops are dispatch
+  probe-queue slots (524 ps) and the latest flags of the top module itself
+  (`ev_train_drop`, `stream_clear`, `cand_valid`, 646 ps), 143 of 21,224
+  flops over 50 ps from the median.
 * Weaknesses noticed: the peak run's power depends on the bench's random
   draw (the bank read 24.6 mW instead of 19.5 mW on another draw, and IR
   0.46% against 0.4%); the flow's stage summaries print the first path
