@@ -33,8 +33,9 @@ again at the freeze (route-6, `runs/seventh-routing.rst`): with the channels
 between the banks kept free of logic and the bank feed split per side, it
 is routed clean twice (detailed route, then the post-route stage's second
 route) to GDS and views in the project's build. `signoff run` has not been
-run on it; route-5 E2 (RTL 05e82b7) stays the top's signed-off figure, and
-`signoff/pending` still holds route-5 E2's figures. By the post-route
+run on it; route-5 E2 (RTL 05e82b7) stays the top's signed-off figure, the
+sign-off rows of `signoff/pending` still hold route-5 E2's figures, and the
+rows of the own checks (power, flat timing) hold route-6's. By the post-route
 stage's own report, route-6 misses setup by 69.7 ps, hold by 18.6 ps at FF
 and the slew limit on 65 pins, worse than route-5 E2, mostly from that
 stage's own buffers.
