@@ -12,8 +12,9 @@ foreach flavour {LVT RVT SLVT} {
   foreach group {AO_%s_SS_nldm_211120 INVBUF_%s_SS_nldm_220122 OA_%s_SS_nldm_211120 SIMPLE_%s_SS_nldm_211120} {
     set name asap7sc7p5t_[format $group $flavour].lib
     if {![file exists build/lib/$name]} {
-      exec gzip -dc $platform/lib/NLDM/$name.gz > build/lib/$name.part
-      file rename -force build/lib/$name.part build/lib/$name
+      # a part file of this process's own, since both levels may start at once
+      exec gzip -dc $platform/lib/NLDM/$name.gz > build/lib/$name.[pid].part
+      file rename -force build/lib/$name.[pid].part build/lib/$name
     }
     lappend stdcell_libs build/lib/$name
   }
