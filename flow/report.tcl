@@ -1,7 +1,7 @@
 # Stage summary: slack at each loaded corner, design rules, area and
 # utilization, with the full paths in the stage's report file
 proc corner_slack {corner side} {
-  set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     return 0.0
   }
