@@ -190,18 +190,19 @@ $(TOP)/.route.hash: INPUTS = $(TOP)/5_1_grt.odb flow/kit.tcl flow/detail_route.t
 $(TOP)/5_2_route.odb: $(TOP)/.route.hash
 	LEVEL=rce_top THREADS=$(TOP_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/5_2_route.log
 
-# Post-route repair on extracted parasitics, then every signal net routed
-# again. The bank keeps its own stage (flow/eco_hold.tcl), with which its
-# signed-off database was built.
+# Post-route repair on extracted parasitics in up to two rounds, each
+# followed by a detailed route of every signal net (flow/eco.sh). The bank
+# keeps its own stage (flow/eco_hold.tcl), with which its signed-off
+# database was built.
 $(TOP)/.eco.hash: $(TOP)/5_2_route.odb
-$(TOP)/.eco.hash: INPUTS = $(TOP)/5_2_route.odb flow/kit.tcl flow/report.tcl flow/eco_route.tcl \
-	flow/extract.tcl constraints/rce_top.sdc
+$(TOP)/.eco.hash: INPUTS = $(TOP)/5_2_route.odb flow/kit.tcl flow/report.tcl flow/eco.sh \
+	flow/eco_route.tcl flow/eco_detail.tcl flow/extract.tcl constraints/rce_top.sdc
 $(TOP)/5_3_eco.odb: $(TOP)/.eco.hash
 	if [ "$(TOP_ECO)" = skip ]; then \
 	  cp $(TOP)/5_2_route.odb $@; \
 	  echo "eco: skipped (TOP_ECO=skip), the routed database is kept as it is" | tee $(TOP)/5_3_eco.log; \
 	else \
-	  LEVEL=rce_top THREADS=$(TOP_THREADS) CORNERS="SS FF" $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(TOP)/5_3_eco.log; \
+	  LEVEL=rce_top THREADS=$(TOP_THREADS) flow/eco.sh 2>&1 | tee $(TOP)/5_3_eco.log; \
 	fi
 
 $(TOP)/.final.hash: $(TOP)/5_3_eco.odb $(BANK)/6_final.gds

@@ -1,8 +1,16 @@
-# Post-route setup, slew, capacitance and hold repair on extracted parasitics,
-# then every signal net routed again
+# One round of the post-route stage (driven by flow/eco.sh): setup,
+# slew, capacitance and hold repair on the extracted parasitics of ECO_IN,
+# then the new and resized cells legalized around the others and the global
+# routes of the changed nets remade. The round writes
+# 5_3_eco_rROUND_placed.odb and the changed nets' names in
+# 5_3_eco_rROUND_changed.txt; flow/eco_detail.tcl routes it. With nothing to
+# repair it writes 5_3_eco_rROUND.none instead.
 source flow/kit.tcl
 source flow/report.tcl
-read_db $out/5_2_route.odb
+set round $::env(ECO_ROUND)
+set prefix $out/5_3_eco_r$round
+file delete -force $prefix.none ${prefix}_placed.odb ${prefix}_changed.txt
+read_db $::env(ECO_IN)
 set ::sdc_test_free 1
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
@@ -18,13 +26,13 @@ set block [ord::get_db_block]
 # Extraction runs in a session of its own (flow/extract.tcl), since it drops
 # the router's patches from the database that it reads. Without a repair the
 # routed database is kept as it is.
-set env(EXTRACT_DB) $out/5_2_route.odb
-set env(EXTRACT_SPEF) $out/5_2_route.spef
-exec openroad -no_splash -exit flow/extract.tcl >& $out/5_3_eco_extract.log
+set env(EXTRACT_DB) $::env(ECO_IN)
+set env(EXTRACT_SPEF) ${prefix}_in.spef
+exec openroad -no_splash -exit flow/extract.tcl >& ${prefix}_extract.log
 foreach corner_name [sta::scenes] {
-  read_spef -corner $corner_name $out/5_2_route.spef
+  read_spef -corner $corner_name ${prefix}_in.spef
 }
-report_stage 5_3_eco_before_repair
+report_stage 5_3_eco_r${round}_before_repair
 
 # Clock leaf nets that the tree builder spread too far
 # Sign-off limits the slew at clock pins (60 ps at TT). The tree builder
@@ -56,15 +64,33 @@ set cap_violations [sta::max_capacitance_violation_count]
 puts "eco_route: worst setup slack [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps,\
 $slew_violations slew and $cap_violations capacitance violations"
 if {[dict size $clock_nets] == 0 && $setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $cap_violations == 0} {
-  puts "eco_route: no repair"
-  file copy -force $out/5_2_route.odb $out/5_3_eco.odb
+  puts "eco_route: round $round, no repair"
+  set handle [open $prefix.none w]
+  puts $handle "no repair: setup $setup_slack ps, hold $hold_slack ps"
+  close $handle
   exit
 }
 
-# Each cell's master and place before repair
+# Each cell's master and place, and each net's pins, before repair
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set connected [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connected [$net getName] [net_pins $net]
+  }
 }
 
 global_route -start_incremental
@@ -214,12 +240,43 @@ if {$slew_violations > 0 || $cap_violations > 0} {
       puts "eco_route: $load_name, [format %.0f $length] um from $driver_name, $buffers buffers on the way"
     }
 
-    # loads near the driver, or a driver over its own limit
+    # Loads near the driver, or a driver over its own limit. On route-6 a
+    # BUFx4 beside the driver took over a net of 67 loads from a BUFx5 and
+    # left them at 482.7 ps. A net of up to eight loads now gets a BUFx6f
+    # beside its driver; a larger one has its loads grouped on a 30 um grid,
+    # each group a BUFx6f at its centre, so that no buffer drives more
+    # than its own group.
     if {$near} {
-      incr count
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [driver_net $driver] \
-        -buffer_name eco_drive$count -net_name eco_drive_net$count -location [list $driver_x $driver_y]
-      puts "eco_route: $driver_name buffered beside itself"
+      set net [driver_net $driver]
+      set net_loads [get_pins -of_objects $net -filter "direction==input"]
+      if {[llength $net_loads] <= 8} {
+        incr count
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net \
+          -buffer_name eco_drive$count -net_name eco_drive_net$count -location [list $driver_x $driver_y]
+        puts "eco_route: $driver_name buffered beside itself ([llength $net_loads] loads)"
+      } else {
+        set load_groups [dict create]
+        foreach pin $net_loads {
+          lassign [pin_location [get_full_name $pin]] x y
+          dict lappend load_groups "[expr {int($x / 30.0)}],[expr {int($y / 30.0)}]" [list $pin $x $y]
+        }
+        foreach {key members} $load_groups {
+          set pins {}
+          set sum_x 0.0
+          set sum_y 0.0
+          foreach member $members {
+            lassign $member pin x y
+            lappend pins $pin
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+          }
+          incr count
+          insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+            -buffer_name eco_drive$count -net_name eco_drive_net$count \
+            -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+        }
+        puts "eco_route: $driver_name, [llength $net_loads] loads in [dict size $load_groups] groups, a buffer each"
+      }
     }
   }
 }
@@ -234,11 +291,12 @@ if {[sta::worst_slack_cmd max] < 0} {
 }
 
 # Hold repair
-# The second route moved route-5 E2's hold by up to 12 ps from the stage's
-# estimate (repaired to 4 ps, -8.3 ps at sign-off), so the top repairs to 12.
-set hold_margin {rce_bank 10 rce_top 12}
+# Each round's route moves hold from the stage's estimate: route-5 E2's
+# second route by up to 12 ps (repaired to 4 ps, -8.3 ps at sign-off), so
+# both rounds repair to 12. The second round reads the first round's new
+# nets extracted.
 if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin [dict get $hold_margin $level] -max_buffer_percent 40
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 40
 }
 
 # Existing cells are held in place, so only new and resized ones move.
@@ -260,50 +318,37 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Every signal wire is torn up. With the other wires kept, the router's pin
-# access met them as obstacles and found no access point on a pin of an
-# unchanged net (DRT-1231), so the router starts again from the global
-# routes, which repair changed only for the new and changed nets.
-set changed 0
+# Changed nets: those whose pins changed (new cells, buffers put in, pins
+# swapped) and those of every new, moved or resized cell, counted for the
+# record. The router then routes every signal net again (flow/eco_detail.tcl).
+set changed_cells 0
+set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $placed $name] || [dict get $placed $name] ne [list [$inst getMaster] {*}[$inst getLocation]]} {
-    incr changed
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
   }
 }
-set torn 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $changed_nets $name]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr torn
+  if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
   }
 }
-puts "eco_route: $changed new, moved or resized cells, $torn nets routed again"
-global_route -end_incremental -congestion_report_file $out/5_3_congestion.rpt
-
-detailed_route \
-  -output_drc $out/5_3_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
+set handle [open ${prefix}_changed.txt w]
+foreach name [dict keys $changed_nets] {
+  puts $handle $name
 }
-if {$unrouted > 0} {
-  error "eco_route: $unrouted nets are not routed"
-}
-global_connect
-write_db $out/5_3_eco.odb
-
-read_extracted_parasitics $out/5_3_eco.spef
-report_stage 5_3_eco
+close $handle
+global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+puts "eco_route: round $round, $changed_cells new, moved or resized cells, [dict size $changed_nets] changed nets"
+write_db ${prefix}_placed.odb

@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# The post-route stage: up to two rounds of repair on extracted parasitics
+# (flow/eco_route.tcl), each followed by a detailed route of every signal
+# net (flow/eco_detail.tcl). The second round reads the first round's
+# routed wires extracted, its new buffers' nets among them; a round with
+# nothing to repair ends the stage. Writes build/LEVEL/5_3_eco.odb and
+# 5_3_eco_timing.rpt, the figures of the last database written.
+# Usage: LEVEL=rce_top THREADS=N flow/eco.sh
+set -euo pipefail
+out=build/$LEVEL
+openroad="openroad -no_splash -exit"
+input=$out/5_2_route.odb
+report=""
+
+for round in 1 2; do
+  echo "eco: round $round on $input"
+  ECO_ROUND=$round ECO_IN=$input CORNERS="SS FF" $openroad flow/eco_route.tcl 2>&1 | tee $out/5_3_eco_r$round.log
+  if [ -f $out/5_3_eco_r$round.none ]; then
+    echo "eco: round $round found nothing to repair"
+    [ -n "$report" ] || report=$out/5_3_eco_r${round}_before_repair_timing.rpt
+    break
+  fi
+  test -f $out/5_3_eco_r${round}_placed.odb
+  ECO_PLACED=$out/5_3_eco_r${round}_placed.odb ECO_OUT=$out/5_3_eco_r$round.odb CORNERS="SS FF" \
+    $openroad flow/eco_detail.tcl 2>&1 | tee $out/5_3_eco_r${round}_route.log
+  input=$out/5_3_eco_r$round.odb
+  report=$out/5_3_eco_r${round}_timing.rpt
+done
+
+cp $input $out/5_3_eco.odb
+cp $report $out/5_3_eco_timing.rpt
+echo "eco: 5_3_eco.odb from $input, figures in $report"
