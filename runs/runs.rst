@@ -559,6 +559,28 @@ clocks are ideal, so hold figures before routing say little.
      - 0 after 25 iterations (1 h 30 min, 17.6 GB)
      - 100 clock buffers, 4,406 hold buffers, 72 resized, 37 loads or drivers buffered; 65 pins over 320 ps (worst 482.7 ps); quarter load 42.9%, idle 11.2%; flat skew 122.2 ps SS on clk
      - 86.1% with banks
+   * - bank rebuild
+     - cd16bd7 synthesis, a2cb4f7 clock tree and global route, make, 6 threads, on an empty build after the machine was replaced
+     - rce_bank
+     - synthesis to detailed route (0 violations after 5 iterations, 1 h 36 min); clock-tree and global-route databases byte for byte as route-6's bank (5_1_grt SHA-256 e2d9dfcdfdb00cfb)
+     - +0.001 at global route (worst group)
+     - 0
+     - +0.011 SS / +0.010 FF at global route
+     - 0
+     - 0 after detailed route
+     - 2,339 um2 cells
+     - 56.3%
+   * - eco trial on the bank, kept wires
+     - first form of f29eccd's stage, only changed nets torn up, scratch build, 4 threads, on the rebuilt bank's routed database
+     - rce_bank
+     - post-route round 1: 4 loads buffered, 220 hold buffers, 441 changed nets routed around the kept wires; stopped by the router in its third iteration after 1 h 47 min (DRT-1231 on ``u_pft.entry_sectors[228]_reg/SE``)
+     - +0.0086 before repair (extracted)
+     - 0
+     - +0.018 SS / +0.005 FF before repair
+     - n/a
+     - 1,070 and 731 after the first two iterations (262 M1 and 442 M2 spacing markers beside the new cells in both)
+     - 224 new cells
+     - n/a
 
 Records:
 
@@ -580,3 +602,6 @@ Records:
 * seventh-routing: the bank's views at the freeze and the top built again at
   the freeze (route-6), with the channels kept free of logic, the bank feed
   split and the top's global-route and post-route changes.
+* eighth-routing: the rebuild from the committed files after the machine was
+  replaced, and the post-route stage in rounds with the trial of routing
+  only the changed nets.

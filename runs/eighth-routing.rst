@@ -1,0 +1,101 @@
+=================================================================
+Rebuild from the committed files, and the post-route stage rounds
+=================================================================
+
+The machine that held the project's build was replaced after route-6, and
+every database and view went with it: route-6's figures in
+``runs/seventh-routing.rst`` stand as recorded, but its layout can no
+longer be read. This pass ran the flow again from the committed files on
+an empty build (``make -j2 top-route bank-views BANK_THREADS=6``, the top
+at ``TOP_THREADS=12``), and reworked the top's post-route stage for the
+two faults that route-6 showed.
+
+Rebuild
+=======
+
+The first ``make -j2`` on the empty build stopped in the bank's synthesis::
+
+   ERROR: TCL interpreter returned an error: error renaming
+   "build/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.part": no such file or directory
+
+Both levels' syntheses started together and decompressed the kit
+libraries into the same part file. Each now writes a part file named after
+its own process (cd16bd7).
+
+The bank then ran from synthesis to detailed route with 6 threads and came
+out as before: its clock-tree database's SHA-256 begins ``d5eff2cd8975``
+and its global-route database's ``e2d9dfcdfdb00cfb``, the latter the same
+as route-6's bank (``runs/seventh-routing.rst``). Detailed routing took
+1 h 36 min (4,667, 709, 458 and 17 violations after the first four
+iterations, none after the fifth), and the post-route stage
+(``flow/eco_hold.tcl``) buffered the one flop output over 300 ps
+(``b2_ns[0]_reg/QN``) and routed every signal net again.
+
+The stage summaries printed the first path group's slack as setup WNS;
+they now print the worst over all groups (a2cb4f7). The bank's clock-tree
+and global-route stages ran again with it and wrote the same databases byte
+for byte; their summaries read +0.010 and +0.001 ns.
+
+The top is synthesized again at 12 threads (its stamps name the thread
+count, and 12 is its count from here on); its floorplan waits for the
+bank's views.
+
+Post-route stage in rounds
+==========================
+
+Route-6's post-route stage (``flow/eco_route.tcl`` of e844d3e) left setup
+at -69.7 ps, hold at -18.6 ps at FF and 65 pins over 320 ps, worse than
+before it, for two reasons (``runs/seventh-routing.rst``): a BUFx4 beside a
+driver took over whole nets, once 67 loads from a BUFx5, and the stage
+repaired hold on an estimate of its new buffers' nets and then routed every
+signal net again, which moved hold by up to 30 ps.
+
+Trial: only the changed nets routed again
+-----------------------------------------
+
+The first version of the new stage tore up only the changed nets (those
+whose pins changed, and those of every new, moved or resized cell) and
+routed them around the kept wires of the rest, retrying with a cell's nets
+torn up where the router found no access point on one of its pins. It ran
+on the rebuilt bank's routed database in a scratch build (4 threads): the
+round buffered four loads over 300 ps (two along their path, two beside
+their driver); with them in, the worst hold slack read below 0 and the repair to 12 ps
+added 220 buffers; 224 new cells, 441 changed nets, 217 wires torn up. The
+router then read::
+
+   [INFO DRT-0199]   Number of violations = 1070.     (0th iteration, 42 min)
+   [INFO DRT-0199]   Number of violations = 731.      (1st iteration, 45 min)
+   Viol/Layer          M1     M2     M3
+   Metal Spacing      262    442      3
+   [ERROR DRT-1231] Pin u_pft.entry_sectors\[228\]_reg/SE does not have access point
+
+The M1 and M2 spacing markers beside the new cells did not move between
+iterations, and the third iteration stopped on an unchanged scan-enable pin
+after 1 h 47 min, as route-5's first trial with kept wires had. The full
+route of the same bank (``flow/eco_hold.tcl``, 6 threads) read 4,612 and
+677 violations after the same two iterations. The trial was stopped and the
+kept wires given up.
+
+The stage as kept
+-----------------
+
+The stage is now ``flow/eco.sh``, which runs up to two rounds:
+
+* ``flow/eco_route.tcl``: extraction of the round's input in a session of
+  its own, then the repairs on the extracted parasitics. A driver with near
+  loads gets a BUFx6f beside it on a net of up to eight loads; a larger net
+  has its loads grouped on a 30 um grid, each group a BUFx6f at its centre,
+  so that no buffer takes over a whole net. Hold is repaired to 12 ps. The
+  unchanged cells are locked around legalization as before, the global
+  routes of the changed nets are remade, and the round writes its placed
+  database.
+* ``flow/eco_detail.tcl``: every signal net routed again from the global
+  routes, then the round's figures on its own extraction.
+* The second round starts from the first round's routed database, so its
+  repairs read the first round's buffers on extracted wires. A round with
+  nothing to repair ends the stage.
+
+The bank keeps ``flow/eco_hold.tcl``, with which it signs off. The new
+stage's first round ran on the rebuilt bank to its placed database as a
+script check (scratch build); no route of the new stage has run to its end,
+and the top has not reached it.

@@ -40,6 +40,15 @@ stage's own report, route-6 misses setup by 69.7 ps, hold by 18.6 ps at FF
 and the slew limit on 65 pins, worse than route-5 E2, mostly from that
 stage's own buffers.
 
+The build machine was then replaced, and every database and view went with
+it; the figures above stand as recorded in `runs/`, but no layout of the
+top is on hand. The flow is running again from the committed files
+(`runs/eighth-routing.rst`): the bank's databases through global route came
+out byte for byte as before and its detailed route is clean; the top, with
+the reworked post-route stage (two rounds, no buffer taking over a whole
+net), has not been rebuilt yet. The figures of this README come from the
+runs each row names; no row comes from the rebuild.
+
 ## Targets and results
 
 Each row names the run or commit that made its figure (the runs are listed in
@@ -89,10 +98,17 @@ Closed:
   from, byte for byte, and so are its clock-tree and global-route databases
   with the freeze's flow.
 * The top's routed database route-5 E2, built by `make`: routing, LVS and DRC
-  clean, 22 sign-off checks passing; route-5's short is gone. The post-route
-  stage (`flow/eco_route.tcl`) now routes every signal net again after its
-  repair, because its router found no pin access beside the kept wires
-  (DRT-1231), and buffers long nets along their path.
+  clean, 22 sign-off checks passing; route-5's short is gone.
+* The top's post-route stage (`flow/eco.sh`) runs up to two rounds of repair
+  on extracted parasitics, each followed by a route of every signal net; the
+  second round reads the first round's buffers on extracted wires. A driver
+  with near loads gets a BUFx6f beside it (up to eight loads) or its loads
+  grouped with a BUFx6f each, instead of route-6's BUFx4 over the whole net.
+  Routing only the changed nets was tried on the bank and given up: spacing
+  markers beside the new cells stayed through two 45-minute iterations and
+  the router stopped with no access point on an unchanged pin (DRT-1231),
+  as on route-5 (`runs/eighth-routing.rst`). The stage has run to its placed
+  database on the bank; it has not run on the top.
 * The quarter-load analysis: at a quarter of the lookup rate the top's root
   gate stays open, and 2.03 mW of clock cells and 398 ungated flops ran every
   cycle on route-5 (`runs/sixth-routing.rst`).
@@ -111,11 +127,14 @@ Open:
   streamed, sign-off not run. After detailed routing it read setup
   -101.5 ps, hold -7.2 ps at FF and 71 pins over 320 ps; after the
   post-route stage, -69.7 ps (TNS -4.41 ns), -18.6 ps at FF and 65 pins
-  (worst 482.7 ps). The stage's buffer beside a driver with near loads is a
-  BUFx4 that takes over the whole net, weaker than some drivers it relieves
-  (a BUFx5 on 67 stream loads), and its hold repair to 12 ps reads the new
-  buffers' nets from an estimate, so the second route moved hold by up to
-  30 ps. Both are the next round's fixes.
+  (worst 482.7 ps). That stage's buffer beside a driver with near loads
+  was a BUFx4 that took over the whole net, weaker than some drivers it
+  relieved (a BUFx5 on 67 stream loads), and its hold repair to 12 ps read
+  the new buffers' nets from an estimate, so the second route moved hold by
+  up to 30 ps. The reworked stage (above) answers both; whether it meets
+  timing is open until the top is rebuilt.
+* The route-6 databases were lost with the build machine; the rebuild
+  (`runs/eighth-routing.rst`) has reached the bank's post-route stage.
 * Top setup -45.3 ps at SS (196 endpoints): 158 from
   `u_stream.bist_write_cycle_reg`, whose select net the repair could not
   buffer, and 33 from `resp_ready` (worst -32.1 ps); hold -8.3 ps at FF on
@@ -138,8 +157,7 @@ Open:
   flops over 50 ps from the median.
 * Weaknesses noticed: the peak run's power depends on the bench's random
   draw (the bank read 24.6 mW instead of 19.5 mW on another draw, and IR
-  0.46% against 0.4%); the flow's stage summaries print the first path
-  group's slack as "setup WNS", not the worst (`flow/report.tcl`); the top's
+  0.46% against 0.4%); the top's
   synthesis names twelve nets of the root-enable cone in an order that
   changes between runs, so its stamps can move while its netlist does not;
   the top's own logic is about 30,000 cells against the 17,000 estimate
@@ -151,8 +169,8 @@ Open:
   module); flow/cts.tcl walks up a chain of clock buffers in two places
   (leaf trim and gate trim); `flow/eco_route.tcl` repeats about 60 lines of
   `flow/eco_hold.tcl` (its repair part), kept apart until the bank moves to
-  the new stage, and its count of unrouted nets repeats
-  `flow/detail_route.tcl`.
+  the new stage, and the count of unrouted nets in `flow/eco_detail.tcl`
+  repeats `flow/detail_route.tcl`.
 
 ## Layout
 
