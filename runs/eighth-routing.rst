@@ -27,9 +27,19 @@ out as before: its clock-tree database's SHA-256 begins ``d5eff2cd8975``
 and its global-route database's ``e2d9dfcdfdb00cfb``, the latter the same
 as route-6's bank (``runs/seventh-routing.rst``). Detailed routing took
 1 h 36 min (4,667, 709, 458 and 17 violations after the first four
-iterations, none after the fifth), and the post-route stage
-(``flow/eco_hold.tcl``) buffered the one flop output over 300 ps
-(``b2_ns[0]_reg/QN``) and routed every signal net again.
+iterations, none after the fifth). The post-route stage
+(``flow/eco_hold.tcl``) read setup +8.6 ps, hold +5.2 ps and two pins over
+the slew limit on its extraction, buffered the one flop output behind them
+(``b2_ns[0]_reg/QN``) and routed every signal net again: 4,612, 677, 540 and
+6 violations after the first four iterations, none after the fifth, 2 h 24
+min for the whole stage. Its report on the routed bank::
+
+   5_3_eco: setup WNS 0.008 ns, TNS 0.000 ns, hold ss 0.020 ns, hold ff 0.003 ns,
+   0 slew and 0 capacitance violations, cell area 2339 um2, utilization 56.3%
+
+These are route-4's hold figures (+0.020 SS / +0.003 FF in ``runs/runs.rst``).
+The bank's timing views give a median register latency of 376.2 ps at SS,
+272.8 ps at TT and 214.4 ps at FF, as at the freeze.
 
 The stage summaries printed the first path group's slack as setup WNS;
 they now print the worst over all groups (a2cb4f7). The bank's clock-tree
@@ -37,8 +47,16 @@ and global-route stages ran again with it and wrote the same databases byte
 for byte; their summaries read +0.010 and +0.001 ns.
 
 The top is synthesized again at 12 threads (its stamps name the thread
-count, and 12 is its count from here on); its floorplan waits for the
-bank's views.
+count, and 12 is its count from here on); its floorplan started once the
+bank's views were written. Its clock-tree stage read::
+
+   5_cts: setup WNS 0.000 ns, TNS 0.000 ns, hold ss 0.010 ns, hold ff 0.004 ns,
+   3 slew and 0 capacitance violations, cell area 6066 um2, utilization 85.6%
+
+with 2,948 hold buffers on 2,878 endpoints, the count of route-6's tree;
+the gate trim moved 23 and then 6 gates up their chains. Global route was
+running when this record was written; the top's detailed route and
+post-route stage have not run.
 
 Post-route stage in rounds
 ==========================

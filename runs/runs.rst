@@ -562,12 +562,12 @@ clocks are ideal, so hold figures before routing say little.
    * - bank rebuild
      - cd16bd7 synthesis, a2cb4f7 clock tree and global route, make, 6 threads, on an empty build after the machine was replaced
      - rce_bank
-     - synthesis to detailed route (0 violations after 5 iterations, 1 h 36 min); clock-tree and global-route databases byte for byte as route-6's bank (5_1_grt SHA-256 e2d9dfcdfdb00cfb)
-     - +0.001 at global route (worst group)
+     - synthesis to GDS and views; clock-tree and global-route databases byte for byte as route-6's bank (5_1_grt SHA-256 e2d9dfcdfdb00cfb); detailed route 0 violations after 5 iterations (1 h 36 min); post-route stage one buffer, every net routed again, 0 after 5 iterations (2 h 24 min for the stage); latency 376.2 / 272.8 / 214.4 ps SS / TT / FF
+     - +0.001 at global route (worst group); +0.008 after the post-route stage (extracted)
      - 0
-     - +0.011 SS / +0.010 FF at global route
+     - +0.011 SS / +0.010 FF at global route; +0.020 SS / +0.003 FF after the post-route stage
      - 0
-     - 0 after detailed route
+     - 0 after detailed route and after the post-route stage
      - 2,339 um2 cells
      - 56.3%
    * - eco trial on the bank, kept wires
@@ -581,6 +581,17 @@ clocks are ideal, so hold figures before routing say little.
      - 1,070 and 731 after the first two iterations (262 M1 and 442 M2 spacing markers beside the new cells in both)
      - 224 new cells
      - n/a
+   * - route-7 (in progress)
+     - a2cb4f7 flow to the clock tree, make, 12 threads, on the rebuilt bank's views
+     - rce_top
+     - synthesis to clock tree; global route running at the time of this entry
+     - 0.000 at the tree (worst group)
+     - 0
+     - +0.010 SS / +0.004 FF at the tree
+     - not routed
+     - not routed
+     - 2,948 hold buffers at the tree, 3 slew violations
+     - 85.6% with banks
 
 Records:
 

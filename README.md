@@ -44,9 +44,12 @@ The build machine was then replaced, and every database and view went with
 it; the figures above stand as recorded in `runs/`, but no layout of the
 top is on hand. The flow is running again from the committed files
 (`runs/eighth-routing.rst`): the bank's databases through global route came
-out byte for byte as before and its detailed route is clean; the top, with
-the reworked post-route stage (two rounds, no buffer taking over a whole
-net), has not been rebuilt yet. The figures of this README come from the
+out byte for byte as before, and it is routed clean again to GDS and views
+with route-4's hold figures and latencies; the top (12 threads from here
+on) reached its clock tree, where it read setup 0.000 ns, hold +0.010 /
++0.004 ns and 2,948 hold buffers as route-6 did, and was in global route
+when this was written. Its detailed route and the reworked post-route
+stage (two rounds, no buffer taking over a whole net) have not run. The figures of this README come from the
 runs each row names; no row comes from the rebuild.
 
 ## Targets and results
@@ -134,7 +137,10 @@ Open:
   up to 30 ps. The reworked stage (above) answers both; whether it meets
   timing is open until the top is rebuilt.
 * The route-6 databases were lost with the build machine; the rebuild
-  (`runs/eighth-routing.rst`) has reached the bank's post-route stage.
+  (`runs/eighth-routing.rst`) has the bank to GDS and views and the top
+  through its clock tree. A whole top run takes about 6 to 7 hours here
+  (the bank about 4 to its views at 6 threads, the top's detailed route
+  1 h 50 min and each post-route round about 1 h 30 min at 8 threads).
 * Top setup -45.3 ps at SS (196 endpoints): 158 from
   `u_stream.bist_write_cycle_reg`, whose select net the repair could not
   buffer, and 33 from `resp_ready` (worst -32.1 ps); hold -8.3 ps at FF on
