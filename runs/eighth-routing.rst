@@ -41,6 +41,15 @@ These are route-4's hold figures (+0.020 SS / +0.003 FF in ``runs/runs.rst``).
 The bank's timing views give a median register latency of 376.2 ps at SS,
 272.8 ps at TT and 214.4 ps at FF, as at the freeze.
 
+The whole ``signoff run signoff/rce_bank.toml -j 3 --record`` on the
+rebuilt bank (code of f29eccd) ended in::
+
+   SIGNOFF PASS rce_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+in 1,773 s, and the 28 figures it wrote to ``runs/signoff.csv`` are those
+of the record made at 986ca16 (setup +37.7 ps, hold +2.6 ps): the file did
+not change.
+
 The stage summaries printed the first path group's slack as setup WNS;
 they now print the worst over all groups (a2cb4f7). The bank's clock-tree
 and global-route stages ran again with it and wrote the same databases byte
@@ -54,9 +63,14 @@ bank's views were written. Its clock-tree stage read::
    3 slew and 0 capacitance violations, cell area 6066 um2, utilization 85.6%
 
 with 2,948 hold buffers on 2,878 endpoints, the count of route-6's tree;
-the gate trim moved 23 and then 6 gates up their chains. Global route was
-running when this record was written; the top's detailed route and
-post-route stage have not run.
+the gate trim moved 23 and then 6 gates up their chains. Global route
+then read::
+
+   5_1_grt: setup WNS -0.068 ns, TNS -4.557 ns, hold ss 0.012 ns, hold ff 0.004 ns,
+   21 slew and 0 capacitance violations, cell area 6178 um2, utilization 85.7%
+
+route-6's figures at the same stage. Detailed route was running when this
+record was written; the post-route stage has not run on the top.
 
 Post-route stage in rounds
 ==========================

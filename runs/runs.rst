@@ -569,7 +569,7 @@ clocks are ideal, so hold figures before routing say little.
      - 0
      - 0 after detailed route and after the post-route stage
      - 2,339 um2 cells
-     - 56.3%
+     - 56.3%; whole sign-off at f29eccd with --record: SIGNOFF PASS, 27 checks, figures as the 986ca16 record
    * - eco trial on the bank, kept wires
      - first form of f29eccd's stage, only changed nets torn up, scratch build, 4 threads, on the rebuilt bank's routed database
      - rce_bank
@@ -584,11 +584,11 @@ clocks are ideal, so hold figures before routing say little.
    * - route-7 (in progress)
      - a2cb4f7 flow to the clock tree, make, 12 threads, on the rebuilt bank's views
      - rce_top
-     - synthesis to clock tree; global route running at the time of this entry
-     - 0.000 at the tree (worst group)
-     - 0
-     - +0.010 SS / +0.004 FF at the tree
-     - not routed
+     - synthesis to global route (route-6's figures there); detailed route running at the time of this entry
+     - 0.000 at the tree (worst group); -0.068 after global-route repair
+     - 0; -4.557 after global-route repair
+     - +0.010 SS / +0.004 FF at the tree; +0.012 SS / +0.004 FF after global-route repair
+     - not recorded
      - not routed
      - 2,948 hold buffers at the tree, 3 slew violations
      - 85.6% with banks

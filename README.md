@@ -45,11 +45,12 @@ it; the figures above stand as recorded in `runs/`, but no layout of the
 top is on hand. The flow is running again from the committed files
 (`runs/eighth-routing.rst`): the bank's databases through global route came
 out byte for byte as before, and it is routed clean again to GDS and views
-with route-4's hold figures and latencies; the top (12 threads from here
-on) reached its clock tree, where it read setup 0.000 ns, hold +0.010 /
-+0.004 ns and 2,948 hold buffers as route-6 did, and was in global route
-when this was written. Its detailed route and the reworked post-route
-stage (two rounds, no buffer taking over a whole net) have not run. The figures of this README come from the
+with route-4's hold figures and latencies; its whole `signoff run` at
+f29eccd ends in SIGNOFF PASS with 27 checks and the same recorded figures.
+The top (12 threads from here on) read route-6's figures at its clock tree
+and global route, and was in detailed route when this was written. Its
+detailed route and the reworked post-route stage (two rounds, no buffer
+taking over a whole net) have not run to their end. The figures of this README come from the
 runs each row names; no row comes from the rebuild.
 
 ## Targets and results
@@ -78,7 +79,7 @@ models are typical-only, so every power and IR figure here is an estimate.
 | Mutants | 85% of 30, 70% of 20 | bank passes; top at the freeze 26 of 30 (86.7%) and 17 of 20; top before the freeze 25 of 30 | `make ci-bench` in CI's runs at f6d98be and 191aae5 (bank 26 of 30 and 16 of 20); route-5 E2 sign-off at eb09d17 |
 | Murphi models | no failure | messages 77,336 states, pipeline 8,785,652 states, both pass | `make model` at 10f2db1 |
 | Coverage | 90% of lines and branches | passes at both levels; at the freeze top 99.7% of lines and 98.9% of branches, bank 100% and 98.8% | bank sign-off at 986ca16; route-5 E2 sign-off at eb09d17; `make ci-bench` at 191aae5 |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 27 checks; top: SIGNOFF OPEN, 25 checks pass (record among them), with slack, electrical, clock slew and mutants open in `signoff/pending`; the recorded run before the pending rows were brought up to date passed 22, and failed routing and LVS only on their stale rows | bank at 986ca16; route-5 E2: recorded at eb09d17, rerun at ced468f (`runs/sixth-routing.rst`) |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 27 checks; top: SIGNOFF OPEN, 25 checks pass (record among them), with slack, electrical, clock slew and mutants open in `signoff/pending`; the recorded run before the pending rows were brought up to date passed 22, and failed routing and LVS only on their stale rows | bank at 986ca16, and again on the rebuilt bank at f29eccd with the same figures (`runs/eighth-routing.rst`); route-5 E2: recorded at eb09d17, rerun at ced468f (`runs/sixth-routing.rst`) |
 
 ## What is closed and what is open
 
@@ -137,8 +138,8 @@ Open:
   up to 30 ps. The reworked stage (above) answers both; whether it meets
   timing is open until the top is rebuilt.
 * The route-6 databases were lost with the build machine; the rebuild
-  (`runs/eighth-routing.rst`) has the bank to GDS and views and the top
-  through its clock tree. A whole top run takes about 6 to 7 hours here
+  (`runs/eighth-routing.rst`) has the bank to GDS and views, signed off
+  again, and the top through global route. A whole top run takes about 6 to 7 hours here
   (the bank about 4 to its views at 6 threads, the top's detailed route
   1 h 50 min and each post-route round about 1 h 30 min at 8 threads).
 * Top setup -45.3 ps at SS (196 endpoints): 158 from
