@@ -10,6 +10,10 @@ SRAMs. It is built in ASAP7 at 900 MHz as four copies of one hardened partition
 
 <img src="runs/rce_top_route6.png" alt="routed top, route-6 (the RTL freeze)" width="240"> <img src="runs/rce_bank_route4.png" alt="routed bank, route-4" width="240">
 
+The pictures are route-6's top (its database is lost; the rebuilt top is
+not yet routed) and bank route-4, which the rebuilt bank repeats with the
+same sign-off figures (`runs/eighth-routing.rst`).
+
 The design is **not signed off**. The bank signs off whole in the project's
 build (SIGNOFF PASS, 27 checks, 986ca16). The top's best routed database is
 route-5 E2: route-5 with the post-route stage of 6d44a01 run to its end, so
@@ -176,8 +180,10 @@ Open:
   module); flow/cts.tcl walks up a chain of clock buffers in two places
   (leaf trim and gate trim); `flow/eco_route.tcl` repeats about 60 lines of
   `flow/eco_hold.tcl` (its repair part), kept apart until the bank moves to
-  the new stage, and the count of unrouted nets in `flow/eco_detail.tcl`
-  repeats `flow/detail_route.tcl`.
+  the new stage; `flow/eco_detail.tcl` repeats the router call and the
+  count of unrouted nets of `flow/eco_hold.tcl` and `flow/detail_route.tcl`;
+  in `flow/eco_route.tcl` the load grouping beside a driver repeats the
+  centre sum of the clock-leaf split.
 
 ## Layout
 
