@@ -5,24 +5,46 @@
 # routed wires extracted, its new buffers' nets among them; a round with
 # nothing to repair ends the stage. Writes build/LEVEL/5_3_eco.odb and
 # 5_3_eco_timing.rpt, the figures of the last database written.
+#
+# A round that has run to its end records the stage's stamp (.eco.hash,
+# the hash of the stage's inputs) in 5_3_eco_rN.key. When the stage is run
+# again on the same stamp, for example after a stop during the second
+# round, a round whose key matches is kept and not run again; a round that
+# runs again clears the keys of the rounds after it.
 # Usage: LEVEL=rce_top THREADS=N flow/eco.sh
 set -euo pipefail
 out=build/$LEVEL
 openroad="openroad -no_splash -exit"
 input=$out/5_2_route.odb
 report=""
+stamp=$(cat $out/.eco.hash)
+test -n "$stamp"
 
 for round in 1 2; do
-  echo "eco: round $round on $input"
-  ECO_ROUND=$round ECO_IN=$input CORNERS="SS FF" $openroad flow/eco_route.tcl 2>&1 | tee $out/5_3_eco_r$round.log
+  key=$out/5_3_eco_r$round.key
+  if [ -f $key ] && [ "$(cat $key)" = "$stamp" ] \
+     && { [ -f $out/5_3_eco_r$round.none ] || [ -f $out/5_3_eco_r$round.odb ]; }; then
+    echo "eco: round $round kept from an earlier run on the same stamp ($key)"
+  else
+    for later in $(seq $round 2); do
+      rm -f $out/5_3_eco_r$later.key
+    done
+    rm -f $out/5_3_eco_r$round.none $out/5_3_eco_r$round.odb $out/5_3_eco_r${round}_placed.odb
+    echo "eco: round $round on $input"
+    ECO_ROUND=$round ECO_IN=$input CORNERS="SS FF" $openroad flow/eco_route.tcl 2>&1 | tee $out/5_3_eco_r$round.log
+    if [ ! -f $out/5_3_eco_r$round.none ]; then
+      test -f $out/5_3_eco_r${round}_placed.odb
+      ECO_PLACED=$out/5_3_eco_r${round}_placed.odb ECO_OUT=$out/5_3_eco_r$round.odb CORNERS="SS FF" \
+        $openroad flow/eco_detail.tcl 2>&1 | tee $out/5_3_eco_r${round}_route.log
+      test -f $out/5_3_eco_r$round.odb
+    fi
+    echo "$stamp" > $key
+  fi
   if [ -f $out/5_3_eco_r$round.none ]; then
     echo "eco: round $round found nothing to repair"
     [ -n "$report" ] || report=$out/5_3_eco_r${round}_before_repair_timing.rpt
     break
   fi
-  test -f $out/5_3_eco_r${round}_placed.odb
-  ECO_PLACED=$out/5_3_eco_r${round}_placed.odb ECO_OUT=$out/5_3_eco_r$round.odb CORNERS="SS FF" \
-    $openroad flow/eco_detail.tcl 2>&1 | tee $out/5_3_eco_r${round}_route.log
   input=$out/5_3_eco_r$round.odb
   report=$out/5_3_eco_r${round}_timing.rpt
 done
