@@ -69,8 +69,33 @@ then read::
    5_1_grt: setup WNS -0.068 ns, TNS -4.557 ns, hold ss 0.012 ns, hold ff 0.004 ns,
    21 slew and 0 capacitance violations, cell area 6178 um2, utilization 85.7%
 
-route-6's figures at the same stage. Detailed route was running when this
-record was written; the post-route stage has not run on the top.
+route-6's figures at the same stage. Detailed route (12 threads) ended
+with no violation after 36 iterations in 2 h 19 min, at 16.7 GB::
+
+   [INFO DRT-0199]   Number of violations = 14805.    (0th iteration, 30 min)
+   [INFO DRT-0199]   Number of violations = 2149.
+   [INFO DRT-0199]   Number of violations = 1602.
+   [INFO DRT-0199]   Number of violations = 85.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.        (35th iteration)
+   detail_route: 0 signal nets without wires
+
+The first five iterations read route-6's counts; from the sixth on, five
+to one markers stayed for 30 more iterations, where route-6 at 8 threads was
+clean after 32. Extracted at the start of the post-route stage,
+the routed top read route-6's figures again::
+
+   5_3_eco_r1_before_repair: setup WNS -0.101 ns, TNS -18.942 ns, hold ss 0.002 ns, hold ff -0.007 ns,
+   71 slew and 0 capacitance violations
+
+The post-route stage's first round (``flow/eco.sh`` of c1f3a19, 12
+threads) split 32 clock leaf nets with 100 buffers, buffered the 87 loads
+over 300 ps (along the path where the driver is far, beside the driver
+where the loads are near, ``place5612``'s 66 loads in two groups with a
+BUFx6f each), repaired setup on its estimate (93 cells resized, 5 pin
+swaps, one clone) and hold to its 12 ps margin (4,252 endpoints, 4,406
+buffers): 4,692 new, moved or resized cells and 9,276 changed nets. Its
+route of every signal net was running when this record was written.
 
 Post-route stage in rounds
 ==========================
@@ -131,3 +156,71 @@ The bank keeps ``flow/eco_hold.tcl``, with which it signs off. The new
 stage's first round ran on the rebuilt bank to its placed database as a
 script check (scratch build); no route of the new stage has run to its end,
 and the top has not reached it.
+
+Root gate at quarter load
+=========================
+
+The quarter-load power stays over its limit because the top's root gate
+never closes at a quarter of the lookup rate. A scratch measurement on the
+RTL bench (Verilator, code of c1f3a19, monitors bound into the testbench
+only, no change to the RTL) counted the cycles of each workload's window in
+which the gate and each term of its enable were on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term, share of the window's cycles
+     - Idle (3,000)
+     - Quarter (4,000)
+     - Full rate (5,000)
+   * - ``root_enable``, ``tail`` not zero, ``activity``
+     - 0%
+     - 100%
+     - 100%
+   * - ``wake``
+     - 0%
+     - 50%
+     - 100%
+   * - a bank not idle
+     - 0%
+     - 100%
+     - 100%
+   * - ``resp_active``
+     - 0%
+     - 75%
+     - 100%
+   * - dispatch queues not empty, ``fread_active``, ``regs_active``
+     - 0%
+     - 50%
+     - 98 to 100%
+   * - ``host_wake``, ``host_active``, bank responses and events
+     - 0%
+     - 25%
+     - 49 to 100%
+
+A lookup keeps some term on for 11 cycles (host head register, dispatch
+queue, five cycles in the bank, the response merge and the read queue's
+count), and the tail adds four, so at one lookup in four cycles the gate
+is open for the whole window. The registers and stage gates that the root
+gate clocks directly need an edge in 75% of the quarter-load cycles, so no
+enable of that one gate could close it for more than a quarter of them.
+
+The root gate clocks 110 flop bits, 154 stage gates and the two stream
+macros directly. Two changes were tried in scratch copies of the RTL (all
+eleven bench runs pass with both, their logs unchanged but for wall time):
+
+* The stream detector, the prefetch unit and the MBIST controller on a
+  gate of their own beside the root gate (29 stage gates, 39 flop bits and
+  both stream macros): that gate was open in none of the idle, quarter and
+  full-rate cycles, and in 95.2% of the peak run's.
+* Each bank's dispatch unit on a gate of its own, opened by pushes, the
+  bank's responses, credit returns and probe completions (72 stage gates,
+  32 flop bits): open in 29.6% of the quarter-load cycles and 93.9% at full
+  rate, with per-bank push terms that the prototype decoded through the
+  hash; a real version would register the bank number at the host and
+  fill head registers.
+
+Judged by their sinks only, the two together would take about half of the
+0.43 mW that route-6's trunk and leaf buffers under the root gate take at
+quarter load, against the 0.39 mW that the limit needs. This is an
+estimate; no power was measured, and neither change is in the RTL.

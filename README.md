@@ -51,11 +51,15 @@ top is on hand. The flow is running again from the committed files
 out byte for byte as before, and it is routed clean again to GDS and views
 with route-4's hold figures and latencies; its whole `signoff run` at
 f29eccd ends in SIGNOFF PASS with 27 checks and the same recorded figures.
-The top (12 threads from here on) read route-6's figures at its clock tree
-and global route, and was in detailed route when this was written. Its
-detailed route and the reworked post-route stage (two rounds, no buffer
-taking over a whole net) have not run to their end. The figures of this README come from the
-runs each row names; no row comes from the rebuild.
+The top (route-7, 12 threads from here on) read route-6's figures at its
+clock tree, at global route and after detailed route (clean after 36
+iterations in 2 h 19 min; setup -101.5 ps, hold -7.2 ps at FF and 71 pins
+over 320 ps on its extraction). The reworked post-route stage (two rounds,
+no buffer taking over a whole net) was in its first round's route when
+this was written; the stage now keeps a round that has run to its end, so
+that a stop costs only the round in progress. The figures of this README
+come from the runs each row names; no row of the table comes from the
+rebuild.
 
 ## Targets and results
 
@@ -143,7 +147,8 @@ Open:
   timing is open until the top is rebuilt.
 * The route-6 databases were lost with the build machine; the rebuild
   (`runs/eighth-routing.rst`) has the bank to GDS and views, signed off
-  again, and the top through global route. A whole top run takes about 6 to 7 hours here
+  again, and the top through detailed route, with the post-route stage's
+  first round running. A whole top run takes about 6 to 7 hours here
   (the bank about 4 to its views at 6 threads, the top's detailed route
   1 h 50 min and each post-route round about 1 h 30 min at 8 threads).
 * Top setup -45.3 ps at SS (196 endpoints): 158 from
@@ -156,7 +161,12 @@ Open:
   trunk under it runs at full rate, and the top's clock network took
   1.74 mW at quarter load on routed wires against 1.07 mW estimated at the
   clock-tree stage. The tree builder places every gate at the centre of its
-  loads, so the trunk reaches 146 gates across the spine.
+  loads, so the trunk reaches 146 gates across the spine. On the RTL bench
+  the root gate is open in every quarter-load cycle, and the registers and
+  gates it clocks directly need an edge in 75% of them, so its enable alone
+  cannot close it; gates of their own for the stream, prefetch and MBIST
+  side and for each dispatch unit were tried in scratch RTL and are not in
+  the design (`runs/eighth-routing.rst`).
 * Flat timing: on route-6 setup -69.7 ps, hold -32.2 ps at FF (from
   `u_regs.u_ahb.state[2]_reg` into `ahb_hrdata[17]_reg`, on `hclk`), skew
   122.2 ps at SS and 93.4 ps at FF on `clk` (233.7 / 161.3 ps on route-5
