@@ -94,8 +94,41 @@ over 300 ps (along the path where the driver is far, beside the driver
 where the loads are near, ``place5612``'s 66 loads in two groups with a
 BUFx6f each), repaired setup on its estimate (93 cells resized, 5 pin
 swaps, one clone) and hold to its 12 ps margin (4,252 endpoints, 4,406
-buffers): 4,692 new, moved or resized cells and 9,276 changed nets. Its
-route of every signal net was running when this record was written.
+buffers): 4,692 new, moved or resized cells and 9,276 changed nets. It
+then routed all 33,985 signal nets again (15,071, 2,359, 1,820, 76 and 13
+violations after the first five iterations, none after 26; 2 h 29 min,
+17.5 GB). The round's report on its own extraction::
+
+   5_3_eco_r1: setup WNS -0.048 ns, TNS -3.989 ns, hold ss 0.006 ns, hold ff -0.031 ns,
+   1 slew and 0 capacitance violations, cell area 6534 um2, utilization 86.1%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (stage reports on extraction)
+     - Route-6 after its post-route stage
+     - Route-7 after round 1
+   * - Setup at SS
+     - -69.7 ps, TNS -4.41 ns
+     - -48.2 ps, TNS -3.99 ns; worst ``u_stream.stage2_buffer_reg`` into
+       ``u_stream.buffer_dirty`` and the row buffers
+   * - Hold at FF / SS
+     - -18.6 / +5.4 ps
+     - -31.0 / +6.1 ps
+   * - Pins over 320 ps at SS
+     - 65, worst 482.7 ps
+     - 1
+
+The grouped buffers beside near drivers took the slew misses from 65 to
+one. Hold at FF moved by up to 43 ps from the 12 ps that the round
+repaired to on its estimate, more than on route-6, since the new hold
+buffers' nets were not extracted when the repair read them. The second
+round reads them extracted: it found 26 pins over 300 ps, 282 setup and
+641 hold endpoints, resized 18 cells and added 4 clock and 721 hold
+buffers (760 new, moved or resized cells, 1,487 changed nets), and its
+route of every signal net was running at the stop that ends this record.
+The stage keeps round 1 by its key, so the next run of ``make top-eco``
+starts at round 2.
 
 Post-route stage in rounds
 ==========================

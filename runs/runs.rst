@@ -584,13 +584,13 @@ clocks are ideal, so hold figures before routing say little.
    * - route-7 (in progress)
      - a2cb4f7 flow to the clock tree, make, 12 threads, on the rebuilt bank's views
      - rce_top
-     - synthesis to detailed route (route-6's figures at the tree, global route and after detailed route); detailed route 0 violations after 36 iterations (2 h 19 min); post-route stage of c1f3a19 running at the time of this entry
-     - 0.000 at the tree (worst group); -0.068 after global-route repair; -0.101 after detailed route (extracted)
-     - 0; -4.557 after global-route repair; -18.942 after detailed route
-     - +0.010 SS / +0.004 FF at the tree; +0.012 SS / +0.004 FF after global-route repair; +0.002 SS / -0.007 FF after detailed route
+     - synthesis to detailed route (route-6's figures at the tree, global route and after detailed route); detailed route 0 violations after 36 iterations (2 h 19 min); post-route stage of c1f3a19: round 1 routed clean after 26 iterations (2 h 29 min), round 2's route stopped at the end of the session
+     - 0.000 at the tree (worst group); -0.068 after global-route repair; -0.101 after detailed route (extracted); -0.048 after post-route round 1
+     - 0; -4.557 after global-route repair; -18.942 after detailed route; -3.989 after round 1
+     - +0.010 SS / +0.004 FF at the tree; +0.012 SS / +0.004 FF after global-route repair; +0.002 SS / -0.007 FF after detailed route; +0.006 SS / -0.031 FF after round 1
      - not recorded
      - 0 after detailed route
-     - 2,948 hold buffers at the tree, 3 slew violations; 71 pins over 320 ps after detailed route; post-route round 1: 100 clock buffers, 4,406 hold buffers, 93 resized
+     - 2,948 hold buffers at the tree, 3 slew violations; 71 pins over 320 ps after detailed route; post-route round 1: 100 clock buffers, 4,406 hold buffers, 93 resized, then 1 pin over 320 ps; round 2: 4 clock and 721 hold buffers, 18 resized
      - 85.6% with banks
 
 Records:

@@ -55,9 +55,12 @@ The top (route-7, 12 threads from here on) read route-6's figures at its
 clock tree, at global route and after detailed route (clean after 36
 iterations in 2 h 19 min; setup -101.5 ps, hold -7.2 ps at FF and 71 pins
 over 320 ps on its extraction). The reworked post-route stage (two rounds,
-no buffer taking over a whole net) was in its first round's route when
-this was written; the stage now keeps a round that has run to its end, so
-that a stop costs only the round in progress. The figures of this README
+no buffer taking over a whole net) read setup -48.2 ps, hold -31.0 ps at
+FF and one pin over 320 ps after its first round's route (route-6's stage:
+-69.7 ps, -18.6 ps, 65 pins); its second round, which repairs hold on the
+first round's extracted buffers, was in its route at the stop. The stage
+now keeps a round that has run to its end, so the next run starts at the
+second round. The figures of this README
 come from the runs each row names; no row of the table comes from the
 rebuild.
 
@@ -147,8 +150,9 @@ Open:
   timing is open until the top is rebuilt.
 * The route-6 databases were lost with the build machine; the rebuild
   (`runs/eighth-routing.rst`) has the bank to GDS and views, signed off
-  again, and the top through detailed route, with the post-route stage's
-  first round running. A whole top run takes about 6 to 7 hours here
+  again, and the top through detailed route and the post-route stage's
+  first round; the second round, final stage, views, whole sign-off and
+  own checks of the top are still to run. A whole top run takes about 6 to 7 hours here
   (the bank about 4 to its views at 6 threads, the top's detailed route
   1 h 50 min and each post-route round about 1 h 30 min at 8 threads).
 * Top setup -45.3 ps at SS (196 endpoints): 158 from
