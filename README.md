@@ -10,8 +10,8 @@ SRAMs. It is built in ASAP7 at 900 MHz as four copies of one hardened partition
 
 <img src="runs/rce_top_route6.png" alt="routed top, route-6 (the RTL freeze)" width="240"> <img src="runs/rce_bank_route4.png" alt="routed bank, route-4" width="240">
 
-The pictures are route-6's top (its database is lost; the rebuilt top is
-not yet routed) and bank route-4, which the rebuilt bank repeats with the
+The pictures are route-6's top (its database is lost; the rebuilt top,
+route-7, has not reached its final stage, which draws the picture) and bank route-4, which the rebuilt bank repeats with the
 same sign-off figures (`runs/eighth-routing.rst`).
 
 The design is **not signed off**. The bank signs off whole in the project's
@@ -51,10 +51,12 @@ top is on hand. The flow is running again from the committed files
 out byte for byte as before, and it is routed clean again to GDS and views
 with route-4's hold figures and latencies; its whole `signoff run` at
 f29eccd ends in SIGNOFF PASS with 27 checks and the same recorded figures.
-The top (route-7, 12 threads from here on) read route-6's figures at its
-clock tree, at global route and after detailed route (clean after 36
-iterations in 2 h 19 min; setup -101.5 ps, hold -7.2 ps at FF and 71 pins
-over 320 ps on its extraction). The reworked post-route stage (two rounds,
+The top (route-7: the flow of a2cb4f7 to detailed route and the
+post-route stage of c1f3a19, 12 threads from here on; figures from the
+stage reports on extraction, `runs/eighth-routing.rst`) read route-6's
+figures at its clock tree, at global route and after detailed route (clean
+after 36 iterations in 2 h 19 min; setup -101.5 ps, hold -7.2 ps at FF and
+71 pins over 320 ps). The reworked post-route stage (two rounds,
 no buffer taking over a whole net) read setup -48.2 ps, hold -31.0 ps at
 FF and one pin over 320 ps after its first round's route (route-6's stage:
 -69.7 ps, -18.6 ps, 65 pins); its second round, which repairs hold on the
