@@ -43,16 +43,16 @@ rce_top,bench_quarter_start_ns,1503
 rce_top,bench_sequential_end_ns,7657
 rce_top,bench_sequential_start_ns,2097
 rce_top,bench_train_drops,175
-rce_top,cell_area_um2,6425.33
+rce_top,cell_area_um2,6589.49
 rce_top,core_area_um2,80584.1
 rce_top,die_area_um2,81823.5
-rce_top,excepted_endpoints,3162
+rce_top,excepted_endpoints,3206
 rce_top,exceptions,13
-rce_top,hold_slack_ns,-0.008327
+rce_top,hold_slack_ns,0.009485
 rce_top,max_delays_ns,13.611
 rce_top,period_ns,1.111
-rce_top,power_mw,89.5453
-rce_top,setup_slack_ns,-0.045332
-rce_top,synth_cells,30347
-rce_top,timed_endpoints,56152
-rce_top,wire_length_um,410055
+rce_top,power_mw,88.7441
+rce_top,setup_slack_ns,-0.099542
+rce_top,synth_cells,30752
+rce_top,timed_endpoints,56218
+rce_top,wire_length_um,383755

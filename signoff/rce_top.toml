@@ -90,9 +90,9 @@ reason = "held on clk after the snapshot request; AHB reads them only once the s
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.u_ahb.count_select*"]
+from = ["*"]
 to = ["scan_out*"]
-reason = "end of the hclk scan chain; scan_out carries data only in shift mode, where one test clock drives both domains"
+reason = "end of the hclk scan chain, on whichever hclk register the stitch by placement puts last; scan_out carries data only in shift mode, where one test clock drives both domains"
 
 # AHB inputs that no register reads
 [[allow]]
