@@ -125,10 +125,145 @@ repaired to on its estimate, more than on route-6, since the new hold
 buffers' nets were not extracted when the repair read them. The second
 round reads them extracted: it found 26 pins over 300 ps, 282 setup and
 641 hold endpoints, resized 18 cells and added 4 clock and 721 hold
-buffers (760 new, moved or resized cells, 1,487 changed nets), and its
-route of every signal net was running at the stop that ends this record.
-The stage keeps round 1 by its key, so the next run of ``make top-eco``
-starts at round 2.
+buffers (760 new, moved or resized cells, 1,487 changed nets). Its route
+stopped with the session, and the next ``make top-eco`` kept round 1 by its
+key and ran round 2 again from its start::
+
+   eco: round 1 kept from an earlier run on the same stamp (build/rce_top/5_3_eco_r1.key)
+   eco: round 2 on build/rce_top/5_3_eco_r1.odb
+
+Second round
+============
+
+The second round made the same repairs as before the stop and routed every
+signal net again: 15,136, 2,262, 1,796, 76 and 18 violations after the
+first five iterations, none after 25 (2 h 33 min, 17.8 GB). Its report on
+its own extraction::
+
+   5_3_eco_r2: setup WNS -0.094 ns, TNS -3.214 ns, hold ss 0.025 ns, hold ff 0.009 ns,
+   0 slew and 0 capacitance violations, cell area 6589 um2, utilization 86.2%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup misses at SS by start and end (scratch timing session on each round's database and extraction)
+     - After round 1
+     - After round 2
+   * - ``resp_ready`` into the response buffers, the dispatch credits and the response output gate
+     - 1 endpoint, -0.4 ps
+     - 47, worst -94.1 ps
+   * - ``u_stream.stage2_buffer_reg`` into the row buffers, ``buffer_dirty`` and ``cand_stride``
+     - 149, worst -48.2 ps
+     - 2, worst -23.6 ps
+   * - ``u_stream.fetch_buffer_reg`` and ``bist_write_cycle_reg`` into the row buffers
+     - 56, worst -17.8 ps
+     - 69, worst -28.4 ps
+   * - Others
+     - 10 (reset synchronizer into queue entry gates -7.4 ps, bank 0 ``resp_valid`` -23.2 ps)
+     - 2 (bank 0 ``resp_valid`` -7.0 ps)
+   * - All
+     - 216
+     - 120
+
+Hold and slew are now clean, and the stream's misses fell, but
+``resp_ready`` lost 94 ps. The second round's hold repair put two BUFx2 on
+the port's path (``hold16494`` and ``hold16495``, absent from the first
+round's database), and the second one sits after the BUFx12f repeater of
+the long wire and now drives that wire itself::
+
+     1   15.333  124.999   88.949 1261.092 ^ hold16495/Y (BUFx2_ASAP7_75t_R)
+
+The repair judged the setup cost of each hold buffer with its new net
+estimated from placement, and the routed wire is the long one that the
+repeater drove before. A hold buffer that takes over a net from a stronger
+driver is the fault to mend in the stage's hold repair.
+
+Sign-off of route-7
+===================
+
+Final stage, GDS (230 cells, no stream error) and the views of the three
+corners and three modes were built by ``make -j2 top-views`` in 9 minutes. The whole
+``signoff run signoff/rce_top.toml --record -j 8`` on them (code of
+c8e12fd, 2,424 s, most of it DRC) ended in::
+
+   SIGNOFF FAIL rce_top (not signed off): 25 passed; failed: crossings, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, structure, design, equiv, placement, grid, bench, parasitics, corners, coverage, macros, lvs, routing, exceptions, constrained, sdc, power, rtl, gatesim, ir, mutants, drc
+     - pass (gatesim 22 of 22; IR at 88.7 mW; mutants with the same survivors as at the freeze; DRC on 172 of 858 windows)
+   * - slack
+     - setup -99.5 ps at SS in the func and mbist modes, 120 of 18,551 endpoints, -3.469 ns in all; hold passes (+9.5 ps), so its pending row had nothing under it
+   * - clocks
+     - port skew on ``clk`` 62.8 ps at SS against 55.6 ps (49 of 596 port registers over, the latest the reset synchronizer at 584.6 ps) and 57.1 ps at TT; the clock-slew row had nothing under it
+   * - electrical
+     - passes; the signal-slew row had nothing under it
+   * - crossings
+     - ``ahb_hrdata[28]_reg`` (hclk) to ``scan_out[19]`` unlisted
+   * - record
+     - 29 figures written to ``runs/signoff.csv``
+
+The crossing is the end of the ``hclk`` scan chain. Its entry named the
+register that ended the chain on route-5, and the stitch by placement ends
+it on another register here, so the entry now takes any register into
+``scan_out`` with the same reason (8671a14). The stale rows of hold, signal
+slew and clock slew are removed, and port skew has a row of its own. Run
+again whole on the same database at 8671a14 (``signoff run
+signoff/rce_top.toml -j 8``, 2,311 s, most of it DRC and mutants)::
+
+   SIGNOFF OPEN rce_top (not signed off): 28 passed; open: slack, clocks;
+   not applicable: frozen, antenna, rebuilt, faults
+
+Crossings pass (13 of 13), and the record's 31 figures match.
+
+The reset synchronizer, the latest port register, is clocked through the
+branch match's chain of eleven BUFx4 on the free registers' branch and a
+repeater that the tree builder put on that clock net (``wire6213``, a
+BUFx6f, 72.9 ps at SS).
+
+.. image:: rce_top_route7.png
+
+Own checks on route-7
+=====================
+
+The project's checks on the final databases of both levels (``checks/*.sh``
+run one by one at c8e12fd, 4 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Route-7
+     - Route-6
+   * - ``four_state``, ``macro_idle``, ``scan_shift``
+     - pass (no unknown sample; no macro enabled in idle; 20 of 20 chains)
+     - pass
+   * - ``gated_flops``
+     - pass: bank 99.7%, top 99.3%, design 99.5%
+     - the same
+   * - ``vt_mix``
+     - pass: SLVT 10.2% bank, 5.7% top
+     - the same
+   * - ``utilization``
+     - pass: bank 56.3%, channels 8.088 um
+     - the same
+   * - ``power``
+     - fail: idle 11.2%, quarter 42.9%, peak 18.78 mW
+     - fail: 11.2%, 42.9%, 18.77 mW
+   * - ``flat_timing``
+     - fail: setup -107.1 ps at SS (``resp_ready``), hold -1.9 ps at FF (bank 2's ``fread_data[47]`` into the read queue), skew 115.0 / 86.0 ps on ``clk`` and 132.1 / 106.3 ps on ``hclk`` at SS / FF
+     - fail: -69.7 ps, -32.2 ps, 122.2 / 93.4 ps and 133.3 / 106.2 ps
+
+The first try ran them through ``make`` with its default thread count. The
+checks' make targets depend on the placed databases, so make read the
+synthesis stamps with 4 threads instead of the build's 6 and 12 and started
+synthesis again; it was stopped before any database was written, and the
+two stamps were written back with their thread counts. Run through make,
+the checks need the build's ``BANK_THREADS`` and ``TOP_THREADS``.
 
 Post-route stage in rounds
 ==========================
@@ -257,3 +392,156 @@ Judged by their sinks only, the two together would take about half of the
 0.43 mW that route-6's trunk and leaf buffers under the root gate take at
 quarter load, against the 0.39 mW that the limit needs. This is an
 estimate; no power was measured, and neither change is in the RTL.
+
+Where the quarter-load power sits
+=================================
+
+The power check's method, run in a scratch copy on route-7's database after
+the post-route stage's first round (``5_3_eco_r1``, its own extraction) and
+on the rebuilt bank's final database, gives the check's figures again:
+quarter 5.684 mW against 13.247 mW at full rate (42.9%), idle 11.2%, every
+bench run passing on the netlists with every pin annotated. Each cell's
+power was then summed by its place in the clock network: the trunk above a
+gate, a gate's own tree of buffers and the flops it clocks, and the logic
+that a unit's flops drive. The groups add up to the check's totals within
+0.0002 mW. The excess is the quarter-load power less 40% of the full-rate
+power, and the design meets the limit when the sum of the excesses is at
+most zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Quarter
+     - Full rate
+     - Idle
+     - Excess
+   * - Top: the root gate's tree (115 cells reaching 154 stage gates, 110 flops and the two stream macros)
+     - 0.946
+     - 0.946
+     - 0.001
+     - +0.568
+   * - Top: the ``clk`` trunk above the gates (delay chains, bank feed, 8 post-route clock buffers)
+     - 0.343
+     - 0.343
+     - 0.343
+     - +0.206
+   * - Top: the ``hclk`` tree and its free flops (its gates stay closed in these runs)
+     - 0.196
+     - 0.196
+     - 0.196
+     - +0.118
+   * - Top: flops directly behind the root gate
+     - 0.132
+     - 0.148
+     - 0.000
+     - +0.073
+   * - Top: the dispatch units, host interface, response merge and read queue (stage gates, their trees and flops, and their logic)
+     - 0.918
+     - 3.399
+     - 0.045
+     - -0.442
+   * - Top: the rest (counters, stream, prefetch, MBIST, free flops, other logic)
+     - 0.216
+     - 0.356
+     - 0.052
+     - +0.073
+   * - Four banks: the trunks above the root gates (15 delay buffers each)
+     - 0.489
+     - 0.489
+     - 0.489
+     - +0.293
+   * - Four banks: the rest
+     - 2.44
+     - 7.37
+     - 0.35
+     - -0.50
+   * - Design
+     - 5.685
+     - 13.247
+     - 1.480
+     - +0.386
+
+The root gate stays open in 99.9% of the quarter-load cycles (the RTL
+measurement above), so its whole tree switches at full rate whatever the
+load. Of its 115 cells, 36 are BUFx12 that the post-route stage put on
+clock leaf nets for slew (0.274 mW). The post-route stage's 100 clock
+buffers, all BUFx12 with one to a few loads each, take 0.388 mW at every
+load. The stage gates of the units themselves follow the load (27% to 36%
+of their full-rate power), and so do the banks' stages.
+
+Two changes to the flow were judged in scratch sessions:
+
+* The post-route stage's clock buffers as BUFx4 (the master swapped in a
+  timing session on the same database and extraction): 0.210 mW less at
+  every load; setup -49.8 ps instead of -48.2 ps, hold at SS -2.5 ps instead
+  of +6.1 ps and at FF -27.4 ps instead of -31.0 ps, before the stage's own
+  repair. The excess falls by 0.126 mW.
+* The bank's free branch without the tree builder's 15 delay buffers, its
+  ten free flops matched by one chain of BUFx4 (the bank's clock-tree stage
+  in a scratch build, 6 threads): the always-on clock cells fall from
+  0.123 to 0.070 mW per bank at TT with placement wires, 0.21 mW for the
+  four banks, and the flops' latency spread at SS from 59.6 to 45.9 ps;
+  setup after the stage's repair +4 ps instead of +10 ps, hold +22 ps at SS
+  and +10 ps at FF. Removing every delay buffer of the builder, as the top
+  does, failed (setup -181 ps, hold -366 ps at SS before repair), because
+  the chains above the bank's stage gates balance its deeper trees. Not
+  routed.
+
+Together these two take about 0.25 mW off the 0.39 mW excess. The rest
+has to come from the root gate's tree, which only a gate that closes at
+quarter load can stop. The power check on route-7's final databases gives
+the same figures as this breakdown of its first round (idle 11.2%, quarter
+42.9%).
+
+Unit gates tried in the RTL
+===========================
+
+A scratch copy of the RTL (code of c8e12fd, not in the design) took the
+stream detector, the prefetch unit and the MBIST controller off the root
+gate onto a gate of their own, and each dispatch unit onto a gate of its
+own, all four beside the root gate and fed from ``clk``. Their enables
+follow the root gate's rules: wake terms straight from flops (a training
+event, an MBIST start, a host head register holding an op for the bank, a
+fill completion for the bank), every busy term through a four-cycle tail,
+and credit returns open a dispatch gate for their own cycle. The host
+interface registers the bank number of its head, which no flop held
+before, so the hash now sits on the ``lookup_data`` and ``winv_data``
+path. Assertions check that no gate closes while its unit is busy and that
+no push or credit reaches a closed dispatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate open, share of the window's cycles
+     - Idle
+     - Quarter
+     - Full rate
+     - Peak
+   * - root gate
+     - 0%
+     - 100%
+     - 100%
+     - 100%
+   * - stream, prefetch and MBIST gate
+     - 0%
+     - 0%
+     - 0%
+     - 95.6%
+   * - dispatch gates (mean of four)
+     - 0%
+     - 42.1%
+     - 97.1%
+     - 99.7%
+
+The eleven bench runs pass with logs equal to those of the frozen RTL but
+for wall time, and so do coverage (99.7% of lines, 99.0% of branches), the
+bench-log replay and the four-state check. A scratch bench with both gates
+forced open saw no register under them change, and no stream macro
+enabled, at an edge where the real gate was closed. The top's mutants fall
+to 25 of 30 (83.3% against 85%): ``fill_head_valid`` stuck at 1 in a
+dispatch gate's wake term only opens that gate more often, and no bench
+run sees it. Neither timing nor power was run on it; the clock-tree stage
+treats only the root gate by name, and the new gates would need the same.
+A one-cycle tail would keep the dispatch gates open in 29.6% of the
+quarter-load cycles instead of 42.1%.

@@ -581,17 +581,17 @@ clocks are ideal, so hold figures before routing say little.
      - 1,070 and 731 after the first two iterations (262 M1 and 442 M2 spacing markers beside the new cells in both)
      - 224 new cells
      - n/a
-   * - route-7 (in progress)
-     - a2cb4f7 flow to the clock tree, make, 12 threads, on the rebuilt bank's views
+   * - route-7
+     - a2cb4f7 flow to detailed route, post-route stage of c1f3a19, make, 12 threads, on the rebuilt bank's views; sign-off at 8671a14
      - rce_top
-     - synthesis to detailed route (route-6's figures at the tree, global route and after detailed route); detailed route 0 violations after 36 iterations (2 h 19 min); post-route stage of c1f3a19: round 1 routed clean after 26 iterations (2 h 29 min), round 2's route stopped at the end of the session
-     - 0.000 at the tree (worst group); -0.068 after global-route repair; -0.101 after detailed route (extracted); -0.048 after post-route round 1
-     - 0; -4.557 after global-route repair; -18.942 after detailed route; -3.989 after round 1
-     - +0.010 SS / +0.004 FF at the tree; +0.012 SS / +0.004 FF after global-route repair; +0.002 SS / -0.007 FF after detailed route; +0.006 SS / -0.031 FF after round 1
+     - GDS and views; detailed route 0 violations after 36 iterations (2 h 19 min); post-route stage: round 1 routed clean after 26 iterations (2 h 29 min), round 2 after 25 (2 h 33 min); whole sign-off recorded (SIGNOFF FAIL, 25 passed, failing only on crossings, slack, clocks and electrical)
+     - 0.000 at the tree (worst group); -0.068 after global-route repair; -0.101 after detailed route (extracted); -0.048 after post-route round 1; -0.094 after round 2; -0.0995 at sign-off
+     - 0; -4.557 after global-route repair; -18.942 after detailed route; -3.989 after round 1; -3.214 after round 2; -3.469 at sign-off (120 endpoints)
+     - +0.010 SS / +0.004 FF at the tree; +0.012 SS / +0.004 FF after global-route repair; +0.002 SS / -0.007 FF after detailed route; +0.006 SS / -0.031 FF after round 1; +0.025 SS / +0.009 FF after round 2; +0.0095 at sign-off
      - not recorded
-     - 0 after detailed route
-     - 2,948 hold buffers at the tree, 3 slew violations; 71 pins over 320 ps after detailed route; post-route round 1: 100 clock buffers, 4,406 hold buffers, 93 resized, then 1 pin over 320 ps; round 2: 4 clock and 721 hold buffers, 18 resized
-     - 85.6% with banks
+     - 0 after detailed route and after each round; sign-off DRC and LVS pass
+     - 2,948 hold buffers at the tree, 3 slew violations; 71 pins over 320 ps after detailed route; post-route round 1: 100 clock buffers, 4,406 hold buffers, 93 resized, then 1 pin over 320 ps; round 2: 4 clock and 721 hold buffers, 18 resized, then no slew or capacitance miss; cell area 6,589.5 um2
+     - 86.2% with banks
 
 Records:
 
@@ -614,5 +614,6 @@ Records:
   the freeze (route-6), with the channels kept free of logic, the bank feed
   split and the top's global-route and post-route changes.
 * eighth-routing: the rebuild from the committed files after the machine was
-  replaced, and the post-route stage in rounds with the trial of routing
-  only the changed nets.
+  replaced, the post-route stage in rounds with the trial of routing only the
+  changed nets, route-7's sign-off and own checks, where the quarter-load
+  power sits, and unit gates tried in the RTL.
