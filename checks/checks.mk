@@ -8,12 +8,17 @@ CHECKS_OUT ?= build/checks
 BAD_OUT := $(CHECKS_OUT)/bad
 PLACED := build/rce_bank/4_place.odb build/rce_top/4_place.odb
 CHAINS := build/rce_bank/chains.txt build/rce_top/chains.txt
+
+# The checks build a missing database but never rebuild one: the stage
+# stamps name the thread count, and make's default differs from the build's.
+PLACED_MISSING := $(filter-out $(wildcard $(PLACED)),$(PLACED))
+CHAINS_MISSING := $(filter-out $(wildcard $(CHAINS)),$(CHAINS))
 export CHECKS_OUT
 
 .PHONY: checks checks-bad $(addprefix check-,$(CHECKS)) $(addsuffix -bad,$(addprefix check-,$(CHECKS)))
 
 # All checks, every one run even after a miss
-checks: $(PLACED) $(CHAINS)
+checks: $(PLACED_MISSING) $(CHAINS_MISSING)
 	status=0; \
 	for name in $(CHECKS); do \
 	  checks/$$name.sh || status=1; \
@@ -27,13 +32,13 @@ check-four_state check-macro_idle:
 	checks/$(@:check-%=%).sh
 
 # Layout and netlist checks
-check-power check-gated_flops check-vt_mix check-utilization: $(PLACED)
+check-power check-gated_flops check-vt_mix check-utilization: $(PLACED_MISSING)
 	checks/$(@:check-%=%).sh
 
 check-flat_timing:
 	checks/flat_timing.sh
 
-check-scan_shift: $(CHAINS)
+check-scan_shift: $(CHAINS_MISSING)
 	checks/scan_shift.sh
 
 # Bad cases
@@ -49,25 +54,25 @@ check-macro_idle-bad:
 		| tee $(BAD_OUT)/macro_idle.log
 	grep -q '^CHECK macro_idle FAIL [0-9]' $(BAD_OUT)/macro_idle.log
 
-check-power-bad: $(PLACED)
+check-power-bad: $(PLACED_MISSING)
 	@mkdir -p $(BAD_OUT)
 	! CHECKS_OUT=$(BAD_OUT) CHECK_CASE=tests/cases/power_root_gates_open.sv checks/power.sh \
 		| tee $(BAD_OUT)/power.log
 	grep -q '^CHECK power FAIL idle=' $(BAD_OUT)/power.log
 
-check-gated_flops-bad: $(PLACED)
+check-gated_flops-bad: $(PLACED_MISSING)
 	@mkdir -p $(BAD_OUT)
 	! CHECKS_OUT=$(BAD_OUT) CHECK_CASE=tests/cases/gated_flops_bad.tcl checks/gated_flops.sh \
 		| tee $(BAD_OUT)/gated_flops.log
 	grep -q '^CHECK gated_flops FAIL bank=' $(BAD_OUT)/gated_flops.log
 
-check-vt_mix-bad: $(PLACED)
+check-vt_mix-bad: $(PLACED_MISSING)
 	@mkdir -p $(BAD_OUT)
 	! CHECKS_OUT=$(BAD_OUT) CHECK_CASE=tests/cases/vt_mix_bad.tcl checks/vt_mix.sh \
 		| tee $(BAD_OUT)/vt_mix.log
 	grep -q '^CHECK vt_mix FAIL bank=' $(BAD_OUT)/vt_mix.log
 
-check-utilization-bad: $(PLACED)
+check-utilization-bad: $(PLACED_MISSING)
 	@mkdir -p $(BAD_OUT)
 	! CHECKS_OUT=$(BAD_OUT) CHECK_CASE=tests/cases/utilization_bad.tcl checks/utilization.sh \
 		| tee $(BAD_OUT)/utilization.log
@@ -81,7 +86,7 @@ check-flat_timing-bad:
 		| tee $(BAD_OUT)/flat_timing.log
 	grep -Eq '^CHECK flat_timing FAIL .*skew=[0-9]{3,}\.' $(BAD_OUT)/flat_timing.log
 
-check-scan_shift-bad: $(CHAINS)
+check-scan_shift-bad: $(CHAINS_MISSING)
 	@mkdir -p $(BAD_OUT)
 	! CHECKS_OUT=$(BAD_OUT) CHECK_CASE=tests/cases/scan_shift_bad.tcl checks/scan_shift.sh \
 		| tee $(BAD_OUT)/scan_shift.log

@@ -262,8 +262,8 @@ The first try ran them through ``make`` with its default thread count. The
 checks' make targets depend on the placed databases, so make read the
 synthesis stamps with 4 threads instead of the build's 6 and 12 and started
 synthesis again; it was stopped before any database was written, and the
-two stamps were written back with their thread counts. Run through make,
-the checks need the build's ``BANK_THREADS`` and ``TOP_THREADS``.
+two stamps were written back with their thread counts. The checks' make
+targets now build a placed database only when it is missing.
 
 Post-route stage in rounds
 ==========================

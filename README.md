@@ -136,9 +136,7 @@ Open:
   (CTS-0132), and the bank's tree still carries its delay buffers; each
   post-route round routes every signal net again (about 2 h 30 min a round
   on the top at 12 threads); the post-route stage's clock buffers add a
-  level to the leaf nets they split; `make checks` run with make's default
-  thread count rebuilds both levels from synthesis, because the checks
-  depend on the placed databases and the stamps name the thread count.
+  level to the leaf nets they split.
 * Noticed and left: the six-line block that arms assertions after the first
   reset stands in six RTL modules of the top (simulation only, one per
   module); flow/cts.tcl walks up a chain of clock buffers in two places
@@ -186,7 +184,8 @@ Other targets: `make bank-place`, `make top-place`, `make bank-final`,
 `make bank-timing`, `make views`, `make top-ir-grid` (the grid-only IR run of the
 placed top, with `top-ir-grid-bad`), `make top-bumps` (the bump feed points),
 `make checks` (the project's own checks: power ratios, gated flops, macro
-enables in idle, Vt mix, utilization and channels, flat timing, scan shift),
+enables in idle, Vt mix, utilization and channels, flat timing, scan shift;
+they build a missing placed database but never rebuild one),
 `make model` (Murphi, outside CI) and `make signoff` (every level to GDS and the
 whole sign-off). `signoff/pending` lists what sign-off still finds, each with its
 figure and cause, and `runs/signoff.csv` holds the figures of the last recorded
