@@ -178,6 +178,27 @@ estimated from placement, and the routed wire is the long one that the
 repeater drove before. A hold buffer that takes over a net from a stronger
 driver is the fault to mend in the stage's hold repair.
 
+The two buffers as BUFx12f, swapped in a timing session on the routed
+database and its extraction with the wires left as they are (scratch, not
+a layout change), give ``resp_ready`` its slack back and keep hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-7 as routed
+     - ``hold16494`` and ``hold16495`` as BUFx12f
+   * - Worst setup at SS
+     - -94.1 ps (``resp_ready``)
+     - -28.4 ps (the stream's BIST write select); ``resp_ready`` +17.8 ps
+   * - Worst hold at FF / SS
+     - +9.5 / +25.3 ps
+     - +6.8 / +25.3 ps
+
+The larger cells need room and their nets routed again, which the stage
+does only by routing every net (2 h 30 min), so this change is left for the
+next post-route run.
+
 Sign-off of route-7
 ===================
 

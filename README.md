@@ -113,7 +113,9 @@ Open:
   wire from a BUFx12f repeater; the first round had left -0.4 ps there.
   69 come from the stream's BIST write select into the row buffers
   (-28.4 ps). The stage's hold repair has to stop taking over nets from
-  stronger drivers before another round can help.
+  stronger drivers before another round can help. The two hold buffers as
+  BUFx12f read +17.8 ps on `resp_ready` and -28.4 ps worst, with hold at FF
+  +6.8 ps, in a timing session on the routed database (no layout change).
 * Port register skew on `clk`, 62.8 ps at SS against 55.6 ps: the reset
   synchronizer is clocked through the free registers' delay chain and a
   repeater the tree builder put on that net.
