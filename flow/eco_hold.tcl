@@ -118,8 +118,11 @@ if {[sta::worst_slack_cmd max] < 0} {
 }
 
 # Hold repair to the same margin as before routing
+# It keeps the setup margin of the setup repair above: on route-10's bank the
+# repair stacked four hold buffers on req_data[51] (200 ps outside) to +3 ps
+# of setup in this session's timing, which sign-off read as -3.9 ps.
 if {[sta::worst_slack_cmd min] < $hold_floor * 1e-12} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_percent 40
 }
 
 # Existing cells are held in place, so only new and resized ones move.
