@@ -98,7 +98,7 @@ $(BANK)/5_2_route.odb: $(BANK)/.route.hash
 # Post-route hold repair on extracted parasitics, routed again incrementally
 $(BANK)/.eco.hash: $(BANK)/5_2_route.odb
 $(BANK)/.eco.hash: INPUTS = $(BANK)/5_2_route.odb flow/kit.tcl flow/report.tcl flow/eco_hold.tcl \
-	flow/eco_hold_route.tcl flow/extract.tcl constraints/rce_bank.sdc
+	flow/eco_tries.tcl flow/eco_hold_route.tcl flow/extract.tcl constraints/rce_bank.sdc
 $(BANK)/5_3_eco.odb: $(BANK)/.eco.hash
 	LEVEL=rce_bank THREADS=$(BANK_THREADS) CORNERS="SS FF" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BANK)/5_3_eco.log
@@ -196,12 +196,11 @@ $(TOP)/5_2_route.odb: $(TOP)/.route.hash
 	LEVEL=rce_top THREADS=$(TOP_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/5_2_route.log
 
 # Post-route repair on extracted parasitics in up to two rounds, each
-# followed by a detailed route of every signal net (flow/eco.sh). The bank
-# keeps its own stage (flow/eco_hold.tcl), with which its signed-off
-# database was built.
+# followed by a detailed route of the changed nets around the kept wires
+# (flow/eco.sh). The bank has a single round (flow/eco_hold.tcl).
 $(TOP)/.eco.hash: $(TOP)/5_2_route.odb
 $(TOP)/.eco.hash: INPUTS = $(TOP)/5_2_route.odb flow/kit.tcl flow/report.tcl flow/eco.sh \
-	flow/eco_route.tcl flow/eco_detail.tcl flow/extract.tcl constraints/rce_top.sdc
+	flow/eco_route.tcl flow/eco_tries.tcl flow/eco_hold_route.tcl flow/extract.tcl constraints/rce_top.sdc
 $(TOP)/5_3_eco.odb: $(TOP)/.eco.hash
 	if [ "$(TOP_ECO)" = skip ]; then \
 	  cp $(TOP)/5_2_route.odb $@; \

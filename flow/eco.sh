@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# The post-route stage: up to two rounds of repair on extracted parasitics
-# (flow/eco_route.tcl), each followed by a detailed route of every signal
-# net (flow/eco_detail.tcl). The second round reads the first round's
+# The post-route stage: up to two rounds of repair on extracted parasitics,
+# each followed by a detailed route of the changed nets around the kept
+# wires (flow/eco_route.tcl). The second round reads the first round's
 # routed wires extracted, its new buffers' nets among them; a round with
 # nothing to repair ends the stage. Writes build/LEVEL/5_3_eco.odb and
 # 5_3_eco_timing.rpt, the figures of the last database written.
@@ -32,12 +32,7 @@ for round in 1 2; do
     rm -f $out/5_3_eco_r$round.none $out/5_3_eco_r$round.odb $out/5_3_eco_r${round}_placed.odb
     echo "eco: round $round on $input"
     ECO_ROUND=$round ECO_IN=$input CORNERS="SS FF" $openroad flow/eco_route.tcl 2>&1 | tee $out/5_3_eco_r$round.log
-    if [ ! -f $out/5_3_eco_r$round.none ]; then
-      test -f $out/5_3_eco_r${round}_placed.odb
-      ECO_PLACED=$out/5_3_eco_r${round}_placed.odb ECO_OUT=$out/5_3_eco_r$round.odb CORNERS="SS FF" \
-        $openroad flow/eco_detail.tcl 2>&1 | tee $out/5_3_eco_r${round}_route.log
-      test -f $out/5_3_eco_r$round.odb
-    fi
+    [ -f $out/5_3_eco_r$round.none ] || test -f $out/5_3_eco_r$round.odb
     echo "$stamp" > $key
   fi
   if [ -f $out/5_3_eco_r$round.none ]; then

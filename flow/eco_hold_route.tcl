@@ -1,7 +1,8 @@
-# One detailed route of the bank's post-route stage (driven by flow/eco_hold.tcl)
+# One detailed route of a post-route stage (driven by flow/eco_tries.tcl)
 source flow/kit.tcl
 source flow/report.tcl
-read_db $out/5_3_eco_placed.odb
+read_db $::env(ECO_PLACED)
+set prefix [file rootname $::env(ECO_OUT)]
 set top_layer [dict get {rce_bank M6 rce_top M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set block [ord::get_db_block]
@@ -9,7 +10,7 @@ set try $::env(ECO_TRY)
 
 # Wires removed
 # ECO_ROUTE_MODE=changed keeps every wire but those of the nets listed in
-# 5_3_eco_torn.txt (the changed nets have none already). ECO_ROUTE_MODE=all
+# the stage's torn list (the changed nets have none already). ECO_ROUTE_MODE=all
 # removes every signal wire.
 set torn 0
 if {$::env(ECO_ROUTE_MODE) eq "all"} {
@@ -21,7 +22,7 @@ if {$::env(ECO_ROUTE_MODE) eq "all"} {
     }
   }
 } else {
-  set handle [open $out/5_3_eco_torn.txt]
+  set handle [open ${prefix}_torn.txt]
   foreach name [split [read $handle] \n] {
     set net [$block findNet $name]
     if {$name ne "" && $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -40,7 +41,7 @@ if {$::env(ECO_ROUTE_MODE) eq "all"} {
 # kept net is therefore made special for the route, its wire detached and
 # its shapes copied as special wiring, so that the router reads them as
 # fixed metal and routes only the nets without wires. A kept net with
-# metal on M1 or M2 over a cell listed in 5_3_eco_cells.txt (new, moved or
+# metal on M1 or M2 over a cell on the stage's cell list (new, moved or
 # resized cells, and cells that the router found without pin access) loses
 # its wire instead. The wires are put back after the route.
 proc wire_shapes {wire} {
@@ -119,7 +120,7 @@ set bin [ord::microns_to_dbu 2.0]
 set bloat [ord::microns_to_dbu 0.1]
 set cell_bins [dict create]
 if {$::env(ECO_ROUTE_MODE) ne "all"} {
-  set handle [open $out/5_3_eco_cells.txt]
+  set handle [open ${prefix}_cells.txt]
   foreach name [split [read $handle] \n] {
     set inst [$block findInst $name]
     if {$name eq "" || $inst eq "NULL"} {
@@ -230,7 +231,7 @@ if {$::env(ECO_ROUTE_MODE) ne "all"} {
   set end_iteration {-droute_end_iter 20}
 }
 detailed_route \
-  -output_drc $out/5_3_eco_route${try}_drc.rpt \
+  -output_drc ${prefix}_route${try}_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1 \
   {*}$end_iteration
@@ -249,7 +250,7 @@ foreach pair $held {
 }
 
 set markers 0
-set handle [open $out/5_3_eco_route${try}_drc.rpt]
+set handle [open ${prefix}_route${try}_drc.rpt]
 foreach line [split [read $handle] \n] {
   if {[string match "violation type:*" $line]} {
     incr markers
@@ -265,13 +266,13 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-set antenna_nets [check_antennas -report_file $out/5_3_eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file ${prefix}_antennas.rpt]
 puts "eco_hold_route: try $try, $markers markers, $unrouted nets without wires, $antenna_nets antenna nets"
 if {$markers > 0 || $unrouted > 0} {
   error "eco_hold_route: try $try did not end clean"
 }
 global_connect
-write_db $out/5_3_eco.odb
+write_db $::env(ECO_OUT)
 
 # The stage's figures on the extracted wires, after the database is written,
 # since extraction drops the router's patches from the database it reads
@@ -279,5 +280,5 @@ set ::sdc_test_free 1
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
-read_extracted_parasitics $out/5_3_eco.spef
-report_stage 5_3_eco
+read_extracted_parasitics $prefix.spef
+report_stage [file tail $prefix]

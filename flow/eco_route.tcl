@@ -1,15 +1,14 @@
 # One round of the post-route stage (driven by flow/eco.sh): setup,
 # slew, capacitance and hold repair on the extracted parasitics of ECO_IN,
-# then the new and resized cells legalized around the others and the global
-# routes of the changed nets remade. The round writes
-# 5_3_eco_rROUND_placed.odb and the changed nets' names in
-# 5_3_eco_rROUND_changed.txt; flow/eco_detail.tcl routes it. With nothing to
-# repair it writes 5_3_eco_rROUND.none instead.
+# then the new and resized cells legalized around the others, and the
+# changed nets routed again around the kept wires (flow/eco_tries.tcl).
+# The round writes 5_3_eco_rROUND_placed.odb and 5_3_eco_rROUND.odb. With
+# nothing to repair it writes 5_3_eco_rROUND.none instead.
 source flow/kit.tcl
 source flow/report.tcl
 set round $::env(ECO_ROUND)
 set prefix $out/5_3_eco_r$round
-file delete -force $prefix.none ${prefix}_placed.odb ${prefix}_changed.txt
+file delete -force $prefix.none ${prefix}_placed.odb $prefix.odb
 read_db $::env(ECO_IN)
 set ::sdc_test_free 1
 set ::clock_tree_built 1
@@ -300,8 +299,11 @@ if {[sta::worst_slack_cmd max] < 0} {
 # second route by up to 12 ps (repaired to 4 ps, -8.3 ps at sign-off), so
 # both rounds repair to 12. The second round reads the first round's new
 # nets extracted.
+# The repair keeps the setup repair's margin: on route-10's bank it stacked
+# four hold buffers on an input to +3 ps of setup in the stage's timing,
+# which sign-off read as -3.9 ps.
 if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+  repair_timing -hold -hold_margin 12 -setup_margin 10 -max_buffer_percent 40
 }
 
 # Hold buffers beside their loads
@@ -373,14 +375,14 @@ foreach inst $held {
 }
 
 # Changed nets: those whose pins changed (new cells, buffers put in, pins
-# swapped) and those of every new, moved or resized cell, counted for the
-# record. The router then routes every signal net again (flow/eco_detail.tcl).
-set changed_cells 0
+# swapped) and those of every new, moved or resized cell. Only their wires
+# are removed.
+set changed_cells {}
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $placed $name] || [dict get $placed $name] ne [list [$inst getMaster] {*}[$inst getLocation]]} {
-    incr changed_cells
+    lappend changed_cells $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -398,13 +400,22 @@ foreach net [$block getNets] {
     dict set changed_nets $name $net
   }
 }
-set handle [open ${prefix}_changed.txt w]
-foreach name [dict keys $changed_nets] {
-  puts $handle $name
+set torn 0
+foreach {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr torn
+  }
 }
-close $handle
 global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
-puts "eco_route: round $round, $changed_cells new, moved or resized cells, [dict size $changed_nets] changed nets"
+puts "eco_route: round $round, [llength $changed_cells] new, moved or resized cells,\
+[dict size $changed_nets] changed nets, $torn of them with wires removed"
 puts "eco_route: round $round after repair, setup WNS [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
 hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps (extracted wires, estimates on the changed nets)"
-write_db ${prefix}_placed.odb
+set eco_placed ${prefix}_placed.odb
+write_db $eco_placed
+
+# Detailed route of the changed nets around the kept wires
+set eco_out $prefix.odb
+source flow/eco_tries.tcl
