@@ -2,7 +2,7 @@
 # of the session's corner (each corner in a session of its own, so that no
 # view takes another corner's clock-to-output). The source is the placed
 # database (ideal clocks, estimated wires), the database after the clock tree
-# (built tree, estimated wires) or the final one (built tree, extracted
+# (built tree, estimated wires) or a routed one (built tree, extracted
 # wires), as ABSTRACT_SOURCE says.
 source flow/kit.tcl
 set source $::env(ABSTRACT_SOURCE)
@@ -24,7 +24,8 @@ if {$tree_built} {
 set suffix [string tolower $corner]
 
 # Extraction alone leaves the timer without wires, so its SPEF is read back.
-if {$source eq "6_final"} {
+# A routed database before the final stage gives early views for the top.
+if {$source in {5_2_route 5_3_eco 6_final}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/${level}_abstract_$suffix.spef
