@@ -27,27 +27,27 @@ foreach corner_name [sta::scenes] {
 }
 report_stage 5_3_eco_before_repair
 
-# Hold margin, the same as before routing
-# ECO_HOLD_MARGIN (ps) raises it for a trial, so that the stage has buffers
-# to route. Such a margin also starts the repair when hold is met by less.
-set hold_margin [dict get {rce_bank 10 rce_top 4} $level]
-set hold_floor 0
+# Margins
+# Hold keeps the margin of the stages before routing (ECO_HOLD_MARGIN, in
+# ps, raises it for a trial). Setup keeps 10 ps, since sign-off read
+# route-10's bank 7 ps worse than this session's timing on one input path.
+set hold_margin 10
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
-  set hold_floor $hold_margin
 }
+set setup_margin 10
 
-# Only a real miss starts a round, since each one reroutes. Detailed
-# routing can push a long net past the slew limit that global route left it
-# under, and it took 36 ps of setup from the top, so setup and electrical
-# misses count as well as hold.
+# The stage repairs whenever the routed timing is inside a margin, since its
+# route touches only the changed nets. Detailed routing can also push a long
+# net past the slew limit that global route left it under, so electrical
+# misses start it as well.
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
 puts "eco_hold: worst setup slack [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps,\
 $slew_violations slew and $cap_violations capacitance violations"
-if {$setup_slack >= 0 && $hold_slack >= $hold_floor && $slew_violations == 0 && $cap_violations == 0} {
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $slew_violations == 0 && $cap_violations == 0} {
   puts "eco_hold: no repair"
   file copy -force $out/5_2_route.odb $out/5_3_eco.odb
   exit
@@ -111,18 +111,16 @@ if {$slew_violations > 0 || $cap_violations > 0} {
 }
 
 # Setup repair
-# The margin covers the small change that the second detailed route makes
-# to nets that repair did not touch.
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 10 -repair_tns 100
+if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 
-# Hold repair to the same margin as before routing
-# It keeps the setup margin of the setup repair above: on route-10's bank the
-# repair stacked four hold buffers on req_data[51] (200 ps outside) to +3 ps
-# of setup in this session's timing, which sign-off read as -3.9 ps.
-if {[sta::worst_slack_cmd min] < $hold_floor * 1e-12} {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_percent 40
+# Hold repair
+# It keeps the setup margin: on route-10's bank the repair stacked four hold
+# buffers on req_data[51] (200 ps outside) to +3 ps of setup here, which
+# sign-off read as -3.9 ps.
+if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 40
 }
 
 # Existing cells are held in place, so only new and resized ones move.

@@ -57,17 +57,20 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk
   }
 }
 
-# Only a real miss starts a round, since each one reroutes. Detailed
-# routing can push a long net past the slew limit that global route left it
-# under, and it took 36 ps of setup from the top, so setup and electrical
-# misses count as well as hold.
+# A round repairs whenever the routed timing is inside a margin, since its
+# route touches only the changed nets. Detailed routing can push a long net
+# past the slew limit that global route left it under, and it took 36 ps of
+# setup from the top, so electrical misses start a round as well.
+set setup_margin 10
+set hold_margin 12
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
 puts "eco_route: worst setup slack [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps,\
 $slew_violations slew and $cap_violations capacitance violations"
-if {[dict size $clock_nets] == 0 && $setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $cap_violations == 0} {
+if {[dict size $clock_nets] == 0 && $setup_slack >= $setup_margin && $hold_slack >= $hold_margin
+    && $slew_violations == 0 && $cap_violations == 0} {
   puts "eco_route: round $round, no repair"
   set handle [open $prefix.none w]
   puts $handle "no repair: setup $setup_slack ps, hold $hold_slack ps"
@@ -290,8 +293,8 @@ set_max_transition 320 [current_design]
 # Setup repair
 # The margin covers the small change that the second detailed route makes
 # to nets that repair did not touch.
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 10 -repair_tns 100
+if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 
 # Hold repair
@@ -302,8 +305,8 @@ if {[sta::worst_slack_cmd max] < 0} {
 # The repair keeps the setup repair's margin: on route-10's bank it stacked
 # four hold buffers on an input to +3 ps of setup in the stage's timing,
 # which sign-off read as -3.9 ps.
-if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin 12 -setup_margin 10 -max_buffer_percent 40
+if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 40
 }
 
 # Hold buffers beside their loads
@@ -350,8 +353,8 @@ foreach inst [$block getInsts] {
 puts "eco_route: $moved_hold hold buffers moved to their loads"
 if {$moved_hold > 0} {
   repair_design
-  if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+  if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   }
 }
 
