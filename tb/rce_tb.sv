@@ -1072,16 +1072,23 @@ module rce_tb;
     end
   endfunction
 
-  function automatic void build_warm_lines(int n);
+  // With even_banks set each bank gets n / 4 of the lines, so lookups drawn from them are evenly hashed. A free
+  // draw of 512 lines puts up to 159 of them (31%) in one bank, and the lookups follow that split.
+  function automatic void build_warm_lines(int n, bit even_banks);
     line_t l;
+    logic [9:0] h;
     int per_set [1024];
+    int per_bank [4];
     warm.delete();
     for (int i = 0; i < 1024; i++) per_set[i] = 0;
+    for (int b = 0; b < 4; b++) per_bank[b] = 0;
     while (warm.size() < n) begin
       l.ns = 6'(urange(0, 63));
       l.la = 34'({$urandom, $urandom});
-      if (per_set[line_hash(l.la, l.ns)] < 6) begin
-        per_set[line_hash(l.la, l.ns)]++;
+      h = line_hash(l.la, l.ns);
+      if (per_set[h] < 6 && !(even_banks && per_bank[h[1:0]] >= n / 4)) begin
+        per_set[h]++;
+        per_bank[h[1:0]]++;
         warm.push_back(l);
       end
     end
@@ -1093,8 +1100,8 @@ module rce_tb;
   endfunction
 
   // warm-up shared by the throughput and power runs
-  task automatic warm_up(int lines);
-    build_warm_lines(lines);
+  task automatic warm_up(int lines, bit even_banks = 0);
+    build_warm_lines(lines, even_banks);
     flash_defaults();
     gen_phase = 0;
     gen = G_WARM;
@@ -1131,7 +1138,7 @@ module rce_tb;
   // runs
   task automatic run_fullrate();
     start_case("fullrate");
-    warm_up(512);
+    warm_up(512, 1);
     resp_ready_pct = 100;
     fread_ready_pct = 100;
     measure_rate("fullrate", 1, 5000, 990);
