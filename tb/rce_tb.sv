@@ -287,6 +287,10 @@ module rce_tb;
   logic [33:0] region_base [4];
   int region_span;
 
+  // row fetches of the command streams
+  logic [23:0] trained_ids [$];
+  bit fetch_sent;
+
   // helpers
   function automatic int urange(int lo, int hi);
     if (hi <= lo) return lo;
@@ -427,6 +431,21 @@ module rce_tb;
   function automatic bit trained_waiting();
     if (lookup_valid && lookup_data[89] && !lookup_fire) return 1;
     foreach (lookup_q[i]) if (lookup_q[i][89]) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit trained_unanswered();
+    foreach (trained_ids[i]) if (!sb.answered.exists(int'(trained_ids[i]))) return 1;
+    trained_ids.delete();
+    return 0;
+  endfunction
+
+  function automatic bit row_buffered(logic [5:0] ns);
+    return sb.stream.buffered[0] == int'(ns) || sb.stream.buffered[1] == int'(ns);
+  endfunction
+
+  function automatic bit command_fetch_due();
+    for (int slot = 0; slot < command_count; slot++) if (!row_buffered(commands[slot].ns)) return 1;
     return 0;
   endfunction
 
@@ -700,10 +719,16 @@ module rce_tb;
     end
   endfunction
 
-  // one line of the sequential command in this slot; returns nothing when the stream has to wait
+  // One line of the sequential command in this slot; returns nothing when the stream has to wait.
+  // A training event whose namespace is in neither row buffer holds the head of the training queue while its
+  // row is fetched, and a second fetch close behind it lets the queue fill and drop an event, which the model
+  // does not predict. While a command's row is out of the buffers, a trained line therefore goes out only
+  // once every trained line before it has been answered, and the lines after a fetch wait for its answer, so
+  // the queue never holds two fetches.
   function automatic void generate_command_line(int slot, bit alloc, bit train);
     command_t c;
     if (trained_waiting()) return;
+    if ((fetch_sent || command_fetch_due()) && trained_unanswered()) return;
     c = commands[slot];
     if (c.left == 0) begin
       c.left = urange(6, 20);
@@ -714,7 +739,8 @@ module rce_tb;
       commands[slot].gap_until = cycle + 4;
       return;
     end
-    void'(push_lookup(c.la, c.ns, 8'hff, alloc, train, c.left - 1));
+    fetch_sent = train && !row_buffered(c.ns);
+    trained_ids.push_back(push_lookup(c.la, c.ns, 8'hff, alloc, train, c.left - 1));
     c.left--;
     c.la = c.la + 34'(c.stride);
     if (c.left == 0) c.gap_until = cycle + urange(20, 120);
@@ -1017,6 +1043,8 @@ module rce_tb;
     winv_q.delete();
     fill_q.delete();
     if (!keep_owed) owed.delete();
+    trained_ids.delete();
+    fetch_sent = 0;
     $display("TXN reset c=%0d domain=core state=assert", cycle);
     sb.core_reset();
     wait_cycles(length);
