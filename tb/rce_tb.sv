@@ -214,6 +214,7 @@ module rce_tb;
   typedef struct {
     obligation_t ob;
     longint due;
+    logic [7:0] given;
   } owed_t;
 
   owed_t owed [$];
@@ -223,7 +224,7 @@ module rce_tb;
   int flash_split_pct;
   int flash_error_pct;
   int flash_stray_pct;
-  int flash_duplicate_pct;
+  int flash_foreign_pct;
   int strays_sent;
 
   // reset tracking
@@ -582,7 +583,7 @@ module rce_tb;
     int index;
     while (sb.obligations.size() > 0) begin
       ob = sb.obligations.pop_front();
-      owed.push_back('{ob: ob, due: cycle + urange(flash_delay_min, flash_delay_max)});
+      owed.push_back('{ob: ob, due: cycle + urange(flash_delay_min, flash_delay_max), given: ob.sectors});
     end
     if (!flash_auto || fill_q.size() > 1) return;
 
@@ -604,12 +605,13 @@ module rce_tb;
       if (part == 0 || part == ob.sectors) part = ob.sectors & ~(ob.sectors - 8'd1);
     end
 
+    // Now and then a word naming only sectors that the entry was never given goes ahead of the completion,
+    // while the entry is still live, and the bank must drop it as a stray. It stands in for a repeated
+    // completion, which the controller rules forbid, and no sector is ever completed twice.
+    if (chance(flash_foreign_pct)) push_fill(ob.bank, ob.entry, ~owed[index].given, status, ob.check);
+
     // sectors outside the entry are ignored by the design, so some completions carry extra bits
-    push_fill(ob.bank, ob.entry, chance(10) ? (part | ~ob.sectors) : part, status, ob.check);
-    // Only a partial completion is repeated. Its entry keeps the rest of its sectors until a later completion,
-    // so the bank must drop the repeat. A repeat of a whole completion can find the entry given to the same line
-    // again, and the bank would then take it.
-    if (chance(flash_duplicate_pct) && part != ob.sectors) push_fill(ob.bank, ob.entry, part, status, ob.check);
+    push_fill(ob.bank, ob.entry, chance(10) ? (part | ~owed[index].given) : part, status, ob.check);
     if (part == ob.sectors) begin
       owed.delete(index);
     end else begin
@@ -625,7 +627,7 @@ module rce_tb;
     flash_split_pct = 0;
     flash_error_pct = 0;
     flash_stray_pct = 0;
-    flash_duplicate_pct = 0;
+    flash_foreign_pct = 0;
   endfunction
 
   // fills the flash controller still owes one bank, queued or on the port
@@ -641,7 +643,11 @@ module rce_tb;
 
   // find and remove what is owed for a line
   function automatic bit take_owed(logic [33:0] la, logic [5:0] ns, output obligation_t ob);
-    while (sb.obligations.size() > 0) owed.push_back('{ob: sb.obligations.pop_front(), due: cycle});
+    obligation_t fresh;
+    while (sb.obligations.size() > 0) begin
+      fresh = sb.obligations.pop_front();
+      owed.push_back('{ob: fresh, due: cycle, given: fresh.sectors});
+    end
     foreach (owed[i]) begin
       if (owed[i].ob.la == la && owed[i].ob.ns == ns) begin
         ob = owed[i].ob;
@@ -1238,7 +1244,7 @@ module rce_tb;
     flash_split_pct = 20;
     flash_error_pct = 5;
     flash_stray_pct = 2;
-    flash_duplicate_pct = 2;
+    flash_foreign_pct = 2;
     resp_ready_pct = 80;
     fread_ready_pct = 70;
     command_count = 2;
@@ -1252,7 +1258,7 @@ module rce_tb;
     wait_cycles(4000);
     gen = G_NONE;
     flash_stray_pct = 0;
-    flash_duplicate_pct = 0;
+    flash_foreign_pct = 0;
     drain();
     check_counters("random");
   endtask
