@@ -579,6 +579,7 @@ module rce_tb;
   function automatic void flash_controller();
     obligation_t ob;
     logic [7:0] part;
+    logic [7:0] extra;
     logic [1:0] status;
     int index;
     while (sb.obligations.size() > 0) begin
@@ -605,13 +606,14 @@ module rce_tb;
       if (part == 0 || part == ob.sectors) part = ob.sectors & ~(ob.sectors - 8'd1);
     end
 
+    // sectors outside the entry are ignored by the design, so some completions carry extra bits
+    extra = chance(10) ? ~owed[index].given : 8'h00;
+
     // Now and then a word naming only sectors that the entry was never given goes ahead of the completion,
     // while the entry is still live, and the bank must drop it as a stray. It stands in for a repeated
     // completion, which the controller rules forbid, and no sector is ever completed twice.
     if (chance(flash_foreign_pct)) push_fill(ob.bank, ob.entry, ~owed[index].given, status, ob.check);
-
-    // sectors outside the entry are ignored by the design, so some completions carry extra bits
-    push_fill(ob.bank, ob.entry, chance(10) ? (part | ~owed[index].given) : part, status, ob.check);
+    push_fill(ob.bank, ob.entry, part | extra, status, ob.check);
     if (part == ob.sectors) begin
       owed.delete(index);
     end else begin
