@@ -79,7 +79,7 @@ are typical-only, so every power and IR figure here is an estimate.
 | No macro enabled in an idle cycle | none | none of the 22 in the idle run's window | `checks/macro_idle.sh` at c8e12fd (freeze RTL) |
 | Static IR drop | 0.4% bank, 2.0% top at peak | bank route-10 0.259% (1.814 mV) at 25.3 mW on the fixed peak run, before it 0.308% VDD, 0.322% VSS on a random draw; top 1.52% VDD, 1.38% VSS at 88.7 mW | route-10 sign-off at 225363c; bank sign-off at 986ca16; route-7 sign-off at c8e12fd |
 | Scan | 20 chains shift with the right length | all 20 | `checks/scan_shift.sh` on route-7 at c8e12fd |
-| Throughput, evenly hashed lookups | >= 990 per 1000 cycles | fullrate 997 (sequential 1000 at acd7853) | route-7 sign-off at c8e12fd (bench figure) |
+| Throughput, evenly hashed lookups | >= 990 per 1000 cycles | fullrate 999 on 128 warm lines a bank, 991 to 1,000 over seeds 1 to 1,000 (sequential 1000); route-7's run read 997 on a free draw of lines | bench sign-off run at 6a290c2 and seed runs of `+test=fullrate`; route-7 sign-off at c8e12fd |
 | Mutants | 85% of 30, 70% of 20 | bank passes; top 26 of 30 (86.7%) and 17 of 20 (85%) | bank sign-off at 986ca16; route-7 sign-off at c8e12fd |
 | Murphi models | no failure | messages 77,336 states, pipeline 8,785,652 states, both pass | `make model` at 10f2db1 |
 | Coverage | 90% of lines and branches | passes at both levels; top 99.7% of lines and 98.9% of branches, bank 100% and 98.8% | bank sign-off at 986ca16; route-7 sign-off at c8e12fd |
@@ -123,6 +123,23 @@ Closed:
   routed clean in 18.6 min for the stage at 4 threads, against 134 min with
   every net routed again (stage of b720b45 on route-9's routed bank,
   `runs/bank-eco.rst`). Sign-off has not run on it.
+* Bench seeds, with the RTL unchanged (bench of 6a290c2). The full-rate run
+  drew its 512 warm lines freely, up to 159 of them in one bank, so its
+  lookups were not evenly hashed, and every seed that read 985 to 989 (47,
+  72, 99, 154, 233) had 145 or more lines in one bank. With 128 lines a
+  bank, seeds 1 to 1,000 read 991 to 1,000 (mean 997.5). The reset run's
+  mid-traffic `rst_n` case failed (seeds 136, 259, 346, 365, 493) on a
+  training drop, which the specification allows: after the reset both
+  command namespaces needed a row fetch, and the second fetch met the first
+  in the training queue. A command line that needs a fetch now waits until
+  the trained lines before it are answered, and seeds 1 to 1,000 pass. The
+  random run's flash controller no longer repeats completions, which the
+  interface's controller rules forbid. Words naming only sectors that an
+  entry was never given stand in for them as strays, and seeds 1 to 600
+  pass. The directed, ahb, mbist, streams and sequential runs pass seeds 1
+  to 100. The bench, coverage and mutant checks pass at both levels at
+  6a290c2 (mutants: top 26 of 30 and 18 of 20, bank 26 of 30 and 16 of 20),
+  and the replay of the top's bench logs through the Python model passes.
 * The channels between the banks are kept free of logic, and each side's
   bank pair has a feed buffer of its own (`runs/seventh-routing.rst`).
 * Where the quarter-load power sits: on route-7 the quarter-load power is
@@ -161,12 +178,13 @@ Open:
   HEAD routes only the changed nets (`runs/bank-eco.rst`) and has not built a
   final database or been through sign-off; the top's stage still routes
   every net.
-* Bench seeds: full-rate seeds 47, 72, 99, 154 and 233 read 985 to 989
-  lookups per 1000 cycles against 990, and the reset run's mid-traffic
-  `rst_n` case fails its counter check on seeds 136, 259, 346, 365 and 493
-  (one training drop or dropped probe off). Neither was diagnosed. The
-  random run repeats partial completions, which the interface's controller
-  rules forbid, to test that the bank drops them as strays.
+* Full-rate margin: the lowest of 1,000 seeds of the full-rate run reads 991
+  against 990. In seeds 968, 47 and 1 a bank's dispatch held host ops for
+  want of a response credit in 17% to 30% of the full-rate cycles, while
+  same-row holds cost only 7 to 20 slots a bank, so the margin is set by the
+  response credit loop (four credits over the bank's eight-cycle loop),
+  which has no slack for a wait in the response merge. A fifth credit has
+  not been tried, and the design is frozen.
 * Top setup -99.5 ps at SS on 120 endpoints (route-7). 47 come from
   `resp_ready` (worst -94.1 ps), where the post-route stage's second round
   put two hold buffers on the port's path and the second took over a long
