@@ -214,6 +214,7 @@ module rce_tb;
   typedef struct {
     obligation_t ob;
     longint due;
+    logic [7:0] given;
   } owed_t;
 
   owed_t owed [$];
@@ -223,7 +224,7 @@ module rce_tb;
   int flash_split_pct;
   int flash_error_pct;
   int flash_stray_pct;
-  int flash_duplicate_pct;
+  int flash_foreign_pct;
   int strays_sent;
 
   // reset tracking
@@ -286,6 +287,10 @@ module rce_tb;
   int command_turn;
   logic [33:0] region_base [4];
   int region_span;
+
+  // row fetches of the command streams
+  logic [23:0] trained_ids [$];
+  bit fetch_sent;
 
   // helpers
   function automatic int urange(int lo, int hi);
@@ -430,6 +435,21 @@ module rce_tb;
     return 0;
   endfunction
 
+  function automatic bit trained_unanswered();
+    foreach (trained_ids[i]) if (!sb.answered.exists(int'(trained_ids[i]))) return 1;
+    trained_ids.delete();
+    return 0;
+  endfunction
+
+  function automatic bit row_buffered(logic [5:0] ns);
+    return sb.stream.buffered[0] == int'(ns) || sb.stream.buffered[1] == int'(ns);
+  endfunction
+
+  function automatic bit command_fetch_due();
+    for (int slot = 0; slot < command_count; slot++) if (!row_buffered(commands[slot].ns)) return 1;
+    return 0;
+  endfunction
+
   function automatic void note(string msg);
     $display("NOTE c=%0d %s", cycle, msg);
   endfunction
@@ -559,11 +579,12 @@ module rce_tb;
   function automatic void flash_controller();
     obligation_t ob;
     logic [7:0] part;
+    logic [7:0] extra;
     logic [1:0] status;
     int index;
     while (sb.obligations.size() > 0) begin
       ob = sb.obligations.pop_front();
-      owed.push_back('{ob: ob, due: cycle + urange(flash_delay_min, flash_delay_max)});
+      owed.push_back('{ob: ob, due: cycle + urange(flash_delay_min, flash_delay_max), given: ob.sectors});
     end
     if (!flash_auto || fill_q.size() > 1) return;
 
@@ -586,11 +607,13 @@ module rce_tb;
     end
 
     // sectors outside the entry are ignored by the design, so some completions carry extra bits
-    push_fill(ob.bank, ob.entry, chance(10) ? (part | ~ob.sectors) : part, status, ob.check);
-    // Only a partial completion is repeated. Its entry keeps the rest of its sectors until a later completion,
-    // so the bank must drop the repeat. A repeat of a whole completion can find the entry given to the same line
-    // again, and the bank would then take it.
-    if (chance(flash_duplicate_pct) && part != ob.sectors) push_fill(ob.bank, ob.entry, part, status, ob.check);
+    extra = chance(10) ? ~owed[index].given : 8'h00;
+
+    // Now and then a word naming only sectors that the entry was never given goes ahead of the completion,
+    // while the entry is still live, and the bank must drop it as a stray. It stands in for a repeated
+    // completion, which the controller rules forbid, and no sector is ever completed twice.
+    if (chance(flash_foreign_pct)) push_fill(ob.bank, ob.entry, ~owed[index].given, status, ob.check);
+    push_fill(ob.bank, ob.entry, part | extra, status, ob.check);
     if (part == ob.sectors) begin
       owed.delete(index);
     end else begin
@@ -606,7 +629,7 @@ module rce_tb;
     flash_split_pct = 0;
     flash_error_pct = 0;
     flash_stray_pct = 0;
-    flash_duplicate_pct = 0;
+    flash_foreign_pct = 0;
   endfunction
 
   // fills the flash controller still owes one bank, queued or on the port
@@ -622,7 +645,11 @@ module rce_tb;
 
   // find and remove what is owed for a line
   function automatic bit take_owed(logic [33:0] la, logic [5:0] ns, output obligation_t ob);
-    while (sb.obligations.size() > 0) owed.push_back('{ob: sb.obligations.pop_front(), due: cycle});
+    obligation_t fresh;
+    while (sb.obligations.size() > 0) begin
+      fresh = sb.obligations.pop_front();
+      owed.push_back('{ob: fresh, due: cycle, given: fresh.sectors});
+    end
     foreach (owed[i]) begin
       if (owed[i].ob.la == la && owed[i].ob.ns == ns) begin
         ob = owed[i].ob;
@@ -700,10 +727,16 @@ module rce_tb;
     end
   endfunction
 
-  // one line of the sequential command in this slot; returns nothing when the stream has to wait
+  // One line of the sequential command in this slot; returns nothing when the stream has to wait.
+  // A training event whose namespace is in neither row buffer holds the head of the training queue while its
+  // row is fetched, and a second fetch close behind it lets the queue fill and drop an event, which the model
+  // does not predict. While a command's row is out of the buffers, a trained line therefore goes out only
+  // once every trained line before it has been answered, and the lines after a fetch wait for its answer, so
+  // the queue never holds two fetches.
   function automatic void generate_command_line(int slot, bit alloc, bit train);
     command_t c;
     if (trained_waiting()) return;
+    if ((fetch_sent || command_fetch_due()) && trained_unanswered()) return;
     c = commands[slot];
     if (c.left == 0) begin
       c.left = urange(6, 20);
@@ -714,7 +747,8 @@ module rce_tb;
       commands[slot].gap_until = cycle + 4;
       return;
     end
-    void'(push_lookup(c.la, c.ns, 8'hff, alloc, train, c.left - 1));
+    fetch_sent = train && !row_buffered(c.ns);
+    trained_ids.push_back(push_lookup(c.la, c.ns, 8'hff, alloc, train, c.left - 1));
     c.left--;
     c.la = c.la + 34'(c.stride);
     if (c.left == 0) c.gap_until = cycle + urange(20, 120);
@@ -1017,6 +1051,8 @@ module rce_tb;
     winv_q.delete();
     fill_q.delete();
     if (!keep_owed) owed.delete();
+    trained_ids.delete();
+    fetch_sent = 0;
     $display("TXN reset c=%0d domain=core state=assert", cycle);
     sb.core_reset();
     wait_cycles(length);
@@ -1072,16 +1108,23 @@ module rce_tb;
     end
   endfunction
 
-  function automatic void build_warm_lines(int n);
+  // With even_banks set each bank gets n / 4 of the lines, so lookups drawn from them are evenly hashed. A free
+  // draw of 512 lines puts up to 159 of them (31%) in one bank, and the lookups follow that split.
+  function automatic void build_warm_lines(int n, bit even_banks);
     line_t l;
+    logic [9:0] h;
     int per_set [1024];
+    int per_bank [4];
     warm.delete();
     for (int i = 0; i < 1024; i++) per_set[i] = 0;
+    for (int b = 0; b < 4; b++) per_bank[b] = 0;
     while (warm.size() < n) begin
       l.ns = 6'(urange(0, 63));
       l.la = 34'({$urandom, $urandom});
-      if (per_set[line_hash(l.la, l.ns)] < 6) begin
-        per_set[line_hash(l.la, l.ns)]++;
+      h = line_hash(l.la, l.ns);
+      if (per_set[h] < 6 && !(even_banks && per_bank[h[1:0]] >= n / 4)) begin
+        per_set[h]++;
+        per_bank[h[1:0]]++;
         warm.push_back(l);
       end
     end
@@ -1093,8 +1136,8 @@ module rce_tb;
   endfunction
 
   // warm-up shared by the throughput and power runs
-  task automatic warm_up(int lines);
-    build_warm_lines(lines);
+  task automatic warm_up(int lines, bit even_banks = 0);
+    build_warm_lines(lines, even_banks);
     flash_defaults();
     gen_phase = 0;
     gen = G_WARM;
@@ -1131,7 +1174,7 @@ module rce_tb;
   // runs
   task automatic run_fullrate();
     start_case("fullrate");
-    warm_up(512);
+    warm_up(512, 1);
     resp_ready_pct = 100;
     fread_ready_pct = 100;
     measure_rate("fullrate", 1, 5000, 990);
@@ -1203,7 +1246,7 @@ module rce_tb;
     flash_split_pct = 20;
     flash_error_pct = 5;
     flash_stray_pct = 2;
-    flash_duplicate_pct = 2;
+    flash_foreign_pct = 2;
     resp_ready_pct = 80;
     fread_ready_pct = 70;
     command_count = 2;
@@ -1217,7 +1260,7 @@ module rce_tb;
     wait_cycles(4000);
     gen = G_NONE;
     flash_stray_pct = 0;
-    flash_duplicate_pct = 0;
+    flash_foreign_pct = 0;
     drain();
     check_counters("random");
   endtask
