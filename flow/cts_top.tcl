@@ -1,6 +1,19 @@
 # Clock tree steps of the top, sourced by flow/cts.tcl once the tree is
 # built and legalized
 
+# Root and unit gates
+# The top's root gate and the unit gates below it (dispatch and stream) get
+# their enables late, so their clock pins are never moved earlier, and the
+# stage gates below each of them are matched alike.
+proc is_root_gate {name} {
+  foreach pattern {*u_root_gate* *u_dispatch_gate* *u_stream_gate*} {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Delay buffers out of the top's tree
 # The tree builder pads the top's free and root-gated branches with chains of
 # delay buffers that run on every cycle. They are taken out here, and the
@@ -67,8 +80,7 @@ proc trim_late_gates {block limit} {
   }
   set moved 0
   dict for {gate_name values} $by_gate {
-    # A root gate stays where it is, since its enable comes late.
-    if {[string match *u_root_gate* $gate_name]} {
+    if {[is_root_gate $gate_name] || $gate_name in $::line_gates} {
       continue
     }
     set gate [$block findInst $gate_name]
@@ -225,7 +237,8 @@ if {[llength $bank_clocks] > 0} {
       break
     }
     if {$early > 0} {
-      insert_delay delaybuf_bank_${round} $count [driver_of $root_net] [list [$feed findITerm A]]
+      set feed_input [$feed findITerm A]
+      insert_delay delaybuf_bank_${round} $count [driver_of [$feed_input getNet]] [list $feed_input]
       puts "cts: $count delay buffers ahead of the bank feed"
     } else {
       insert_delay delaybuf_top_${round} $count [driver_of $root_net] $tree_loads
@@ -238,11 +251,10 @@ if {[llength $bank_clocks] > 0} {
 }
 
 # Branch match
-# In the top, the free registers, the registers behind the root gate alone
-# and the free gates' registers come out well before those behind a stage
-# gate. Each of these branches gets one chain of delay buffers at its head,
-# and so do the stage gates that come out early, per clock net. The gate
-# trim below then takes back the gates that end up late. The chains use
+# The registers behind a root or unit gate alone come out well before those
+# behind a stage gate. Each such branch gets one chain of delay buffers at
+# its head, and so do the stage gates that come out early, per clock net. The
+# gate trim below then takes back the gates that end up late. The chains use
 # BUFx4, which costs a third of the BUFx12's power for about the same delay
 # between buffers that stand together.
 proc branch_sinks {iterm} {
@@ -334,137 +346,277 @@ proc gate_branches {gates} {
   return $branches
 }
 
-if {$level eq "rce_top"} {
-  set root_gate ""
-  foreach inst [$block getInsts] {
-    if {[string match *u_root_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
-      set root_gate $inst
+# Mean rise arrival at the registers of one clock port, which is what the
+# port budgets count from
+proc clock_mean {port} {
+  set registers {}
+  foreach iterm [clock_sinks [ord::get_db_block]] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [clock_port [$iterm getNet]] eq $port} {
+      lappend registers $iterm
     }
   }
-  set gate_net [[$root_gate findITerm GCLK] getNet]
+  return [pin_mean_arrival $registers]
+}
 
-  # Buffers of a branch whose sinks have all moved away
-  proc remove_empty_buffers {inst} {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return
-    }
-    set output_net [[$inst findITerm Y] getNet]
-    if {$output_net eq "NULL"} {
-      # dummy load of the tree builder
-      odb::dbInst_destroy $inst
-      return
-    }
-    foreach load [$output_net getITerms] {
-      if {![$load isOutputSignal]} {
-        remove_empty_buffers [$load getInst]
-      }
-    }
-    if {[llength [$output_net getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output_net
+# Buffers of a branch whose sinks have all moved away, with the tree
+# builder's dummy loads on them
+proc is_dummy_load {inst} {
+  set output [$inst findITerm Y]
+  return [expr {$output ne "NULL" && [$output getNet] eq "NULL"}]
+}
+
+proc remove_empty_buffers {inst} {
+  if {[is_dummy_load $inst]} {
+    odb::dbInst_destroy $inst
+    return
+  }
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  foreach load [$output_net getITerms] {
+    if {![$load isOutputSignal]} {
+      remove_empty_buffers [$load getInst]
     }
   }
+  if {[llength [$output_net getITerms]] == 1 && [llength [$output_net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+}
 
-  # Free registers by place
-  # The free registers' branch reached the reset synchronizer beside the
-  # clock port through buffers 100 um away, and came 63 ps after the port
-  # registers' mean on route-7. Each 60 um square of free registers gets a
-  # buffer of its own at its centre, driven by a tap buffer beside the
-  # branch's driver, so that the long wire to it loads neither the top's
-  # tree nor the banks' feed. The branch match below puts each square's
-  # chain ahead of its tap.
-  set free_gates {}
-  set free_squares 0
-  foreach {load registers} [register_branches $root_net free_gates] {
-    set squares [dict create]
-    foreach register $registers {
-      if {![string match SDF* [[[$register getInst] getMaster] getName]]} {
-        continue
-      }
-      lassign [[$register getInst] getLocation] x y
-      dict lappend squares "[expr {int([ord::dbu_to_microns $x] / 60.0)}],[expr {int([ord::dbu_to_microns $y] / 60.0)}]" $register
+# Sinks by square of the given size, at most 16 to a group
+proc square_groups {iterms size} {
+  set squares [dict create]
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend squares "[expr {int([ord::dbu_to_microns $x] / $size)}],[expr {int([ord::dbu_to_microns $y] / $size)}]" $iterm
+  }
+  set groups {}
+  foreach members [dict values $squares] {
+    set count [expr {([llength $members] + 15) / 16}]
+    set size [expr {([llength $members] + $count - 1) / $count}]
+    set members [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $members]
+    for {set first 0} {$first < [llength $members]} {incr first $size} {
+      lappend groups [lrange $members $first [expr {$first + $size - 1}]]
     }
-    if {[dict size $squares] < 2} {
+  }
+  return $groups
+}
+
+# Delay line
+# Sinks that must meet registers deeper in the tree hang on one chain of
+# BUFx4 instead of a chain each. Every group gets a relay buffer at the
+# centre of its sinks, fed by a tap beside the line, and the tap is moved
+# along the line to the net whose arrival brings the group's registers
+# nearest the clock's mean. Groups are pairs of sinks and the registers that
+# judge them (the sinks themselves, or the registers behind gates).
+proc build_line {name root_net groups length {start end}} {
+  global block
+  set line_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  lassign [[[driver_of $root_net] getInst] getLocation] x y
+  set nets [list $root_net]
+  for {set index 0} {$index < $length} {incr index} {
+    set buffer [new_buffer ${name}_line_$index $line_master $x $y [lindex $nets end]]
+    lappend nets [[$buffer findITerm Y] getNet]
+  }
+  set taps {}
+  set index 0
+  foreach {sinks registers} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      incr sum_x $sink_x
+      incr sum_y $sink_y
+    }
+    set relay_x [expr {$sum_x / [llength $sinks]}]
+    set relay_y [expr {$sum_y / [llength $sinks]}]
+    # A tap that drives a long wire is a BUFx12, so that a far group does
+    # not come out late for its wire alone.
+    set tap_master $line_master
+    if {[ord::dbu_to_microns [expr {abs($relay_x - $x) + abs($relay_y - $y)}]] > 40} {
+      set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    }
+    set tap [new_buffer ${name}_tap_$index $tap_master $x $y [lindex $nets $start]]
+    set relay_master [expr {[llength $sinks] > 8 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+    set relay [new_buffer ${name}_relay_$index [[ord::get_db] findMaster $relay_master] \
+      $relay_x $relay_y [[$tap findITerm Y] getNet]]
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect [[$relay findITerm Y] getNet]
+    }
+    lappend taps $tap $registers
+    incr index
+  }
+  return [list $nets $taps]
+}
+
+proc match_line {port nets taps target} {
+  sta::worst_slack_cmd max
+  if {$target eq ""} {
+    set target [clock_mean $port]
+  }
+  set arrivals {}
+  foreach net [lrange $nets 1 end] {
+    lappend arrivals [pin_arrival [[driver_of $net] getInst] A]
+  }
+  set last [driver_of [lindex $nets end]]
+  lappend arrivals [pin_arrival [$last getInst] Y]
+  set moved 0
+  foreach {tap registers} $taps {
+    if {[llength $registers] == 0} {
       continue
     }
-    set parent [$load getNet]
-    lassign [[[driver_of $parent] getInst] getLocation] tap_x tap_y
-    foreach {key members} $squares {
-      set sum_x 0
-      set sum_y 0
-      foreach register $members {
-        lassign [[$register getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
+    set input [$tap findITerm A]
+    set current [lsearch -exact $nets [$input getNet]]
+    set want [expr {$target - ([register_mean $registers] - [lindex $arrivals $current])}]
+    set best $current
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      if {abs([lindex $arrivals $index] - $want) < abs([lindex $arrivals $best] - $want)} {
+        set best $index
       }
-      set tap [new_buffer clkbuf_free_tap_$free_squares [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
-        $tap_x $tap_y $parent]
-      set buffer [new_buffer clkbuf_free_$free_squares [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] \
-        [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] [[$tap findITerm Y] getNet]]
-      foreach register $members {
-        $register disconnect
-        $register connect [[$buffer findITerm Y] getNet]
-      }
-      puts "cts: [llength $members] free registers in square $key on clkbuf_free_$free_squares"
-      incr free_squares
     }
-    remove_empty_buffers [$load getInst]
+    # A move must gain 5 ps, so that a tap between two nets stays put.
+    if {abs([lindex $arrivals $current] - $want) - abs([lindex $arrivals $best] - $want) > 5} {
+      $input disconnect
+      $input connect [lindex $nets $best]
+      incr moved
+    }
   }
-  if {$free_squares > 0} {
-    detailed_placement
+  puts "cts: $port target [format %.1f $target] ps, $moved of [expr {[llength $taps] / 2}] taps moved along the line"
+  return $moved
+}
+
+# Line buffers past the last tap
+proc trim_line {nets} {
+  set last 0
+  for {set index 1} {$index < [llength $nets]} {incr index} {
+    if {[llength [[lindex $nets $index] getITerms]] > 1} {
+      set last $index
+    }
+  }
+  for {set index [expr {[llength $nets] - 1}]} {$index > $last} {incr index -1} {
+    set net [lindex $nets $index]
+    odb::dbInst_destroy [[driver_of $net] getInst]
+    odb::dbNet_destroy $net
+  }
+  return $last
+}
+
+proc match_rounds {port line {target ""}} {
+  lassign $line nets taps
+  for {set round 0} {$round < 3} {incr round} {
+    if {[match_line $port $nets $taps $target] == 0} {
+      break
+    }
     estimate_parasitics -placement
   }
+}
 
-  for {set round 0} {$round < 2} {incr round} {
-    set target [register_median $block clk]
-    set branches {}
+set ::line_gates {}
+
+# Ungated branches of clk
+# The free registers and the gates on the ungated clock (the port gates)
+# must meet the registers behind two gates. They leave the tree builder's
+# branches for one delay line from the root, each 60 um square of them a
+# group of its own, so that the reset synchronizer beside the clock port no
+# longer goes round through buffers far away.
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {[is_root_gate [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend root_gates $inst
+  }
+}
+
+set free_gates {}
+set free_registers {}
+foreach {load registers} [register_branches $root_net free_gates] {
+  set flops {}
+  foreach register $registers {
+    if {[string match SDF* [[[$register getInst] getMaster] getName]]} {
+      lappend flops $register
+    }
+  }
+  if {[llength $flops] == [llength $registers]} {
+    lappend free_registers {*}$flops
+  }
+}
+set port_gates {}
+foreach gate $free_gates {
+  if {![is_root_gate [[$gate getInst] getName]]} {
+    lappend port_gates $gate
+    lappend ::line_gates [[$gate getInst] getName]
+  }
+}
+set groups {}
+foreach members [square_groups $free_registers 60.0] {
+  lappend groups $members $members
+}
+foreach members [square_groups $port_gates 60.0] {
+  set registers {}
+  foreach gate $members {
+    lappend registers {*}[gate_registers [$gate getInst]]
+  }
+  lappend groups $members $registers
+}
+set clk_line [build_line clkbuf_free $root_net $groups 16]
+foreach load [$root_net getITerms] {
+  if {![$load isOutputSignal]} {
+    remove_empty_buffers [$load getInst]
+  }
+}
+puts "cts: [llength $free_registers] free registers and [llength $port_gates] gates on the clk delay line in [expr {[llength $groups] / 2}] groups"
+detailed_placement
+estimate_parasitics -placement
+match_rounds clk $clk_line
+
+# Branch match rounds
+for {set round 0} {$round < 2} {incr round} {
+  set target [register_median $block clk]
+  set branches {}
+  set early_gates {}
+  foreach root_gate $root_gates {
     set gates {}
-    foreach {load registers} [register_branches $root_net gates] {
+    foreach {load registers} [register_branches [[$root_gate findITerm GCLK] getNet] gates] {
       lappend branches [list $load] $registers
     }
-    set free_gates {}
     foreach gate $gates {
-      if {[$gate getInst] ne $root_gate} {
-        lappend free_gates $gate
+      if {[is_root_gate [[$gate getInst] getName]]} {
+        continue
       }
-    }
-    set gates {}
-    foreach {load registers} [register_branches $gate_net gates] {
-      lappend branches [list $load] $registers
-    }
-    set early_gates {}
-    foreach gate $gates {
       set mean [register_mean [gate_registers [$gate getInst]]]
       if {$mean ne "" && $target - $mean >= 25} {
         lappend early_gates $gate
       }
     }
-    lappend branches {*}[gate_branches $early_gates] {*}[gate_branches $free_gates]
-
-    set inserted 0
-    foreach {loads registers} $branches {
-      set mean [register_mean $registers]
-      if {$mean eq ""} {
-        continue
-      }
-      set early [expr {$target - $mean}]
-      set count [expr {round($early / 30.0)}]
-      if {$early < 20 || $count == 0} {
-        continue
-      }
-      set net [[lindex $loads 0] getNet]
-      insert_delay delaybuf_branch_${round}_$inserted $count [driver_of $net] $loads BUFx4_ASAP7_75t_L
-      puts "cts: [llength $registers] registers from [$net getName] [format %.0f $early] ps early, $count delay buffers"
-      incr inserted
-    }
-    if {$inserted == 0} {
-      break
-    }
-    detailed_placement
-    estimate_parasitics -placement
   }
-}
+  lappend branches {*}[gate_branches $early_gates]
 
+  set inserted 0
+  foreach {loads registers} $branches {
+    set mean [register_mean $registers]
+    if {$mean eq ""} {
+      continue
+    }
+    set early [expr {$target - $mean}]
+    set count [expr {round($early / 30.0)}]
+    if {$early < 20 || $count == 0} {
+      continue
+    }
+    set net [[lindex $loads 0] getNet]
+    insert_delay delaybuf_branch_${round}_$inserted $count [driver_of $net] $loads BUFx4_ASAP7_75t_L
+    puts "cts: [llength $registers] registers from [$net getName] [format %.0f $early] ps early, $count delay buffers"
+    incr inserted
+  }
+  if {$inserted == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 # Gate trim rounds
 # In the top's wide tree the upper nets are far from the leaf buffers, and
 # moving leaves onto them made other branches later, so gates are moved
@@ -475,3 +627,93 @@ for {set round 0} {$round < 2} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# The gated branches have moved the mean, so the line's taps follow it.
+estimate_parasitics -placement
+match_rounds clk $clk_line
+puts "cts: clk delay line of [trim_line [lindex $clk_line 0]] buffers"
+
+# AHB clock tree
+# The tree builder's hclk tree reached its registers in seven to nine levels,
+# and its delay buffers went with the clk tree's, which left the registers by
+# the north pins 110 ps after the rest. It is taken down to its gates and
+# registers and built again as one delay line from the port's buffer, on
+# which every gate and every 30 um square of registers gets a tap. Gates
+# cannot come earlier than their first tap, so the taps are matched to the
+# latest group there, not to the mean.
+set hclk_net [[$block findBTerm hclk] getNet]
+set port_loads [$hclk_net getITerms]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set hclk_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+set hclk_buffers {}
+set hclk_registers {}
+set hclk_gates {}
+set hclk_others {}
+set pending [list $hclk_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_dummy_load $inst]} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match BUF* $master]} {
+      set output_net [[$inst findITerm Y] getNet]
+      if {$output_net ne "NULL"} {
+        lappend pending $output_net
+      }
+      lappend hclk_buffers $inst
+    } elseif {[string match SDF* $master]} {
+      lappend hclk_registers $load
+    } elseif {[string match ICG* $master]} {
+      lappend hclk_gates $load
+      lappend ::line_gates [$inst getName]
+    } else {
+      lappend hclk_others $load
+    }
+  }
+}
+foreach sink [concat $hclk_registers $hclk_gates $hclk_others] {
+  $sink disconnect
+}
+foreach inst $hclk_buffers {
+  set output_net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$output_net ne "NULL"} {
+    odb::dbNet_destroy $output_net
+  }
+}
+foreach sink $hclk_others {
+  $sink connect $hclk_net
+}
+set groups {}
+foreach members [square_groups $hclk_registers 30.0] {
+  lappend groups $members $members
+}
+foreach members [square_groups $hclk_gates 30.0] {
+  set registers {}
+  foreach gate $members {
+    lappend registers {*}[gate_registers [$gate getInst]]
+  }
+  lappend groups $members $registers
+}
+set hclk_line [build_line clkbuf_hclk $hclk_net $groups 6 0]
+puts "cts: hclk rebuilt, [llength $hclk_buffers] buffers out, [llength $hclk_registers] registers and\
+[llength $hclk_gates] gates on a delay line in [expr {[llength $groups] / 2}] groups"
+detailed_placement
+estimate_parasitics -placement
+set latest 0.0
+foreach {tap registers} [lindex $hclk_line 1] {
+  if {[llength $registers] > 0} {
+    set latest [expr {max($latest, [register_mean $registers])}]
+  }
+}
+match_rounds hclk $hclk_line $latest
+puts "cts: hclk delay line of [trim_line [lindex $hclk_line 0]] buffers"
+detailed_placement
+estimate_parasitics -placement
