@@ -724,6 +724,28 @@ clocks are ideal, so hold figures before routing say little.
      - 0 router markers in every form; the router's checker 209 (routed bank 189, every net routed again 236)
      - 629 new cells; 0 slew or capacitance violations after
      - 56.6%
+   * - clock tree M
+     - bdaa9f0, make, 3 threads, views of the placed bank (ABSTRACT_SOURCE=4_place)
+     - rce_top
+     - clock tree
+     - -0.190 before repair, +0.003 after
+     - -16.914 before repair, 0 after
+     - +0.005 SS / +0.004 FF after repair
+     - n/a
+     - not routed
+     - 2,333 hold buffers at the tree; port skew on clk 27.4 ps at SS and 21.5 ps at FF, hclk spread 121.0 ps at SS
+     - 6,031 um2, 85.5% at the tree
+   * - clock tree N
+     - e0491df, as clock tree M
+     - rce_top
+     - clock tree
+     - -0.245 before repair, -0.001 after
+     - -32.753 before repair, -0.001 after
+     - +0.009 SS / +0.004 FF after repair
+     - n/a
+     - not routed
+     - 2,010 hold buffers at the tree; port skew on clk 23.6 ps at SS and 16.4 ps at FF, hclk spread 20.4 ps at SS
+     - 6,001 um2, 85.5% at the tree
 
 Records:
 
@@ -760,3 +782,6 @@ Records:
 * bank-eco: the bank's post-route stage routing only the changed nets around
   the kept wires, held as special wiring, against the router's incremental
   mode and a route of every net.
+* top-clock-tree: the top's free registers and port gates on one delay line,
+  ``hclk`` built again as a line of its own and the bank feed's rounds, judged
+  at the tree on views of the placed bank.
