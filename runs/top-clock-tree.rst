@@ -148,9 +148,13 @@ Open
   seven levels with branch-match chains, and the free registers need a line
   of 15 BUFx4 to meet it. A shallower trunk, with the gates at the centre of
   their loads, would shorten that line, and is not done.
-* The response output registers are the earliest port registers (437.7 ps
-  at SS, 21.5 ps before the mean) because their gate is within the branch
-  match's 25 ps threshold.
+* The remaining port skew lies on stage gates that the branch match and
+  the gate trim leave alone inside their 25 ps thresholds: the latest port
+  registers are the read queue's control registers of buffers 1 and 2
+  (481.0 and 482.7 ps at SS, from ``fread_ready``), the earliest the stream
+  flop that ends scan chain 17 (437.7 ps) and the ``resp_data`` registers
+  (445.9 ps). A tighter threshold for gates with port registers is not
+  tried.
 * The unit gates are not in this netlist, so their treatment ran only as
   the empty case.
 * The flow reports no clock power. ``report_power`` at TT on each tree
