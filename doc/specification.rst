@@ -850,7 +850,9 @@ The job is power, so every register group that can stop does so.
   is offered or an op is in the input register or pipeline.
 * Every bank pipeline stage has its own gate, enabled by that stage's valid, and
   every PFT entry is gated by its write.
-* The top has a root gate for its own logic, enabled only by flops. Its enable
+* The top has a root gate for the host interface, the response merge, the
+  speculative-read queue, the core side of the registers and the top's own
+  flops, enabled only by flops. Its enable
   takes the wake terms directly: a port register that holds a transfer, a
   configuration request and a change of ``mbist_en``. Everything else that
   keeps the top busy (a queue that is not empty, a busy unit or bank, a bank
@@ -858,13 +860,19 @@ The job is power, so every register group that can stop does so.
   None of these terms can rise while the gate is closed, since work reaches the
   gated logic only through a wake term, and an assertion in ``rce_top`` checks
   that the gate never closes while any of them is set. Reset and initialization
-  hold the gate open too. The top has stage gates for each dispatch, the response
-  and speculative-read buffers, the counters and the two stream row buffers.
-  The pointers and counts of every queue have a gate of their own, and so do
-  each speculative-read buffer's indices and wait counts and the counters'
-  increment registers. The top's root gate stays open at a quarter of the full
+  hold the gate open too. The top's root gate stays open at a quarter of the full
   lookup rate, because each lookup keeps some unit busy for more than four
-  cycles, so at that rate these gates are what stops the clock.
+  cycles.
+* Each dispatch has a unit gate of its own, and so do the stream detector,
+  the prefetch unit and the MBIST controller together. The unit gates sit
+  beside the root gate, fed from the ungated ``clk``, and open only in cycles
+  in which their unit has work (see `Unit gates`_). At a quarter of the full
+  lookup rate they are what stops the top's clock tree.
+* Below the root and unit gates, the top has stage gates for each dispatch, the
+  response and speculative-read buffers, the counters and the two stream row
+  buffers. The pointers and counts of every queue have a gate of their own, and
+  so do each speculative-read buffer's indices and wait counts and the
+  counters' increment registers.
 * The port registers of ``lookup_``, ``winv_`` and ``fill_`` sit on their own
   gates, fed from the ungated ``clk`` and enabled by the port's valid. The rest of
   the top wakes one cycle after a transfer lands in a port register.
@@ -890,6 +898,62 @@ bypassed response then loads the free entry at the write pointer, which is
 never read. No gate enable depends on ``resp_ready`` (see `Response output
 stage`_). For the same reason a bank's gate enables take reset from its registered
 reset and not from its ``rst_n`` pin.
+
+Unit gates
+----------
+
+A unit gate opens when work can reach its unit and stays open while the unit
+holds any. Every flop under it changes only on a push, a returned credit, its
+own queued state, an MBIST step or a reset, and each of these has a term in the
+enable that is set in the cycle it acts. The table gives the terms, apart from
+the synchronized reset and initialization that every gate has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Gate (clocks)
+     - Open while
+     - Why nothing is lost while it is closed
+   * - ``g_dispatch_gate[n]`` (``u_dispatchn``)
+     - the host queue, fill queue, probe queue or request register holds an op;
+       the host head holds an op for bank n; the fill head holds a completion
+       for bank n; the prefetch target register holds a probe for bank n;
+       bank n's response is in its output register or waits in the response
+       buffer; an fread credit of bank n comes back (``credit_return`` of the
+       speculative-read queue); bank n finishes a probe (``probe_done``); MBIST
+       is busy
+     - Pushes come only from the three head registers, in a cycle in which one
+       of them holds an op for the bank. A response credit returns only in a
+       cycle in which a response of the bank waits at the merge, and an fread
+       credit on the registered return or with a dropped probe. Pops, issues and
+       the bank's ``req_ready`` act only on a queued op. MBIST flushes the probe
+       queue and holds the other two while it is busy.
+   * - ``u_stream_gate`` (``u_stream``, ``u_prefetch``, ``u_mbist``)
+     - a training event is in ``train_valid``; the stream's queue, row fetch,
+       stage 1 or stage 2 holds an event; ``cand_valid``; an event pulse
+       (``ev_train_drop``, ``ev_row_fetch``, ``ev_probe_drop``) is set; the
+       prefetch offset or target register is valid; a stream BIST step is in
+       flight; MBIST is busy, has a start pending or clears the stream
+     - Training events come only through ``train_valid``, and a start only
+       through ``start_pending``, which stays on the root gate. Everything else
+       that moves these flops is their own state. The event pulses are held in
+       the enable so that each clears in the cycle after it is counted.
+
+
+The terms are flops or decodes of two or three flops, because a unit gate
+clocks as early as the root gate. For the same reason the host interface keeps
+the bank of each head op in flops beside its data, and the prefetch unit that of
+its target, so the bank hash now lies on the ``lookup_data`` and ``winv_data``
+paths into the head registers (two XOR levels). The dispatch gates open in
+about a quarter of the cycles of the quarter-rate workload and the stream side's
+in none.
+
+Two assertions in ``rce_top`` check the unit gates in every testbench run. No
+push, credit, issue, training event, BIST step or event pulse passes a closed
+unit gate, and every unit gate is closed in a cycle in which the root gate is.
+The second check fails in the idle stretch of any run when an enable term is
+stuck at one, a fault that otherwise costs only power.
 
 Every gate enable also includes the domain's synchronized reset and
 initialization in progress. Reset is synchronous, and a flop behind a closed gate

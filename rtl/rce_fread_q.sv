@@ -31,7 +31,8 @@ module rce_fread_q
   output logic [FILL_WIDTH-FL_ENTRY_LSB-1:0]    fill_word,
   output logic                                  fill_empty,
   output logic                                  active,
-  output logic                                  wake
+  output logic                                  wake,
+  output logic [NUM_BANKS-1:0]                  fill_bank_wake
 );
 
   // DEPTH is a power of two, at least 2
@@ -307,5 +308,12 @@ module rce_fread_q
 
   // fill port registers only, for the top's root gate
   assign wake = !fill_empty;
+
+  // the fill head holds a completion for the bank, for the dispatch gates
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      fill_bank_wake[bank] = fill_head_valid & (fill_bank == 2'(bank));
+    end
+  end
 
 endmodule

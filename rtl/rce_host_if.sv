@@ -3,7 +3,8 @@
 // both readies come from one flop and the order between the two ports is kept. The head pushes its
 // invalidate before its lookup and waits until every queue it needs has room. A lookup with a parity error
 // goes to its bank as a reject. The port registers run on port_clk, the ungated clock, through their own
-// gates, so they capture while the top's root gate is still closed.
+// gates, so they capture while the top's root gate is still closed. The head keeps the bank of each op in
+// flops beside its data, so that a dispatch's clock gate sees only flops.
 module rce_host_if
   import rce_pkg::*;
 (
@@ -31,7 +32,8 @@ module rce_host_if
   output logic [15:0]             train_remaining,
   output logic                    empty,
   output logic                    active,
-  output logic                    wake
+  output logic                    wake,
+  output logic [NUM_BANKS-1:0]    bank_wake
 );
 
   logic                    port_ready;
@@ -70,8 +72,6 @@ module rce_host_if
 
   assign lookup_hash = line_hash(head_lookup[LK_LA_LSB +: 34], head_lookup[LK_NS_LSB +: 6]);
   assign inval_hash = line_hash(head_inval[WI_LA_LSB +: 34], head_inval[WI_NS_LSB +: 6]);
-  assign lookup_bank = lookup_hash[1:0];
-  assign inval_bank = inval_hash[1:0];
 
   assign inval_fits = !head_inval_valid | host_space_one[inval_bank];
   assign lookup_fits = !head_lookup_valid | host_space_one[lookup_bank];
@@ -184,12 +184,25 @@ module rce_host_if
     .gated_clk  (skid_inval_clk)
   );
 
+  // head words and their banks
+  logic [LOOKUP_WIDTH-1:0] head_lookup_next;
+  logic [WINV_WIDTH-1:0]   head_inval_next;
+  logic [9:0]              lookup_hash_next;
+  logic [9:0]              inval_hash_next;
+
+  assign head_lookup_next = skid_full ? skid_lookup : lookup_data;
+  assign head_inval_next = skid_full ? skid_inval : winv_data;
+  assign lookup_hash_next = line_hash(head_lookup_next[LK_LA_LSB +: 34], head_lookup_next[LK_NS_LSB +: 6]);
+  assign inval_hash_next = line_hash(head_inval_next[WI_LA_LSB +: 34], head_inval_next[WI_NS_LSB +: 6]);
+
   always_ff @(posedge head_lookup_clk) begin
-    head_lookup <= skid_full ? skid_lookup : lookup_data;
+    head_lookup <= head_lookup_next;
+    lookup_bank <= lookup_hash_next[1:0];
   end
 
   always_ff @(posedge head_inval_clk) begin
-    head_inval <= skid_full ? skid_inval : winv_data;
+    head_inval <= head_inval_next;
+    inval_bank <= inval_hash_next[1:0];
   end
 
   always_ff @(posedge skid_lookup_clk) begin
@@ -274,5 +287,13 @@ module rce_host_if
 
   // port registers only, for the top's root gate
   assign wake = head_full | skid_full;
+
+  // the head holds an op for the bank, for the dispatch gates
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bank_wake[bank] = (head_inval_valid & (inval_bank == 2'(bank)))
+                      | (head_lookup_valid & (lookup_bank == 2'(bank)));
+    end
+  end
 
 endmodule

@@ -18,7 +18,9 @@ module rce_prefetch
   output logic [NUM_BANKS-1:0]  probe_push,
   output logic [BREQ_WIDTH-1:0] probe_data,
   input  logic [NUM_BANKS-1:0]  probe_space,
-  output logic                  ev_probe_drop
+  output logic                  ev_probe_drop,
+  output logic [NUM_BANKS-1:0]  probe_wake,
+  output logic                  active
 );
 
   // qualify
@@ -66,11 +68,18 @@ module rce_prefetch
   end
 
   // target stage
+  // The target's bank is registered with it, so that the dispatch gates see a flop.
   logic        target_valid;
   logic [33:0] target_la;
   logic [5:0]  target_ns;
   logic [2:0]  target_dist;
+  logic [1:0]  target_bank;
+  logic [33:0] target_la_next;
+  logic [9:0]  target_hash_next;
   logic        target_clk;
+
+  assign target_la_next = base_la + {{23{offset[10]}}, offset};
+  assign target_hash_next = line_hash(target_la_next, offset_ns);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,18 +97,17 @@ module rce_prefetch
   );
 
   always_ff @(posedge target_clk) begin
-    target_la <= base_la + {{23{offset[10]}}, offset};
+    target_la <= target_la_next;
     target_ns <= offset_ns;
     target_dist <= offset_dist;
+    target_bank <= target_hash_next[1:0];
   end
 
   // probe word and push
   logic [9:0] target_hash;
-  logic [1:0] target_bank;
   logic       issue;
 
   assign target_hash = line_hash(target_la, target_ns);
-  assign target_bank = target_hash[1:0];
   assign issue = target_valid & enable;
 
   always_comb begin
@@ -123,5 +131,14 @@ module rce_prefetch
       ev_probe_drop <= issue & !probe_space[target_bank];
     end
   end
+
+  // for the unit clock gates
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      probe_wake[bank] = target_valid & (target_bank == 2'(bank));
+    end
+  end
+
+  assign active = offset_valid | target_valid | ev_probe_drop;
 
 endmodule

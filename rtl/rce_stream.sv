@@ -22,6 +22,7 @@ module rce_stream
   output logic [15:0] cand_remaining,
   output logic        init_done,
   output logic        busy,
+  output logic        active,
   output logic        ev_train_drop,
   output logic        ev_row_fetch,
   input  logic        clear,
@@ -581,6 +582,17 @@ module rce_stream
 
   assign bist_ones = bist_write_cycle & bist_wdata;
   assign bist_mismatch = bist_expect ? !(&table_rdata) : |table_rdata;
+
+  // flops that still change with no new input, for the unit clock gate
+  assign active = busy
+                | cand_valid
+                | ev_train_drop
+                | ev_row_fetch
+                | bist_read_cycle
+                | bist_write_pending
+                | bist_write_cycle
+                | bist_check
+                | sbist_error;
 
   // stream macros
   // The initialization writes wait for reset to end, so the macros see no enable during reset.

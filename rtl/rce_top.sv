@@ -1,7 +1,9 @@
 // Falsterbo-RCE top: four tag banks around the shared spine logic. The host interface hashes each lookup and
 // invalidate to a bank queue, each bank's dispatch feeds its bank one op at a time, and the banks' responses
-// and speculative reads are merged onto the west and east ports. The top's own logic runs on one root clock
+// and speculative reads are merged onto the west and east ports. The top's own logic runs on a root clock
 // gate, which opens for traffic, reset, initialization and MBIST and stays closed while the block is idle.
+// Each dispatch and the stream, prefetch and MBIST side have a unit gate of their own beside it, which opens
+// only while that unit has work, so that their trees stop at partial load.
 module rce_top
   import rce_pkg::*;
 (
@@ -75,6 +77,12 @@ module rce_top
     .test_enable(scan_en),
     .gated_clk  (core_gclk)
   );
+
+  // unit clocks, gated further down
+  logic [NUM_BANKS-1:0] dispatch_enable;
+  logic [NUM_BANKS-1:0] dispatch_gclk;
+  logic                 stream_enable;
+  logic                 stream_gclk;
 
   // bank signals
   logic [NUM_BANKS-1:0]                  bank_req_valid;
@@ -260,6 +268,7 @@ module rce_top
   logic                  host_empty;
   logic                  host_active;
   logic                  host_wake;
+  logic [NUM_BANKS-1:0]  host_bank_wake;
 
   rce_host_if u_host_if (
     .clk            (core_gclk),
@@ -286,7 +295,8 @@ module rce_top
     .train_remaining(train_remaining),
     .empty          (host_empty),
     .active         (host_active),
-    .wake           (host_wake)
+    .wake           (host_wake),
+    .bank_wake      (host_bank_wake)
   );
 
   // dispatch, one under each bank's pin window
@@ -296,6 +306,7 @@ module rce_top
   logic [NUM_BANKS-1:0]                            probe_push;
   logic [BREQ_WIDTH-1:0]                           probe_word;
   logic [NUM_BANKS-1:0]                            probe_space;
+  logic [NUM_BANKS-1:0]                            probe_wake;
   logic [NUM_BANKS-1:0]                            resp_credit_return;
   logic [NUM_BANKS-1:0]                            fread_credit_return;
   logic [NUM_BANKS-1:0]                            dispatch_empty;
@@ -308,7 +319,7 @@ module rce_top
   assign flush_probes = mbist_quiesce;
 
   rce_dispatch u_dispatch0 (
-    .clk                (core_gclk),
+    .clk                (dispatch_gclk[0]),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .init_busy          (init_busy),
@@ -338,7 +349,7 @@ module rce_top
   );
 
   rce_dispatch u_dispatch1 (
-    .clk                (core_gclk),
+    .clk                (dispatch_gclk[1]),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .init_busy          (init_busy),
@@ -368,7 +379,7 @@ module rce_top
   );
 
   rce_dispatch u_dispatch2 (
-    .clk                (core_gclk),
+    .clk                (dispatch_gclk[2]),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .init_busy          (init_busy),
@@ -398,7 +409,7 @@ module rce_top
   );
 
   rce_dispatch u_dispatch3 (
-    .clk                (core_gclk),
+    .clk                (dispatch_gclk[3]),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .init_busy          (init_busy),
@@ -429,6 +440,7 @@ module rce_top
 
   // responses
   logic [NUM_BANKS-1:0] resp_accepted;
+  logic [NUM_BANKS-1:0] resp_waiting;
   logic                 resp_active;
 
   rce_resp_merge u_resp_merge (
@@ -443,14 +455,16 @@ module rce_top
     .resp_data      (resp_data),
     .credit_return  (resp_credit_return),
     .accepted       (resp_accepted),
+    .waiting        (resp_waiting),
     .active         (resp_active)
   );
 
   // speculative reads and fill completions
-  logic fill_accept_enable;
-  logic fill_path_empty;
-  logic fread_active;
-  logic fill_wake;
+  logic                 fill_accept_enable;
+  logic                 fill_path_empty;
+  logic                 fread_active;
+  logic                 fill_wake;
+  logic [NUM_BANKS-1:0] fill_bank_wake;
 
   // fills keep flowing while MBIST waits for the PFTs to empty
   assign fill_accept_enable = ready | (mbist_quiesce & !mbist_run);
@@ -478,7 +492,8 @@ module rce_top
     .fill_word         (fill_word),
     .fill_empty        (fill_path_empty),
     .active            (fread_active),
-    .wake              (fill_wake)
+    .wake              (fill_wake),
+    .fill_bank_wake    (fill_bank_wake)
   );
 
   // stream detector and prefetch
@@ -493,12 +508,14 @@ module rce_top
   logic [1:0]  cand_conf;
   logic [15:0] cand_remaining;
   logic        stream_busy;
+  logic        stream_active;
+  logic        prefetch_active;
   logic        ev_train_drop;
   logic        ev_row_fetch;
   logic        ev_probe_drop;
 
   rce_stream u_stream (
-    .clk            (core_gclk),
+    .clk            (stream_gclk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .train_valid    (train_valid),
@@ -514,6 +531,7 @@ module rce_top
     .cand_remaining (cand_remaining),
     .init_done      (stream_init_done),
     .busy           (stream_busy),
+    .active         (stream_active),
     .ev_train_drop  (ev_train_drop),
     .ev_row_fetch   (ev_row_fetch),
     .clear          (stream_clear),
@@ -527,7 +545,7 @@ module rce_top
   );
 
   rce_prefetch u_prefetch (
-    .clk           (core_gclk),
+    .clk           (stream_gclk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .cand_valid    (cand_valid),
@@ -543,7 +561,9 @@ module rce_top
     .probe_push    (probe_push),
     .probe_data    (probe_word),
     .probe_space   (probe_space),
-    .ev_probe_drop (ev_probe_drop)
+    .ev_probe_drop (ev_probe_drop),
+    .probe_wake    (probe_wake),
+    .active        (prefetch_active)
   );
 
   // registers
@@ -637,7 +657,7 @@ module rce_top
   end
 
   rce_mbist u_mbist (
-    .clk         (core_gclk),
+    .clk         (stream_gclk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .start       (mbist_start),
@@ -718,6 +738,48 @@ module rce_top
 
   assign root_enable = !core_rst_n | init_busy | !ready | wake | (tail != 3'd0);
 
+  // Unit gate enables. A dispatch gate opens while its queues or request register hold an op, and in every
+  // cycle in which something may reach it: an op for its bank in the host head, the fill head or the prefetch
+  // target register, a response of its bank that may return a credit, a returned fread credit and a finished
+  // probe. The stream side's gate opens for a training event and while the stream detector, the prefetch
+  // pipeline or MBIST is busy or holds a start. Every term is a flop or a small decode of flops, because these
+  // gates clock as early as the root gate.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_dispatch_gate
+    assign dispatch_enable[bank] = !core_rst_n
+                                 | init_busy
+                                 | mbist_quiesce
+                                 | !dispatch_empty[bank]
+                                 | host_bank_wake[bank]
+                                 | fill_bank_wake[bank]
+                                 | probe_wake[bank]
+                                 | resp_waiting[bank]
+                                 | fread_credit_return[bank]
+                                 | bank_probe_done[bank];
+
+    rce_clock_gate u_dispatch_gate (
+      .clk        (clk),
+      .enable     (dispatch_enable[bank]),
+      .test_enable(scan_en),
+      .gated_clk  (dispatch_gclk[bank])
+    );
+  end
+
+  assign stream_enable = !core_rst_n
+                       | init_busy
+                       | train_valid
+                       | stream_active
+                       | prefetch_active
+                       | mbist_busy
+                       | stream_clear
+                       | start_pending;
+
+  rce_clock_gate u_stream_gate (
+    .clk        (clk),
+    .enable     (stream_enable),
+    .test_enable(scan_en),
+    .gated_clk  (stream_gclk)
+  );
+
   // checks start after the first reset, because the power-up state before it is arbitrary
   logic checks_armed = 1'b0;
 
@@ -731,6 +793,39 @@ module rce_top
   always_ff @(posedge clk) begin
     if (core_rst_n && checks_armed && !root_enable) begin
       assert (!activity) else $error("rce_top: root gate closed while active");
+    end
+  end
+
+  // A unit gate is closed whenever the root gate is, which the idle stretches of every run test. An enable
+  // term stuck at one shows here, since it costs only power.
+  always_ff @(posedge clk) begin
+    if (core_rst_n && checks_armed && !root_enable) begin
+      assert (dispatch_enable == '0) else $error("rce_top: dispatch gate open in an idle cycle");
+      assert (!stream_enable) else $error("rce_top: stream gate open in an idle cycle");
+    end
+  end
+
+  // no transfer into or out of a unit behind a closed gate
+  always_ff @(posedge clk) begin
+    if (core_rst_n && checks_armed) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (!dispatch_enable[bank]) begin
+          assert (!(inval_push[bank] || lookup_push[bank] || fill_push[bank] || probe_push[bank]))
+            else $error("rce_top: push into dispatch %0d behind its closed gate", bank);
+          assert (!(resp_credit_return[bank] || fread_credit_return[bank] || bank_probe_done[bank]))
+            else $error("rce_top: credit returned to dispatch %0d behind its closed gate", bank);
+          assert (!(bank_req_valid[bank] && bank_req_ready[bank]))
+            else $error("rce_top: dispatch %0d issued behind its closed gate", bank);
+        end
+      end
+      if (!stream_enable) begin
+        assert (!(train_valid || stream_clear || mbist_start))
+          else $error("rce_top: input to the stream side behind its closed gate");
+        assert (!(cand_valid || probe_push != '0 || sbist_valid || bist_valid != '0))
+          else $error("rce_top: transfer from the stream side behind its closed gate");
+        assert (!(ev_train_drop || ev_row_fetch || ev_probe_drop))
+          else $error("rce_top: event from the stream side behind its closed gate");
+      end
     end
   end
 
