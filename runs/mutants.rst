@@ -99,3 +99,11 @@ redrawn, and 17 of 20 in the control logic (85%). The survivors:
    * - (control) ``stream_init_done`` stuck at 1 in READY, a stream gate's
        reset term inverted, ``head_lookup_valid`` stuck at 1 in the pair test
      - As in the earlier draws above.
+
+Draw with the unit gates
+========================
+
+At a18f2d1 the top's draw catches 25 of 30 in all modules (83.3%) and 17 of 20
+in the control logic. The survivors are those of the freeze above and
+``u_stream.active`` stuck at 1, which holds the stream side's unit gate open and
+changes power only (``runs/unit-gates.rst``).

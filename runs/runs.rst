@@ -632,3 +632,6 @@ Records:
   runs at both levels on route-7 and the rebuilt bank, and the full-block drop.
 * views-check: the hand-off views of route-7 and the rebuilt bank, the Liberty
   check that fails on them and its causes, and the top's LEF.
+* unit-gates: the top's unit clock gates in the RTL, with the flops they take
+  off the root gate, their open cycles in the bench's workloads and the checks
+  run on them.

@@ -130,10 +130,12 @@ Open:
 * Quarter-load power 42.9% against 40%, the same as route-6. Judged in
   scratch sessions and not in the design: BUFx4 for the post-route stage's
   clock buffers and no builder delay chain on the bank's free branch would
-  take about 0.25 mW off the 0.39 mW excess; unit gates for the stream,
-  prefetch and MBIST side and for each dispatch unit pass the bench, but
-  leave the top's mutants at 25 of 30 and have run through no flow stage
-  (`runs/eighth-routing.rst`).
+  take about 0.25 mW off the 0.39 mW excess (`runs/eighth-routing.rst`).
+  Unit gates for the stream, prefetch and MBIST side and for each dispatch
+  are now in the RTL and take 101 of the root gate's 155 stage gates; the
+  dispatch gates open in 20 to 28% of the quarter-rate cycles. They have run
+  through no flow stage, and they leave the top's mutants at 25 of 30
+  (`runs/unit-gates.rst`).
 * Flat timing on route-7: setup -107.1 ps (`resp_ready`), hold -1.9 ps at
   FF, skew 115.0 ps at SS on `clk` and 132.1 ps on `hclk`, against 100 ps.
 * The hand-off views' timing models miss the routed timing by more than the
