@@ -931,7 +931,7 @@ the synchronized reset and initialization that every gate has.
        queue and holds the other two while it is busy.
    * - ``u_stream_gate`` (``u_stream``, ``u_prefetch``, ``u_mbist``)
      - a training event is in ``train_valid``; the stream's queue, row fetch,
-       stage 1 or stage 2 holds an event; ``cand_valid``; an event pulse
+       stage 1 or stage 2 holds an event; a candidate is in ``cand_valid``; an event pulse
        (``ev_train_drop``, ``ev_row_fetch``, ``ev_probe_drop``) is set; the
        prefetch offset or target register is valid; a stream BIST step is in
        flight; MBIST is busy, has a start pending or clears the stream
@@ -941,11 +941,14 @@ the synchronized reset and initialization that every gate has.
        the enable so that each clears in the cycle after it is counted.
 
 
-The terms are flops or decodes of two or three flops, because a unit gate
-clocks as early as the root gate. For the same reason the host interface keeps
-the bank of each head op in flops beside its data, and the prefetch unit that of
-its target, so the bank hash now lies on the ``lookup_data`` and ``winv_data``
-paths into the head registers (two XOR levels). The dispatch gates open in
+The terms are flops or small decodes of flops, because a unit gate clocks as
+early as the root gate. For the same reason the host interface keeps the bank of
+each head op in flops beside its data, and the prefetch unit that of its target,
+so the bank hash now lies on the ``lookup_data`` and ``winv_data`` paths into the
+head registers (two XOR levels). A dispatch enable still ORs ten terms, some of
+them from the west and east ends of the spine, which is more than the root
+gate takes directly, so its setup after the clock tree needs watching. The
+dispatch gates open in
 about a quarter of the cycles of the quarter-rate workload and the stream side's
 in none.
 
