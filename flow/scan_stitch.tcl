@@ -40,6 +40,87 @@ proc clock_root {flop} {
   error "scan_stitch: no clock port behind [$flop getName]"
 }
 
+# Nearest clock gate above a flop, or the clock port of an ungated flop
+proc clock_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "scan_stitch: no clock gate or port behind [$flop getName]"
+}
+
+# Position in keyed of the flop nearest to x y
+proc nearest {x y keyed} {
+  set best 0
+  set best_distance 1e18
+  set i 0
+  foreach item $keyed {
+    set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+    incr i
+  }
+  return $best
+}
+
+# Greedy walk through the keyed flops, each step to the nearest one left
+proc nearest_walk {x y keyed} {
+  set walk {}
+  while {[llength $keyed] > 0} {
+    set best [nearest $x $y $keyed]
+    set item [lindex $keyed $best]
+    lassign $item x y
+    lappend walk $item
+    set keyed [lreplace $keyed $best $best]
+  }
+  return $walk
+}
+
+# A walk from x y shortened by reversing stretches of it (2-opt) while any
+# reversal helps. The greedy walk leaves stragglers for its last steps,
+# which put hops of up to 85 um on the weak scan flop outputs.
+proc untangle {x y walk} {
+  set points [linsert $walk 0 [list $x $y {}]]
+  set count [llength $points]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set i 0} {$i < $count - 2} {incr i} {
+      lassign [lindex $points $i] ax ay
+      lassign [lindex $points [expr {$i + 1}]] bx by
+      for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+        lassign [lindex $points $j] cx cy
+        set old [expr {abs($ax - $bx) + abs($ay - $by)}]
+        set new [expr {abs($ax - $cx) + abs($ay - $cy)}]
+        if {$j + 1 < $count} {
+          lassign [lindex $points [expr {$j + 1}]] dx dy
+          set old [expr {$old + abs($cx - $dx) + abs($cy - $dy)}]
+          set new [expr {$new + abs($bx - $dx) + abs($by - $dy)}]
+        }
+        if {$new < $old - 1e-6} {
+          set points [lreplace $points [expr {$i + 1}] $j {*}[lreverse [lrange $points [expr {$i + 1}] $j]]]
+          lassign [lindex $points [expr {$i + 1}]] bx by
+          set improved 1
+        }
+      }
+    }
+  }
+  return [lmap point [lrange $points 1 end] {lindex $point 2}]
+}
+
 # Flop that a net reaches through at most two gates (the synchronous reset
 # of a synchronizer puts one between its stages)
 proc next_flop {net {depth 0}} {
@@ -95,19 +176,11 @@ dict for {domain flops} $domains {
 }
 puts "scan_stitch: [dict size $first_stages] synchronizer first stages"
 
-# Chains of each level: scan port index and clock domain
-# The bank chains of the top run through the bank pins and are stitched in
-# the bank.
-set chain_plan [dict get {
-  rce_bank {0 clk 1 clk 2 clk 3 clk}
-  rce_top {16 clk 17 clk 18 clk 19 hclk}
-} $level]
-
-# Order within a chain
-# The chain's flops are split at their x median. The chain runs away from
+# Loop through a strip
+# The strip's flops are split at their x median. The loop runs away from
 # the scan pins through one half and back through the other, in bands of
 # 2.16 um (eight rows) walked in alternate directions, so both ends lie on
-# the pins' side.
+# the pins' side. The chain visits the gate groups along it.
 proc band_order {keyed ascending} {
   set order [expr {$ascending ? "-increasing" : "-decreasing"}]
   set bands {}
@@ -133,9 +206,10 @@ proc loop_order {keyed pins_north} {
     [band_order [lrange $by_x $half end] $pins_north]]
 }
 
-proc pin_y {block name} {
+proc pin_centre {block name} {
   set box [[$block findBTerm $name] getBBox]
-  return [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 # Chains of each level: scan port index and clock domain
@@ -153,12 +227,30 @@ if {[lsort [dict keys $chain_domains]] ne [lsort [dict keys $domains]]} {
   error "scan_stitch: domains [dict keys $domains] found, [dict keys $chain_domains] planned"
 }
 
-# Each domain is split by x into strips of equal count, one a chain
+# Strips of equal count, one a chain
+# A shift between flops on different clock gates crosses two unshared
+# branches of the tree, and most such hops needed a hold buffer at FF. The
+# flops of one gate are therefore kept together. The domain is sorted by the
+# mean x of each gate's flops before it is cut, so a gate's flops go to two
+# chains only at a strip boundary.
 set chains {}
 dict for {domain indices} $chain_domains {
-  set keyed [lsort -real -index 0 [lmap flop [dict get $domains $domain] {
-    list {*}[centre $flop] $flop
-  }]]
+  set groups {}
+  foreach flop [dict get $domains $domain] {
+    dict lappend groups [clock_gate $flop] [list {*}[centre $flop] $flop]
+  }
+  set keyed {}
+  set gate_of {}
+  set item_of {}
+  dict for {gate members} $groups {
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+    foreach member $members {
+      lappend keyed [list {*}$member $mean_x]
+      dict set gate_of [lindex $member 2] $gate
+      dict set item_of [lindex $member 2] $member
+    }
+  }
+  set keyed [lsort -real -index 3 [lsort -real -index 0 $keyed]]
   set count [llength $indices]
   set total [llength $keyed]
   set ys [lsort -real [lmap item $keyed {lindex $item 1}]]
@@ -167,13 +259,51 @@ dict for {domain indices} $chain_domains {
     set index [lindex $indices $strip]
     set first [expr {$strip * $total / $count}]
     set last [expr {($strip + 1) * $total / $count - 1}]
-    set pins_north [expr {[pin_y $block scan_in\[$index\]] > $median_y}]
+    set strip_items [lrange $keyed $first $last]
+    lassign [pin_centre $block scan_in\[$index\]] x y
+    lassign [pin_centre $block scan_out\[$index\]] out_x out_y
+    set pins_north [expr {$y > $median_y}]
+
+    # Gate groups in the order of their mean position on the loop
+    set members {}
+    set positions {}
+    set position 0
+    foreach flop [loop_order $strip_items $pins_north] {
+      set gate [dict get $gate_of $flop]
+      dict lappend members $gate [dict get $item_of $flop]
+      dict lappend positions $gate [incr position]
+    }
+    set gates [lmap item [lsort -real -index 1 [lmap {gate values} $positions {
+      list $gate [expr {double([tcl::mathop::+ {*}$values]) / [llength $values]}]
+    }]] {lindex $item 0}]
+
+    # The groups of the flops nearest to scan_in and scan_out go first and
+    # last, because a spread group can put its nearest flop far from the pin
+    # and the port paths have a core-cycle budget.
+    set first_gate [dict get $gate_of [lindex $strip_items [nearest $x $y $strip_items] 2]]
+    set last_gate [dict get $gate_of [lindex $strip_items [nearest $out_x $out_y $strip_items] 2]]
+    set gates [linsert [lsearch -all -inline -not -exact $gates $first_gate] 0 $first_gate]
+    if {$last_gate ne $first_gate} {
+      set gates [lsearch -all -inline -not -exact $gates $last_gate]
+      lappend gates $last_gate
+    }
+
+    # Each group walked from the end of the one before, the first from
+    # scan_in, and the last back from scan_out
     set ordered {}
-    foreach flop [loop_order [lrange $keyed $first $last] $pins_north] {
-      if {[dict exists $first_stages [$flop getName]]} {
-        lappend ordered [dict get $first_stages [$flop getName]]
+    foreach gate $gates {
+      if {$gate eq $last_gate && $gate ne $first_gate} {
+        set walk [lreverse [untangle $out_x $out_y [nearest_walk $out_x $out_y [dict get $members $gate]]]]
+      } else {
+        set walk [untangle $x $y [nearest_walk $x $y [dict get $members $gate]]]
       }
-      lappend ordered $flop
+      foreach flop $walk {
+        if {[dict exists $first_stages [$flop getName]]} {
+          lappend ordered [dict get $first_stages [$flop getName]]
+        }
+        lappend ordered $flop
+      }
+      lassign [centre [lindex $ordered end]] x y
     }
     dict set chains $index $ordered
   }

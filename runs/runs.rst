@@ -603,6 +603,127 @@ clocks are ideal, so hold figures before routing say little.
      - 0 after detailed route
      - 2,763 hold buffers at the tree, 229 at global route, as the bank rebuild
      - 56.3% at global route
+   * - scan-order B0
+     - 3f814a3, make, 3 threads
+     - rce_bank
+     - global route (before the stitch by clock gate)
+     - +0.010 at the tree; -0.144 before global-route repair, +0.001 after
+     - 0 at the tree; -3.302 before global-route repair, 0 after
+     - +0.011 SS / +0.010 FF at the tree and at global route
+     - 0 (162,788 um)
+     - not routed
+     - 2,763 hold buffers at the tree (1,920 on scan hops), 229 at global route; 15,644 instances at the tree
+     - 56.1% at the tree, 56.3% at global route
+   * - scan-order B1
+     - 2dc1e63 (stitch by clock gate), make, 3 threads
+     - rce_bank
+     - global route
+     - +0.010 at the tree; -0.227 before global-route repair, +0.006 after
+     - 0 at the tree; -8.767 before global-route repair, 0 after
+     - +0.029 SS / +0.010 FF at the tree, +0.027 SS / +0.010 FF at global route
+     - 0 (172,476 um)
+     - not routed
+     - 932 hold buffers at the tree (59 on scan hops), 164 at global route; 13,813 instances at the tree
+     - 55.2% at the tree, 55.3% at global route
+   * - scan-order T0
+     - 3f814a3, make, 3 threads, on the views of scan-order B0's placed bank
+     - rce_top
+     - global route (before the stitch by clock gate)
+     - +0.001 at the tree; -0.226 before global-route repair, -0.064 after
+     - 0 at the tree; -111.410 before global-route repair, -17.391 after
+     - +0.005 SS / +0.004 FF at the tree; +0.006 SS / -0.010 FF at global route
+     - 0 (466,881 um)
+     - not routed
+     - 6,367 hold buffers at the tree (3,540 on scan hops), 33 at global route; 43,000 instances at the tree; 23 slew violations at global route
+     - 85.8% with banks at the tree, 86.0% at global route
+   * - scan-order T1
+     - 2dc1e63, make, 3 threads, on the same views
+     - rce_top
+     - global route
+     - +0.000 at the tree; -0.243 before global-route repair, -0.081 after
+     - 0 at the tree; -67.028 before global-route repair, -13.828 after
+     - +0.005 SS / +0.004 FF at the tree; +0.014 SS / -0.030 FF at global route
+     - 0 (478,519 um)
+     - not routed
+     - 3,106 hold buffers at the tree (154 on scan hops), 3 at global route; 39,738 instances at the tree; 27 slew violations at global route
+     - 85.5% with banks at the tree, 85.6% at global route
+   * - bank route-9 again
+     - 3f814a3, make, 6 threads, empty build
+     - rce_bank
+     - post-route stage, stopped in its route (one slew buffer)
+     - -0.144 before global-route repair, +0.001 after; +0.008 after detailed route
+     - -3.302 before global-route repair, 0 after
+     - +0.011 SS / +0.010 FF at global route; +0.018 / +0.004 after detailed route
+     - 0
+     - 0 after detailed route (1 h 10 min)
+     - 2,763 hold buffers at the tree, 229 at global route
+     - 56.3% at global route
+   * - bank route-10
+     - 4731046 (scan stitch of e6060fc), make, 6 threads
+     - rce_bank
+     - sign-off (SIGNOFF FAIL, slack only)
+     - -0.300 before global-route repair, +0.002 after; -0.004 at sign-off
+     - -14.957 before global-route repair; -0.004 at sign-off
+     - +0.022 SS / +0.009 FF at sign-off
+     - 0 (175.2 mm)
+     - 0 after the post-route route (1 h 48 min)
+     - 938 hold buffers at the tree, 171 at global route
+     - 2,209.9 um2, 55.38%
+   * - top judge J0
+     - 3f814a3, 6 threads, route-9's global-route bank views
+     - rce_top
+     - global route
+     - -0.079 after repair (bank 3 into dispatch 3)
+     - -0.892
+     - -0.013 SS / -0.016 FF
+     - 0
+     - not routed
+     - 4,723 hold buffers at the tree, 14 at global route
+     - 6,258 um2, 85.8%
+   * - top judge J1
+     - f109e15, as J0
+     - rce_top
+     - global route
+     - -0.149 after repair (scan_in[19] alone)
+     - -0.149
+     - +0.010 SS / +0.003 FF
+     - 0
+     - not routed
+     - 2,073 hold buffers at the tree, 539 at global route
+     - 6,136 um2, 85.6%
+   * - top judge J2
+     - 4731046, as J0
+     - rce_top
+     - global route
+     - 0 after repair
+     - 0
+     - +0.012 SS / +0.004 FF
+     - 0
+     - not routed
+     - 2,073 hold buffers at the tree, 478 at global route
+     - 6,020 um2, 85.5%
+   * - top on route-10
+     - 9ce243c, make, 10 threads, route-10's final views
+     - rce_top
+     - global route, stopped on GRT-0116 after repair
+     - 0 at the tree; -0.401 before global-route repair
+     - -20.732 before repair
+     - +0.013 SS / -0.001 FF at the tree
+     - 0 before repair after 28 extra iterations; congestion after repair
+     - not routed
+     - 2,528 hold buffers at the tree, 228 at global route
+     - 6,006 um2, 85.5% at the tree
+   * - bank eco trials
+     - post-route stage of b720b45 (and its earlier forms), 4 threads, scratch build, on the bank routed by make from 3f814a3 at 6 threads; ECO_HOLD_MARGIN=15
+     - rce_bank
+     - post-route stage with kept wires: 628 hold and 1 drive buffer, 2,788 of 15,123 nets routed around 12,335 held as special wiring, clean in one try (15.0 min of routing, 18.6 min for the stage); every net routed again for comparison 134 min; the router's incremental mode 82 min with one DRT-1231 retry; sign-off not run
+     - +0.008 before the stage, +0.007 after (+0.009 with every net routed again)
+     - 0
+     - +0.018 SS / +0.004 FF before; +0.031 SS / +0.011 FF after (+0.034 / +0.012 with every net routed again)
+     - n/a
+     - 0 router markers in every form; the router's checker 209 (routed bank 189, every net routed again 236)
+     - 629 new cells; 0 slew or capacitance violations after
+     - 56.6%
 
 Records:
 
@@ -632,6 +753,13 @@ Records:
   runs at both levels on route-7 and the rebuilt bank, and the full-block drop.
 * views-check: the hand-off views of route-7 and the rebuilt bank, the Liberty
   check that fails on them and its causes, and the top's LEF.
+* scan-order: the scan chains stitched by clock gate, with both levels at
+  the tree and at global route, before and after.
+* ninth-routing: route-9 again, the bank with its chains by clock gate
+  (route-10) to sign-off, and the top judged at global route.
+* bank-eco: the bank's post-route stage routing only the changed nets around
+  the kept wires, held as special wiring, against the router's incremental
+  mode and a route of every net.
 * unit-gates: the top's unit clock gates in the RTL, with the flops they take
   off the root gate, their open cycles in the bench's workloads and the checks
   run on them.
