@@ -58,11 +58,12 @@ attrmvcp -copy -attr keep
 synth -top $level -flatten -noabc
 opt -purge
 
-# The top's root gate clocks well ahead of the registers that make its
-# enable, so that enable must stay a shallow OR of flops. Its cone is mapped
-# as a module of its own, where no other logic can share its gates.
+# The top's root gate and its unit gates clock well ahead of the registers
+# that make their enables, so each enable must stay a shallow decode of
+# flops. Their cones are mapped as a module of their own, where no other
+# logic can share their gates.
 if {$level eq "rce_top"} {
-  select -set root_cone w:root_enable \
+  select -set root_cone w:root_enable w:dispatch_enable w:stream_enable \
     {%ci*:+$_AND_,$_OR_,$_XOR_,$_XNOR_,$_NOT_,$_NAND_,$_NOR_,$_ANDNOT_,$_ORNOT_,$_MUX_,$_BUF_} c:* %i
   setattr -set submod "\"root_enable_logic\"" @root_cone
   submod

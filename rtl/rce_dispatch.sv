@@ -37,7 +37,8 @@ module rce_dispatch
   output logic                                req_valid,
   input  logic                                req_ready,
   output logic [BREQ_WIDTH-1:0]               req_data,
-  output logic                                empty
+  output logic                                empty,
+  output logic                                credits_out
 );
 
   localparam int FILL_WORD_WIDTH = FILL_WIDTH - FL_ENTRY_LSB;
@@ -228,6 +229,10 @@ module rce_dispatch
   end
 
   assign empty = host_empty & fill_empty & probe_empty & !req_valid;
+
+  // a response or speculative read of this bank is still to come back
+  assign credits_out = (resp_credits != RESP_CREDIT_BITS'(RESP_CREDITS))
+                     | (fread_credits != FREAD_CREDIT_BITS'(FREAD_CREDITS));
 
   // checks start after the first reset, because the power-up state before it is arbitrary
   logic checks_armed = 1'b0;

@@ -18,12 +18,12 @@ module rce_resp_merge
   output logic [RESP_WIDTH-1:0]                 resp_data,
   output logic [NUM_BANKS-1:0]                  credit_return,
   output logic [NUM_BANKS-1:0]                  accepted,
-  output logic [NUM_BANKS-1:0]                  waiting,
   output logic                                  active
 );
 
   logic [NUM_BANKS-1:0]                 buffer_empty;
   logic [NUM_BANKS-1:0][RESP_WIDTH-1:0] buffer_head;
+  logic [NUM_BANKS-1:0]                 waiting;
   logic [NUM_BANKS-1:0][RESP_WIDTH-1:0] waiting_data;
   logic [NUM_BANKS-1:0]                 pop;
   logic [NUM_BANKS-1:0]                 bypass;

@@ -659,15 +659,9 @@ module rce_stream
   end
 
   // flops that still change with no new input, for the unit clock gate
-  assign active = busy
-                | cand_valid
-                | ev_train_drop
-                | ev_row_fetch
-                | bist_read_cycle
-                | bist_write_pending
-                | bist_write_cycle
-                | bist_check
-                | sbist_error;
+  // The event pulses and the BIST steps need no term: a dropped event leaves the queue full, a row fetch is
+  // followed by its capture, and every BIST step lies inside the MBIST controller's busy.
+  assign active = busy | cand_valid;
 
   // stream macros
   // The initialization writes wait for reset to end, so the macros see no enable during reset.

@@ -310,6 +310,7 @@ module rce_top
   logic [NUM_BANKS-1:0]                            resp_credit_return;
   logic [NUM_BANKS-1:0]                            fread_credit_return;
   logic [NUM_BANKS-1:0]                            dispatch_empty;
+  logic [NUM_BANKS-1:0]                            dispatch_credits_out;
   logic                                            hold_host;
   logic                                            hold_fills;
   logic                                            flush_probes;
@@ -345,7 +346,8 @@ module rce_top
     .req_valid          (bank_req_valid[0]),
     .req_ready          (bank_req_ready[0]),
     .req_data           (bank_req_data[0]),
-    .empty              (dispatch_empty[0])
+    .empty              (dispatch_empty[0]),
+    .credits_out        (dispatch_credits_out[0])
   );
 
   rce_dispatch u_dispatch1 (
@@ -375,7 +377,8 @@ module rce_top
     .req_valid          (bank_req_valid[1]),
     .req_ready          (bank_req_ready[1]),
     .req_data           (bank_req_data[1]),
-    .empty              (dispatch_empty[1])
+    .empty              (dispatch_empty[1]),
+    .credits_out        (dispatch_credits_out[1])
   );
 
   rce_dispatch u_dispatch2 (
@@ -405,7 +408,8 @@ module rce_top
     .req_valid          (bank_req_valid[2]),
     .req_ready          (bank_req_ready[2]),
     .req_data           (bank_req_data[2]),
-    .empty              (dispatch_empty[2])
+    .empty              (dispatch_empty[2]),
+    .credits_out        (dispatch_credits_out[2])
   );
 
   rce_dispatch u_dispatch3 (
@@ -435,12 +439,12 @@ module rce_top
     .req_valid          (bank_req_valid[3]),
     .req_ready          (bank_req_ready[3]),
     .req_data           (bank_req_data[3]),
-    .empty              (dispatch_empty[3])
+    .empty              (dispatch_empty[3]),
+    .credits_out        (dispatch_credits_out[3])
   );
 
   // responses
   logic [NUM_BANKS-1:0] resp_accepted;
-  logic [NUM_BANKS-1:0] resp_waiting;
   logic                 resp_active;
 
   rce_resp_merge u_resp_merge (
@@ -455,7 +459,6 @@ module rce_top
     .resp_data      (resp_data),
     .credit_return  (resp_credit_return),
     .accepted       (resp_accepted),
-    .waiting        (resp_waiting),
     .active         (resp_active)
   );
 
@@ -738,23 +741,20 @@ module rce_top
 
   assign root_enable = !core_rst_n | init_busy | !ready | wake | (tail != 3'd0);
 
-  // Unit gate enables. A dispatch gate opens while its queues or request register hold an op, and in every
-  // cycle in which something may reach it: an op for its bank in the host head, the fill head or the prefetch
-  // target register, a response of its bank that may return a credit, a returned fread credit and a finished
-  // probe. The stream side's gate opens for a training event and while the stream detector, the prefetch
-  // pipeline or MBIST is busy or holds a start. Every term is a flop or a small decode of flops, because these
-  // gates clock as early as the root gate.
+  // Unit gate enables. A dispatch gate opens while its queues or request register hold an op or a response
+  // credit or fread credit is out, so that every returned credit and finished probe finds it open, and in
+  // every cycle in which an op for its bank waits in the host head, the fill head or the prefetch target
+  // register. The stream side's gate opens for a training event and while the stream detector, the prefetch
+  // pipeline or MBIST is busy or holds a start. Only the three head terms come from far away, and each is a
+  // decode of flops, because these gates clock as early as the root gate.
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_dispatch_gate
     assign dispatch_enable[bank] = !core_rst_n
                                  | init_busy
-                                 | mbist_quiesce
                                  | !dispatch_empty[bank]
+                                 | dispatch_credits_out[bank]
                                  | host_bank_wake[bank]
                                  | fill_bank_wake[bank]
-                                 | probe_wake[bank]
-                                 | resp_waiting[bank]
-                                 | fread_credit_return[bank]
-                                 | bank_probe_done[bank];
+                                 | probe_wake[bank];
 
     rce_clock_gate u_dispatch_gate (
       .clk        (clk),
@@ -819,6 +819,7 @@ module rce_top
         end
       end
       if (!stream_enable) begin
+        assert (!mbist_busy) else $error("rce_top: MBIST busy behind the stream side's closed gate");
         assert (!(train_valid || stream_clear || mbist_start))
           else $error("rce_top: input to the stream side behind its closed gate");
         assert (!(cand_valid || probe_push != '0 || sbist_valid || bist_valid != '0))
