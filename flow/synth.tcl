@@ -63,7 +63,11 @@ opt -purge
 # flops. Their cones are mapped as a module of their own, where no other
 # logic can share their gates.
 if {$level eq "rce_top"} {
-  select -set root_cone w:root_enable w:dispatch_enable w:stream_enable \
+  # The dispatch enables go by their gates' port names, since flattening
+  # keeps those for the bits of dispatch_enable.
+  select -set gate_enables w:root_enable w:stream_enable w:g_dispatch_gate?*.u_dispatch_gate.enable
+  select -assert-count 6 @gate_enables
+  select -set root_cone @gate_enables \
     {%ci*:+$_AND_,$_OR_,$_XOR_,$_XNOR_,$_NOT_,$_NAND_,$_NOR_,$_ANDNOT_,$_ORNOT_,$_MUX_,$_BUF_} c:* %i
   setattr -set submod "\"root_enable_logic\"" @root_cone
   submod
