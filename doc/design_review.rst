@@ -6,6 +6,8 @@ The plan was reviewed against the requirements before any design work. Each
 fault below was shown with a concrete case worked through the plan by hand, and
 each is fixed in the design as specified. Findings R1 to R12 come from the first
 review of the plan and S1 to S6 from a second review of the corrected plan.
+Findings U1 to U7 come from a review of the top's unit clock gates, which were
+added to the RTL after the plan.
 
 The review also recomputed these and found them within budget: the interface
 widths, the top-level port budgets, the tag read from macro to read register, the
@@ -116,4 +118,38 @@ Verification.
      - Two streams share a namespace and one of them loses an event. The single dropped flag is used up by the other stream's next event, and the stream that lost the event learns a false stride.
      - Re-anchor bits in all eight streams of the row, each cleared by its own stream's next event.
      - Bench run directed, case S6 (two streams in one namespace with a drop between them). Bench run streams.
-
+   * - U1
+     - major
+     - A dispatch gate's enable decoded about 32 flops from both ends of the spine, among them two bank outputs (a response through the merge's waiting bit, and ``probe_done``) and the speculative-read queue's registered credit return. Bank clock-to-output is 502.7 ps at SS, route-7 already missed setup on bank 0's ``resp_valid`` into later-clocked stage gates, and a unit gate clocks as early as the root gate, whose wide OR of far flops missed by 390 ps.
+     - The response, fread-credit and probe terms are replaced by the dispatch's own credit state (a response or fread credit out). Every response, speculative read and finished probe answers an op that took a credit, so the gate is open when it returns. Only the three head-register wakes come from elsewhere. Synthesis maps the unit enables' cones with the root enable's, as a module of their own.
+     - Assertion in ``rce_top`` that no push, returned credit, finished probe or issue passes a closed dispatch gate, in every bench run, and a scratch run without the credit term that fails it. Top synthesis. Setup of the enables after the clock tree is not yet run.
+   * - U2
+     - major
+     - The unit gates are meant to bring the quarter-load power under 40% of full load, but by the estimate of the eighth routing they take about 0.22 mW of the 0.39 mW excess, which leaves about 41.3%.
+     - None in the RTL. The two flow changes judged with them (post-route clock buffers as BUFx4, and the bank's free branch without delay buffers) and a power run at quarter load on a rebuilt top are still to come.
+     - Power check on a rebuilt top at quarter load, not yet run.
+   * - U3
+     - minor
+     - Removing ``mbist_quiesce`` from a dispatch enable, or any of the stream's event and BIST terms except ``ev_probe_drop``, left every bench run passing, because each is covered in every reachable state by another term.
+     - Those terms are removed, which shortens the enable cones. ``ev_probe_drop`` stays, since nothing else holds the gate open for its clearing edge.
+     - The eleven bench runs with the closed-gate assertions of ``rce_top``, which also check every event pulse and BIST step.
+   * - U4
+     - minor
+     - With MBIST's busy term stuck at 0 in the stream side's enable, only the mbist run failed, on its scoreboard and watchdog, because no assertion watched the controller's own advance.
+     - An assertion that MBIST is never busy while the stream side's gate is closed.
+     - Bench run mbist with the new assertion, and a scratch run without the term that fails it.
+   * - U5
+     - minor
+     - The power check's bad case held only the root gates open. With the unit gates closed in idle it no longer holds every top gate open, so the idle limit need not fail on it.
+     - The case also holds every dispatch gate and the stream side's gate open.
+     - ``make check-power-bad`` on a placed or routed top, not yet run.
+   * - U6
+     - minor
+     - Random traffic with seeds 15 and 18 failed on the model's PFT check. The fault was in the testbench's own ordering of repeated completions and non-allocating lookups, not in the design.
+     - The testbench keeps the controller rules for repeated completions and for invalidates of lines with lookups waiting.
+     - Bench run random with seeds 15 and 18.
+   * - U7
+     - minor
+     - The bank of each head op is now hashed on the way into the head register, so ``lookup_data`` and ``winv_data`` (500 and 445 ps outside) pass the skid mux and two XOR levels before their flops.
+     - None. The margin is expected to hold.
+     - Top timing at SS after the clock tree, not yet run.

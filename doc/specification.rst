@@ -867,7 +867,7 @@ The job is power, so every register group that can stop does so.
   the prefetch unit and the MBIST controller together. The unit gates sit
   beside the root gate, fed from the ungated ``clk``, and open only in cycles
   in which their unit has work (see `Unit gates`_). At a quarter of the full
-  lookup rate they are what stops the top's clock tree.
+  lookup rate they are meant to stop most of the top's clock tree.
 * Below the root and unit gates, the top has stage gates for each dispatch, the
   response and speculative-read buffers, the counters and the two stream row
   buffers. The pointers and counts of every queue have a gate of their own, and
@@ -904,9 +904,9 @@ Unit gates
 
 A unit gate opens when work can reach its unit and stays open while the unit
 holds any. Every flop under it changes only on a push, a returned credit, its
-own queued state, an MBIST step or a reset, and each of these has a term in the
-enable that is set in the cycle it acts. The table gives the terms, apart from
-the synchronized reset and initialization that every gate has.
+own queued state, an MBIST step or a reset, and in each such cycle some term of
+the enable is set. The table gives the terms, apart from the synchronized reset
+and initialization that every gate has.
 
 .. list-table::
    :header-rows: 1
@@ -917,44 +917,57 @@ the synchronized reset and initialization that every gate has.
      - Why nothing is lost while it is closed
    * - ``g_dispatch_gate[n]`` (``u_dispatchn``)
      - the host queue, fill queue, probe queue or request register holds an op;
-       the host head holds an op for bank n; the fill head holds a completion
-       for bank n; the prefetch target register holds a probe for bank n;
-       bank n's response is in its output register or waits in the response
-       buffer; an fread credit of bank n comes back (``credit_return`` of the
-       speculative-read queue); bank n finishes a probe (``probe_done``); MBIST
-       is busy
+       a response credit or an fread credit is out (``resp_credits`` below
+       ``RESP_CREDITS`` or ``fread_credits`` below ``FREAD_CREDITS``); the host
+       head holds an op for bank n; the fill head holds a completion for bank
+       n; the prefetch target register holds a probe for bank n
      - Pushes come only from the three head registers, in a cycle in which one
-       of them holds an op for the bank. A response credit returns only in a
-       cycle in which a response of the bank waits at the merge, and an fread
-       credit on the registered return or with a dropped probe. Pops, issues and
-       the bank's ``req_ready`` act only on a queued op. MBIST flushes the probe
-       queue and holds the other two while it is busy.
+       of them holds an op for the bank. Every response, speculative read and
+       finished probe of bank n answers an op that took a credit when the bank
+       accepted it, and the credit counts back only at the edge after its
+       return, so ``credit_return`` of both buffers and ``probe_done`` always
+       find the gate open. Pops, issues and the bank's ``req_ready`` act only on
+       a queued op. MBIST's flush and holds change only a queue that holds an
+       entry.
    * - ``u_stream_gate`` (``u_stream``, ``u_prefetch``, ``u_mbist``)
      - a training event is in ``train_valid``; the stream's queue, row fetch,
-       stage 1 or stage 2 holds an event; a candidate is in ``cand_valid``; an event pulse
-       (``ev_train_drop``, ``ev_row_fetch``, ``ev_probe_drop``) is set; the
-       prefetch offset or target register is valid; a stream BIST step is in
-       flight; MBIST is busy, has a start pending or clears the stream
+       stage 1 or stage 2 holds an event (``busy``); a candidate is in
+       ``cand_valid``; the prefetch offset or target register is valid;
+       ``ev_probe_drop`` is set; MBIST is busy, has a start pending or clears
+       the stream
      - Training events come only through ``train_valid``, and a start only
        through ``start_pending``, which stays on the root gate. Everything else
-       that moves these flops is their own state. The event pulses are held in
-       the enable so that each clears in the cycle after it is counted.
+       that moves these flops is their own state. ``ev_probe_drop`` is in the
+       enable so that it clears in the cycle after it is counted. The other
+       event pulses and the stream's BIST steps need no term: a dropped
+       training event leaves the queue full, so ``busy`` holds in the next
+       cycle, a row fetch is always followed by its capture, and every stream
+       BIST step lies inside MBIST's busy, drain included.
 
-
-The terms are flops or small decodes of flops, because a unit gate clocks as
-early as the root gate. For the same reason the host interface keeps the bank of
+The terms are flops or decodes of a few flops, because a unit gate clocks as
+early as the root gate. A dispatch enable decodes 29 flops. Fifteen are in the
+dispatch itself, which lies under the bank's pin window: its queue counts, its
+request valid and its two credit counters. Two are the synchronized reset and
+the initialization flag. Only the three head terms come from elsewhere, each a
+valid flop and the two flops of its bank, twice over for the host head's pair of
+ops: the host head at the west end, the fill head at the east end and the
+prefetch target in the centre. For this the host interface keeps the bank of
 each head op in flops beside its data, and the prefetch unit that of its target,
-so the bank hash now lies on the ``lookup_data`` and ``winv_data`` paths into the
-head registers (two XOR levels). A dispatch enable still ORs ten terms, some of
-them from the west and east ends of the spine, which is more than the root
-gate takes directly, so its setup after the clock tree needs watching. The
-dispatch gates open in
-about a quarter of the cycles of the quarter-rate workload and the stream side's
-in none.
+so the bank hash lies on the ``lookup_data`` and ``winv_data`` paths into the
+head registers (two XOR levels). No bank output and no far busy term reaches a
+unit enable. Synthesis maps the cones of the unit enables together with the root
+enable's, in a module of their own.
 
-Two assertions in ``rce_top`` check the unit gates in every testbench run. No
-push, credit, issue, training event, BIST step or event pulse passes a closed
-unit gate, and every unit gate is closed in a cycle in which the root gate is.
+The credit terms hold a dispatch gate open from an op's issue until its answer
+has left the response or speculative-read buffer. In the testbench's workloads
+the dispatch gates open in 41 to 55% of the quarter-rate cycles, and the stream
+side's in none, since that run trains no stream. Every unit gate is closed in
+the idle run.
+
+Assertions in ``rce_top`` check the unit gates in every testbench run. No
+push, credit, finished probe, issue, training event, BIST step or event pulse
+passes a closed unit gate, MBIST is never busy while the stream side's gate is
+closed, and every unit gate is closed in a cycle in which the root gate is.
 The second check fails in the idle stretch of any run when an enable term is
 stuck at one, a fault that otherwise costs only power.
 
