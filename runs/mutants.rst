@@ -106,4 +106,8 @@ Draw with the unit gates
 At a18f2d1 the top's draw catches 25 of 30 in all modules (83.3%) and 17 of 20
 in the control logic. The survivors are those of the freeze above and
 ``u_stream.active`` stuck at 1, which holds the stream side's unit gate open and
-changes power only (``runs/unit-gates.rst``).
+changes power only. With the enables reworked and main merged (3a4e1b0) the
+draw catches 26 of 30 (86.7%) and 18 of 20 (90%). The survivors are the
+freeze's four in all modules and ``stream_init_done`` and ``head_lookup_valid``
+in the control logic, and the stream gate's inverted reset term is now caught
+by the streams run (``runs/unit-gates.rst``).

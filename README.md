@@ -151,11 +151,6 @@ Open:
   (`runs/scan-order.rst`): 932 hold buffers in the bank; on the placed
   bank's views the top's global route read -81 ps and -30 ps FF hold
   against -64 ps and -10 ps with the old order.
-* Unit clock gates for the dispatch units and the stream side, for the
-  quarter-load power, were written and reviewed but are not in the design:
-  their enables decode about 32 flops from both ends of the die, their
-  estimated saving (about 0.22 mW of the 0.39 mW needed) does not meet the
-  limit alone, and the top's mutant draw on them caught 25 of 30.
 * Route-10's bank was built with the earlier post-route stage, which routed
   every signal net again (1 h 48 min beside other runs). The bank's stage at
   HEAD routes only the changed nets (`runs/bank-eco.rst`) and has not built a
@@ -186,9 +181,13 @@ Open:
   clock buffers and no builder delay chain on the bank's free branch would
   take about 0.25 mW off the 0.39 mW excess (`runs/eighth-routing.rst`).
   Unit gates for the stream, prefetch and MBIST side and for each dispatch
-  are now in the RTL and take 101 of the root gate's 155 stage gates; the
-  dispatch gates open in 20 to 28% of the quarter-rate cycles. They have run
-  through no flow stage, and they leave the top's mutants at 25 of 30
+  are now in the RTL and take 101 of the root gate's 155 stage gates. Their
+  enables decode flops of their own unit and the three head registers only,
+  and the dispatch gates open in 41 to 55% of the quarter-rate cycles. The
+  top's mutants catch 26 of 30 with them. They have been through synthesis
+  only: the top's clock tree script still treats only the root gate as a
+  root (no trim, stage gates matched below it), and neither the timing of
+  their enables nor the quarter-load power has been measured
   (`runs/unit-gates.rst`).
 * Flat timing on route-7: setup -107.1 ps (`resp_ready`), hold -1.9 ps at
   FF, skew 115.0 ps at SS on `clk` and 132.1 ps on `hclk`, against 100 ps.
