@@ -166,7 +166,10 @@ Checks on the RTL
   (15 of 15) and coverage (3 of 3) pass, and lock is not applicable in this
   checkout. Mutants catch 26 of 30 in all modules (86.7%, bar 85%) and 18 of 20
   in the control logic (90%). The check failed only because the pending row of
-  the earlier miss no longer matched anything, and that row is gone.
+  the earlier miss no longer matched anything. With that row gone, the same
+  command at 04d9f9a (``--out build/signoff/gates_top2``) passes all four
+  checks with the same figures (SIGNOFF PARTIAL, as ``--only`` leaves the
+  rest out).
 * Scratch faults on a copy of the RTL: the credit term left out of the
   dispatch enable fails the peak run ("credit returned to dispatch 2 behind its
   closed gate"), and MBIST's busy left out of the stream side's enable fails
