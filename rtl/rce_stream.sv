@@ -22,6 +22,7 @@ module rce_stream
   output logic [15:0] cand_remaining,
   output logic        init_done,
   output logic        busy,
+  output logic        active,
   output logic        ev_train_drop,
   output logic        ev_row_fetch,
   input  logic        clear,
@@ -656,6 +657,11 @@ module rce_stream
         else $error("rce_stream: BIST write data copies differ");
     end
   end
+
+  // flops that still change with no new input, for the unit clock gate
+  // The event pulses and the BIST steps need no term: a dropped event leaves the queue full, a row fetch is
+  // followed by its capture, and every BIST step lies inside the MBIST controller's busy.
+  assign active = busy | cand_valid;
 
   // stream macros
   // The initialization writes wait for reset to end, so the macros see no enable during reset.

@@ -785,3 +785,6 @@ Records:
 * top-clock-tree: the top's free registers and port gates on one delay line,
   ``hclk`` built again as a line of its own and the bank feed's rounds, judged
   at the tree on views of the placed bank.
+* unit-gates: the top's unit clock gates in the RTL, with the flops they take
+  off the root gate, their open cycles in the bench's workloads and the checks
+  run on them.
