@@ -52,6 +52,14 @@ set_global_routing_layer_adjustment M2 [lindex $adjustments 0]
 set_global_routing_layer_adjustment M3 [lindex $adjustments 1]
 set_global_routing_layer_adjustment M4-$top_layer [lindex $adjustments 2]
 
+# M6 is the only horizontal layer over the stream macros, and it has no cell
+# pins in the top. On route-11's tree-stage top its usage over the east macro
+# was 83% on the mean and up to 112% with a fifth held back, so the top holds
+# back a tenth there.
+if {$level eq "rce_top"} {
+  set_global_routing_layer_adjustment M6 0.1
+}
+
 global_route -verbose -congestion_report_file $out/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair

@@ -16,7 +16,16 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # Global placement
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# The top's placement is also routability-driven. Without it the trial global
+# route of the tree-stage top (bank views of the routed bank) took 27 extra
+# iterations to clear overflow in the strips above and below the east stream
+# macro, where the stream's row buffers and stage 2 spread around the macro,
+# and 1,424 nets cross the macro's centre line against 795 at the west one.
+set routability {}
+if {$level eq "rce_top"} {
+  set routability -routability_driven
+}
+global_placement -timing_driven {*}$routability -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # Design repair
