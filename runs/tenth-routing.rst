@@ -1,0 +1,124 @@
+================================================
+The bank to sign-off, and the top's spine traffic
+================================================
+
+The build started again from an empty folder on a new machine (Debian 13,
+the same tool versions). This pass built the bank at HEAD (route-11) and
+signed it off whole, then took the top to global route on the routed bank's
+views and read where its congestion comes from.
+
+Bank route-11
+=============
+
+The bank was built by ``make bank-views BANK_THREADS=8`` at bdaa9f0, with
+the scan stitch of 2dc1e63 and the post-route stage that routes only the
+changed nets. The tree added 932 hold buffers and global route 164. The
+detailed route ended clean after its fifth iteration (5,837, 1,176, 947, 84
+and 0 violations, 1 h 05 min at 8 threads).
+
+The post-route stage of bdaa9f0 read +6.5 ps of setup and +1.7 ps of hold
+and left the database as it was, since it repaired only a miss. Route-10
+had shown that sign-off reads an input path about 7 ps worse than this
+stage's timing, so the stage now repairs whenever setup is under 10 ps or
+hold under its 10 ps margin, and its hold repair keeps the 10 ps setup
+margin (ef2d09e). The stage ran again on the same routed database::
+
+   eco_hold: worst setup slack 6.5 ps, hold 1.7 ps, 0 slew and 0 capacitance violations
+   eco_hold: 31 new, moved or resized cells, 62 changed nets, 0 of them with wires removed
+   eco_hold_route: try 1, 12486 kept nets held as special wiring, 112 more wires removed beside the listed cells
+   eco_hold_route: try 1, 0 markers, 0 nets without wires, 0 antenna nets
+   eco_tries: try 1 (changed) ended after 3.9 min
+   5_3_eco: setup WNS 0.009 ns, TNS 0.000 ns, hold ss 0.031 ns, hold ff 0.010 ns
+
+Fifteen hold buffers and one threshold-voltage swap, routed in one try, and
+the whole stage took 4 minutes against 1 h 48 min for route-10's stage,
+which routed every net again.
+
+Sign-off
+--------
+
+``signoff run signoff/rce_bank.toml -j 3`` at dac242e, on that database,
+with the bank's setup row taken off ``signoff/pending``::
+
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF PASS rce_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-10
+     - Route-11
+   * - Setup at SS
+     - -3.9 ps (``req_data[51]``)
+     - +11.7 ps (``req_data[49]``)
+   * - Hold, worst mode and corner
+     - +9.4 ps
+     - +9.8 ps
+   * - Port register skew at SS
+     - not recorded
+     - 36.2 ps against 55.6 ps
+   * - Die area (goal 14,920 um2)
+     - 14,911 um2
+     - 14,911 um2
+   * - Cell area, utilization
+     - 2,209.9 um2, 55.38%
+     - 2,208.4 um2, 55.36%
+   * - Peak power, IR drop
+     - 25.3 mW, 0.259%
+     - 25.3 mW, 0.258% VDD and 0.259% VSS
+   * - Post-route stage
+     - every net routed again, 1 h 48 min
+     - 175 nets routed, 4 min
+
+The picture is ``runs/rce_bank_route11.png``. The Liberty check of the
+views still fails at SS (4 of 9 arcs more than 5 ps off, as on route-10)
+and was not run at TT and FF.
+
+The top on the routed bank
+==========================
+
+The top of 0f16433 was built to global route on views written from the
+bank's routed database before its post-route stage (``ABSTRACT_SOURCE`` of
+``5_2_route``, extracted, at 10 threads). The views' LEF is the same as the
+final one, and the register latency is the same at every corner (377.8,
+273.9 and 215.4 ps at SS, TT and FF). The tree met setup with 2,153 hold
+buffers, but global route needed 27 extra iterations to clear its overflow
+and then read::
+
+   5_1_grt_before_repair: setup WNS -0.223 ns, TNS -14.474 ns, hold ss -0.135 ns, hold ff -0.137 ns,
+   146 slew and 0 capacitance violations
+
+Route-10's views had given the same picture (28 extra iterations, -401 ps).
+The judges J0 to J2 of the last pass used views of the bank after global
+route, whose LEF leaves M3 and M4 free over the banks, so they routed the
+top far more easily than the routed bank allows.
+
+Two causes stand out in the reports:
+
+* The worst setup paths start at ``u_stream.stage2_valid_reg``, which is
+  clocked through the root gate's register branch and its chain of five
+  BUFx4 (674 ps at SS), and end at row-buffer flops under the stream gates
+  (542 ps). The tree helps the path to 132 ps of skew the wrong way.
+* The worst hold paths (-135 ps) run from bank 2's ``fread_data`` into the
+  read queue, whose slot gate hangs on a leaf that took 50 ps at the tree
+  and 166 ps at global route: the level above it (``clkbuf_2_2__f_core_gclk``,
+  61 fF) was routed round the east stream macro.
+
+The trial global route of the tree-stage database with the map of
+``flow/congestion.tcl`` shows where the overflow is (picture
+``runs/rce_top_congestion_route11.png``)::
+
+   congestion: over u_stream.u_table0.u_sram horizontal usage 49% mean, 100% worst, 58 of 4756 cells full, 0 over
+   congestion: over u_stream.u_table1.u_sram horizontal usage 83% mean, 112% worst, 585 of 4838 cells full, 1 over
+
+The strips above and below the east macro are red, and so is M6 over it,
+which is the only horizontal layer there. Counting the nets whose pins lie
+on both sides of each macro's centre line on the placed top: 1,424 cross
+the east macro's centre, 795 the west one's, against about 640 in the plan.
+The east side holds the stream's second stage and part of its row buffers
+(median x 175.6 um for ``stage2_delta``, 90% of ``buffer_rows`` within
+178 um), east of the macro whose pins face west, so their wires go round
+it, beside the read queue and the registers.
