@@ -146,8 +146,8 @@ Verification.
    * - U6
      - minor
      - Random traffic with seeds 15 and 18 failed on the model's PFT check. The fault was in the testbench's own ordering of repeated completions and non-allocating lookups, not in the design.
-     - The testbench keeps the controller rules for repeated completions and for invalidates of lines with lookups waiting.
-     - Bench run random with seeds 15 and 18.
+     - The testbench keeps the controller rules for invalidates of lines with lookups waiting, and its random run never repeats a completion. A word naming only sectors that the entry was never given stands in for a repeat, and the bank must drop it as a stray.
+     - Bench run random with seeds 15 and 18, and with seeds 1 to 300.
    * - U7
      - minor
      - The bank of each head op is now hashed on the way into the head register, so ``lookup_data`` and ``winv_data`` (500 and 445 ps outside) pass the skid mux and two XOR levels before their flops.
