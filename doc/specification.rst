@@ -1514,7 +1514,7 @@ stands, through the top. Its runs are these.
    * - random
      - random traffic on all ports
    * - fullrate
-     - random evenly hashed lookups, one per cycle, on a warm cache. It prints ``FIGURE lookups_per_kcycle N`` for the throughput given in the Falsterbo-RCE interface.
+     - random lookups, one per cycle, on a warm cache of 512 lines drawn 128 to a bank, so that the lookups are evenly hashed. It prints ``FIGURE lookups_per_kcycle N`` for the throughput given in the Falsterbo-RCE interface.
    * - sequential
      - sequential multi-line commands at one lookup per cycle with prefetch off, with the same figure
    * - streams
