@@ -619,7 +619,13 @@ Known limits
   on ``clk`` (62.8 ps against 55.6 ps), the quarter-load power ratio (42.9%
   against 40%) and flat timing (setup -107.1 ps, clock skew 115.0 ps on
   ``clk`` and 132.1 ps on ``hclk`` at SS). The README lists them with their
-  runs.
+  runs. The top's clock tree steps have since been reworked for the port
+  skew and the ``hclk`` spread. The free registers and port gates of ``clk``
+  now hang on one delay line from the root, and ``hclk`` is rebuilt as a
+  delay line of its own. The new steps were judged only at the tree stage, on views of the
+  placed bank, where the port skew on ``clk`` read 23.6 ps and the ``hclk``
+  flops spread over 20.4 ps at SS. The pin latencies of a top built with them
+  were not measured.
 * The Liberty models fail their check at every corner, on two faults of
   ``write_timing_model`` as the flow calls it (views of route-7 and the rebuilt
   bank, checked with the scripts of 12cef62).
