@@ -622,10 +622,10 @@ Known limits
   runs. The top's clock tree steps have since been reworked for the port
   skew and the ``hclk`` spread. The free registers and port gates of ``clk``
   now hang on one delay line from the root, and ``hclk`` is rebuilt as a
-  delay line of its own. The new steps were judged only at the tree stage, on views of the
-  placed bank, where the port skew on ``clk`` read 23.6 ps and the ``hclk``
-  flops spread over 20.4 ps at SS. The pin latencies of a top built with them
-  were not measured.
+  delay line of its own. The new steps were judged only at the tree stage,
+  on views of the placed bank, where the port skew on ``clk`` read 23.6 ps
+  and the ``hclk`` flops spread over 20.4 ps at SS. The pin latencies of a
+  top built with them were not measured.
 * The Liberty models fail their check at every corner, on two faults of
   ``write_timing_model`` as the flow calls it (views of route-7 and the rebuilt
   bank, checked with the scripts of 12cef62).
