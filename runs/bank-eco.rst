@@ -209,5 +209,6 @@ What failed or went unchecked
 * The stage's log prints the summary lines of each try, and a try that fails
   for a script error is treated like one that names no net: the full route
   follows.
-* The top's post-route stage (``flow/eco.sh``) still routes every signal
-  net.
+* The top's post-route stage (``flow/eco.sh``) still routed every signal
+  net. Since 4aa43c1 it routes only the changed nets with the same tries
+  (``flow/eco_tries.tcl``), and it has not yet run on the top.

@@ -219,10 +219,12 @@ Not run
 * The timing of the host input paths. The bank of each head op is now hashed
   on the way into the head register, so ``lookup_data`` and ``winv_data`` (500
   and 445 ps outside) pass the skid mux and two XOR levels before their flops.
-* The clock tree script. ``flow/cts_top.tcl`` keeps only ``*u_root_gate*`` out
-  of the gate trim and matches stage gates only on the root gate's output net.
-  It must treat the four ``g_dispatch_gate[n].u_dispatch_gate.u_icg`` cells and
-  ``u_stream_gate.u_icg`` as it treats the root gate, and match the stage gates
-  below each of their output nets, before the top's tree is built again.
+* The clock tree script. When this record was written, ``flow/cts_top.tcl``
+  kept only ``*u_root_gate*`` out of the gate trim and matched stage gates
+  only on the root gate's output net. Since e0491df it treats the four
+  ``g_dispatch_gate[n].u_dispatch_gate.u_icg`` cells and ``u_stream_gate.u_icg``
+  as it treats the root gate and matches the stage gates below each of their
+  output nets (``runs/top-clock-tree.rst``), but it has run only on a netlist
+  without unit gates.
 * The scan shift check, which needs the stitched chains. Every gate, the unit
   gates included, takes ``scan_en`` on its test enable.
