@@ -2,11 +2,11 @@ name,figure,value
 rce_bank,bench_case6_train_drops,180
 rce_bank,bench_cycles,3000
 rce_bank,bench_four_namespace_freads,10
-rce_bank,bench_fullrate_end_ns,7063
-rce_bank,bench_fullrate_start_ns,1503
+rce_bank,bench_fullrate_end_ns,7060
+rce_bank,bench_fullrate_start_ns,1500
 rce_bank,bench_idle_end_ns,3760
 rce_bank,bench_idle_start_ns,424
-rce_bank,bench_lookups_per_kcycle,997
+rce_bank,bench_lookups_per_kcycle,999
 rce_bank,bench_peak_end_ns,6757
 rce_bank,bench_peak_fills_per_kcycle,832
 rce_bank,bench_peak_freads_per_kcycle,6
@@ -21,18 +21,18 @@ rce_bank,bench_quarter_start_ns,1503
 rce_bank,bench_sequential_end_ns,7657
 rce_bank,bench_sequential_start_ns,2097
 rce_bank,bench_train_drops,175
-rce_bank,cell_area_um2,2209.92
+rce_bank,cell_area_um2,2208.39
 rce_bank,core_area_um2,14390.6
 rce_bank,die_area_um2,14911.3
 rce_bank,excepted_endpoints,0
 rce_bank,exceptions,2
-rce_bank,hold_slack_ns,0.00943
+rce_bank,hold_slack_ns,0.009765
 rce_bank,period_ns,1.111
-rce_bank,power_mw,25.3046
-rce_bank,setup_slack_ns,-0.003944
+rce_bank,power_mw,25.3024
+rce_bank,setup_slack_ns,0.011703
 rce_bank,synth_cells,9521
 rce_bank,timed_endpoints,21465
-rce_bank,wire_length_um,146261
+rce_bank,wire_length_um,144100
 rce_top,bench_case6_train_drops,180
 rce_top,bench_cycles,3000
 rce_top,bench_four_namespace_freads,10
