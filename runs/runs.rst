@@ -747,6 +747,62 @@ clocks are ideal, so hold figures before routing say little.
      - 2,010 hold buffers at the tree; port skew on clk 23.6 ps at SS and 16.4 ps at FF, hclk spread 20.4 ps at SS
      - 6,001 um2, 85.5% at the tree
 
+   * - bank route-11
+     - bdaa9f0 (scan stitch of 2dc1e63), make, 8 threads; post-route stage of ef2d09e; sign-off at dac242e, recorded at 8675871
+     - rce_bank
+     - sign-off (SIGNOFF PASS, 29 checks)
+     - -0.227 before global-route repair, +0.006 after; +0.0065 after detailed route; +0.0117 at sign-off
+     - -8.767 before global-route repair; 0 at sign-off
+     - +0.031 SS / +0.010 FF after the post-route stage; +0.0098 at sign-off
+     - 0 (13 extra iterations)
+     - 0 after detailed route (5 iterations, 1 h 05 min); post-route stage 15 hold buffers, 175 nets routed around 12,486 kept, clean in one try (4 min)
+     - 932 hold buffers at the tree, 164 at global route, 15 after routing
+     - 2,208.4 um2, 55.36%; die 14,911 um2
+   * - top route-11, first run
+     - 0f16433, make, 10 threads, views of route-11's bank after detailed route
+     - rce_top
+     - global route, stopped in its hold repair
+     - 0 at the tree (+0.003); -0.223 before global-route repair
+     - -14.474 before repair
+     - +0.009 SS / +0.002 FF at the tree; -0.135 / -0.137 before global-route repair
+     - 0 after 27 extra iterations
+     - not routed
+     - 2,153 hold buffers at the tree; 146 slew pins before repair
+     - 5,962 um2, 85.4% at the tree
+   * - top route-11, second run
+     - 970046f, make, 10 threads, route-11's final bank views
+     - rce_top
+     - TOP2_STAGE
+     - +0.007 at the tree; -0.054 before global-route repair, 0 after
+     - -0.241 before global-route repair, 0 after
+     - +0.006 SS / +0.004 FF at the tree; +0.005 / 0 after global-route repair
+     - 0 after 11 extra iterations
+     - TOP2_DRC
+     - 1,431 hold buffers at the tree, 25 at global route; 5 slew pins after repair
+     - 6,018 um2, 85.5% after global route
+   * - top region trial
+     - 37481d6 (970046f with an inclusive region for the stream's cells between the macros, not merged), scratch, 5 threads
+     - rce_top
+     - global placement, stopped on GPL-0307 (divergence)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 1,100 stream cells in the region
+     - n/a
+   * - top post-route stage test
+     - flow/eco.sh at 8675871 with LEVEL=rce_bank on route-11's routed bank, scratch, 2 threads
+     - rce_bank
+     - post-route stage, two rounds
+     - +0.0065 before, +0.010 after each round
+     - 0
+     - +0.009 FF after round 1, +0.012 after round 2
+     - n/a
+     - round 1: 389 nets routed clean in one try (19.2 min); round 2: 19 nets (5.6 min)
+     - 71 cells changed in round 1, 4 in round 2
+     - 2,212 um2, 55.4%
+
 Records:
 
 * trial-placement: the first placement of both levels, with the bank's core
@@ -788,3 +844,6 @@ Records:
 * unit-gates: the top's unit clock gates in the RTL, with the flops they take
   off the root gate, their open cycles in the bench's workloads and the checks
   run on them.
+* tenth-routing: bank route-11 to sign-off with the post-route stage on kept
+  wires, the top on the routed bank's views, the congestion around the east
+  stream macro and the top's second run.

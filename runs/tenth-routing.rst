@@ -122,3 +122,94 @@ The east side holds the stream's second stage and part of its row buffers
 (median x 175.6 um for ``stage2_delta``, 90% of ``buffer_rows`` within
 178 um), east of the macro whose pins face west, so their wires go round
 it, beside the read queue and the registers.
+
+Second top run
+--------------
+
+The second run (970046f, 10 threads, on the final bank's views) took in
+four changes, each from a report of the first run or of the trials before
+it:
+
+* routability-driven global placement for the top, from the trial map;
+* a tenth of M6 held back in the top's global route instead of a fifth,
+  since M6 is the only horizontal layer over the stream macros and carries
+  no cell pins there;
+* the top's clock tree of fba0790, which puts the free registers and port
+  gates on one delay line from the root instead of a chain per branch, and
+  builds ``hclk`` as a line of its own (``runs/top-clock-tree.rst``);
+* the unit gates (``runs/unit-gates.rst``), which the tree script treats as
+  root gates.
+
+Routability-driven placement did not reach its target
+(``GPL-0089 ... could not reach target``, final weighted congestion 1.049,
+1.4% inflation). The trial map of the new tree-stage top, with the first
+run's settings, reads::
+
+   congestion: over u_stream.u_table0.u_sram horizontal usage 51% mean, 100% worst, 58 of 4756 cells full, 0 over
+   congestion: over u_stream.u_table1.u_sram horizontal usage 84% mean, 100% worst, 821 of 4838 cells full, 0 over
+
+so the peak is down and no cell is over, but the mean over the east macro
+is the same (picture ``runs/rce_top_congestion_t2.png``). The cut across
+the spine shows why: 730 to 820 nets cross each vertical line west of
+x = 117 um, 1,242 to 1,428 from there to x = 175 um, and 1,033 at 180 um.
+The gap between the macros is only 38% full, so the stream's second stage
+stands east of the east macro for its loads in the read queue, not for
+want of room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Hold buffers at the tree
+     - 2,153
+     - 1,431
+   * - Extra global-route iterations
+     - 27
+     - 11
+   * - Setup before global-route repair (TNS)
+     - -223 ps (-14.474 ns)
+     - -54 ps (-0.241 ns)
+   * - Hold before repair, SS / FF
+     - -135 / -137 ps
+     - -39 / -55 ps
+   * - Slew violations before repair
+     - 146
+     - 11
+   * - After repair
+     - stopped in hold repair
+     - setup 0, hold +5 / 0 ps, 5 slew pins, 25 hold buffers
+   * - Global-route wire length
+     - 487,321 um
+     - 474,063 um
+
+The first run's global-route stage was stopped after an hour in its hold
+repair (1,359 endpoints), once the second run had its result.
+
+A third trial kept the stream's cells (1,100 of them, the training FIFO
+left out) in an inclusive region between the macros. Global placement
+stopped on it::
+
+   [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened.
+
+The region is not in the flow.
+
+Post-route stage of the top, tested on the bank
+-----------------------------------------------
+
+The top's stage (``flow/eco.sh``, rounds of ``flow/eco_route.tcl``) now
+routes through the same tries as the bank's. Its first run was a scratch
+test on route-11's routed bank (``LEVEL=rce_bank``, 2 threads)::
+
+   eco_route: round 1, 71 new, moved or resized cells, 140 changed nets, 70 of them with wires removed
+   eco_hold_route: try 1, 0 listed wires removed, 389 signal nets to route
+   eco_tries: try 1 (changed) ended after 19.2 min
+   5_3_eco_r1: setup WNS 0.010 ns, TNS 0.000 ns, hold ss 0.033 ns, hold ff 0.009 ns
+   eco_route: round 2, 4 new, moved or resized cells, 10 changed nets, 0 of them with wires removed
+   eco_tries: try 1 (changed) ended after 5.6 min
+   5_3_eco_r2: setup WNS 0.010 ns, TNS 0.000 ns, hold ss 0.033 ns, hold ff 0.012 ns
+
+Both rounds routed clean in one try. The test database is not used
+further.

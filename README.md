@@ -8,29 +8,30 @@ speculative flash reads, AHB-Lite registers and an MBIST controller for its 22
 SRAMs. It is built in ASAP7 at 900 MHz as four copies of one hardened partition
 (`rce_bank`) around a shared top (`rce_top`).
 
-<img src="runs/rce_top_route7.png" alt="routed top, route-7" width="240"> <img src="runs/rce_bank_route10.png" alt="routed bank, route-10" width="240">
+<img src="runs/rce_top_route7.png" alt="routed top, route-7" width="240"> <img src="runs/rce_bank_route11.png" alt="routed bank, route-11" width="240">
 
-The pictures are the top's route-7 and bank route-10
-(`runs/ninth-routing.rst`).
+The pictures are the top's route-7 and bank route-11
+(`runs/tenth-routing.rst`).
 
-**Latest build (route-10, code of 225363c).** The bank was built again with
-its scan chains kept together by clock gate (scan stitch of e6060fc), on the
-finer M5 grid, with the fixed peak run. Its hold buffers at the tree fell
-from 2,763 to 938 and its utilization from 56.3% to 55.4%. Its whole
-sign-off run passes 27 checks, IR among them at 0.259% with 25.3 mW of peak
-power, and fails only setup, by 3.9 ps at SS on one input
-(`req_data[51]`, behind four hold buffers), which is on `signoff/pending`.
-The top was judged at global route only. On the same bank views as before,
-the response output stage, the stream's select copies, the chain order and
-the scan-input budget took it from -79 ps and 4,723 hold buffers at the tree
-to no setup miss and 2,073 hold buffers. On route-10's final views its tree
-meets setup with 2,528 hold buffers, but its global route reads -401 ps
-before repair and stops on congestion after it. The top was not routed in
-detail, so its figures below are still route-7's.
+**Latest build (route-11).** The bank was built by `make` at bdaa9f0 (scan
+stitch of 2dc1e63) with the post-route stage of ef2d09e, which routes only
+the nets that its repair changed and repairs whenever setup is under 10 ps
+or hold under its margin. That stage added 15 hold buffers and routed 175
+nets in 4 minutes. The bank's whole sign-off run at dac242e ends in
+**SIGNOFF PASS** (29 checks) with setup +11.7 ps at SS, hold +9.8 ps at FF,
+14,911 um2 against the 14,920 um2 outline goal, and IR 0.259% at 25.3 mW on
+the fixed peak run; the recorded run at 8675871 passes again (runs/signoff.csv).
+The top was built on the routed bank's views. Its first run read -223 ps
+before repair at global route after 27 extra iterations, with the overflow
+in the strips around the east stream macro. With routability-driven
+placement, a tenth of M6 held back instead of a fifth, the new clock tree
+(free registers, port gates and `hclk` on delay lines of their own) and the
+unit gates, its second run needed 11 extra iterations and met setup and
+hold after repair (-54 ps and -55 ps before it). TOP_ROUTE_STATUS
 
 The design is **not signed off**. The bank signs off whole in the project's
-build (SIGNOFF PASS, 27 checks, 986ca16, and again on the rebuilt bank at
-f29eccd). The top's current database is route-7, the RTL freeze built
+build (route-11: SIGNOFF PASS, 29 checks with the outline goal, dac242e;
+before it 986ca16 and f29eccd). The top's last signed database is route-7, the RTL freeze built
 again from the committed files after the build machine was replaced: the
 flow of a2cb4f7 to detailed route and the post-route stage of c1f3a19 in
 two rounds, 12 threads, routed clean to GDS and views by `make`. Its whole
@@ -66,24 +67,24 @@ are typical-only, so every power and IR figure here is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank route-10 -3.9 ps (SS, one input), +84.1 ps (TT), +111.2 ps (FF); the bank before it +37.7 ps (SS), +88.1 ps (TT), +113.0 ps (FF) after extraction; top -99.5 ps at SS on 120 of 18,551 endpoints, TNS -3.47 ns (47 from `resp_ready`, worst -94.1 ps; 69 from the stream's BIST write select, worst -28.4 ps); flat -107.1 ps from `resp_ready` (route-5 E2: top -45.3 ps, flat -66.8 ps) | bank: route-10 sign-off at 225363c, before it 986ca16 (bank route-4 layout) and f29eccd; top: route-7 sign-off at c8e12fd; flat: `checks/flat_timing.sh` on route-7 at c8e12fd |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank route-10 +22.1 ps (SS), +9.4 ps (FF), before it +19.7 ps (SS), +2.6 ps (FF) in every mode; top +9.5 ps (passes); flat -1.9 ps at FF (bank 2's `fread_data[47]` into the read queue) (route-5 E2: top -8.3 ps, flat -8.3 ps) | bank sign-off at 986ca16; route-7 sign-off and flat timing at c8e12fd |
-| Port budgets, modes func/shift/mbist | as the limits files | bank: sdc, constrained, exceptions and clocks pass, port skew 22.7 ps; top: sdc, constrained and exceptions pass, port skew on `clk` 62.8 ps at SS against 55.6 ps (fails; 47.5 ps on route-5 E2), on `hclk` 73.6 ps against 125 ps | bank sign-off at 986ca16; route-7 sign-off at c8e12fd |
-| Utilization of the routed bank | 56% | route-10 55.38% (sign-off); before it 56.28% (sign-off), 56.3% (own check) | route-10 sign-off at 225363c; bank sign-off at 986ca16; `checks/utilization.sh` on route-7 at c8e12fd |
+| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank route-11 +11.7 ps (SS, `req_data[49]`), +238.4 ps (TT), +347.2 ps (FF); route-10 -3.9 ps (SS, one input); top -99.5 ps at SS on 120 of 18,551 endpoints, TNS -3.47 ns (47 from `resp_ready`, worst -94.1 ps; 69 from the stream's BIST write select, worst -28.4 ps); flat -107.1 ps from `resp_ready` (route-5 E2: top -45.3 ps, flat -66.8 ps) | bank: route-11 sign-off at dac242e, route-10 at 225363c; top: route-7 sign-off at c8e12fd; flat: `checks/flat_timing.sh` on route-7 at c8e12fd |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank route-11 +31.2 ps (SS), +18.5 ps (TT), +9.8 ps (FF) in every mode; top +9.5 ps (passes); flat -1.9 ps at FF (bank 2's `fread_data[47]` into the read queue) (route-5 E2: top -8.3 ps, flat -8.3 ps) | bank route-11 sign-off at dac242e; route-7 sign-off and flat timing at c8e12fd |
+| Port budgets, modes func/shift/mbist | as the limits files | bank: sdc, constrained, exceptions and clocks pass, port skew 36.2 ps at SS; top: sdc, constrained and exceptions pass, port skew on `clk` 62.8 ps at SS against 55.6 ps (fails; 47.5 ps on route-5 E2), on `hclk` 73.6 ps against 125 ps | bank route-11 sign-off at dac242e; route-7 sign-off at c8e12fd |
+| Utilization of the routed bank | 56% | route-11 55.36% (sign-off), die 14,911 um2 against the 14,920 um2 goal; route-10 55.38%; before it 56.28% (sign-off), 56.3% (own check) | route-11 sign-off at dac242e; route-10 sign-off at 225363c; bank sign-off at 986ca16; `checks/utilization.sh` on route-7 at c8e12fd |
 | Top channels | <= 10 um | 8.088 um, spine 75.06 um | `checks/utilization.sh` on route-7 at c8e12fd (spine width from route-5 E2 at eb09d17) |
-| Spine global route (plan review R11) | no overflow | route-7: 0 overflow after 16 extra global-route iterations (as route-6), detailed route clean after 36 iterations and each post-route round's route clean (26 and 25); route-5: 0 after 19 extra iterations | route-7 (`runs/eighth-routing.rst`); route-5 (a4137f0 flow); route-6 (1c20589) |
+| Spine global route (plan review R11) | no overflow | route-11 second top run: 0 overflow after 11 extra iterations (first run 27), not yet routed in detail; route-7: 0 overflow after 16 extra global-route iterations (as route-6), detailed route clean after 36 iterations and each post-route round's route clean (26 and 25); route-5: 0 after 19 extra iterations | route-11 (`runs/tenth-routing.rst`); route-7 (`runs/eighth-routing.rst`); route-5 (a4137f0 flow); route-6 (1c20589) |
 | Vt mix | SLVT <= 25% of cells | 10.2% bank, 5.7% top | `checks/vt_mix.sh` on route-7 at c8e12fd |
 | Clock skew | <= 100 ps across both levels | bank 55 ps (sign-off); flat on route-7 115.0 ps (SS) and 86.0 ps (FF) on clk, 132.1 / 106.3 ps on hclk (fails; route-6 122.2 / 93.4 and 133.3 / 106.2 ps) | bank sign-off at 986ca16; `checks/flat_timing.sh` on route-7 at c8e12fd |
 | Flops behind clock gates | >= 90% | 99.7% bank, 99.3% top, 99.5% whole | `checks/gated_flops.sh` on route-7 at c8e12fd |
 | Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 11.2% / 42.9% (fails) on route-7's final netlists with extracted parasitics, peak 18.78 mW; the same on route-6 (47.6% on route-5 E2) | `checks/power.sh` on route-7 at c8e12fd; the breakdown in `runs/eighth-routing.rst` |
 | No macro enabled in an idle cycle | none | none of the 22 in the idle run's window | `checks/macro_idle.sh` at c8e12fd (freeze RTL) |
-| Static IR drop | 0.4% bank, 2.0% top at peak | bank route-10 0.259% (1.814 mV) at 25.3 mW on the fixed peak run, before it 0.308% VDD, 0.322% VSS on a random draw; top 1.52% VDD, 1.38% VSS at 88.7 mW | route-10 sign-off at 225363c; bank sign-off at 986ca16; route-7 sign-off at c8e12fd |
+| Static IR drop | 0.4% bank, 2.0% top at peak | bank route-11 0.258% VDD and 0.259% VSS (1.81 mV) at 25.3 mW on the fixed peak run; route-10 0.259%; top 1.52% VDD, 1.38% VSS at 88.7 mW | route-11 sign-off at dac242e; route-10 at 225363c; route-7 sign-off at c8e12fd |
 | Scan | 20 chains shift with the right length | all 20 | `checks/scan_shift.sh` on route-7 at c8e12fd |
 | Throughput, evenly hashed lookups | >= 990 per 1000 cycles | fullrate 999 on 128 warm lines a bank, 991 to 1,000 over seeds 1 to 1,000 (sequential 1000); route-7's run read 997 on a free draw of lines | bench sign-off run at 6a290c2 and seed runs of `+test=fullrate`; route-7 sign-off at c8e12fd |
-| Mutants | 85% of 30, 70% of 20 | bank passes; top 26 of 30 (86.7%) and 17 of 20 (85%) | bank sign-off at 986ca16; route-7 sign-off at c8e12fd |
+| Mutants | 85% of 30, 70% of 20 | bank 26 of 30 and 16 of 20; top 26 of 30 (86.7%) and 18 of 20 (90%), the same with the unit gates | bench runs at 6a290c2; unit gates at 04d9f9a; route-7 sign-off at c8e12fd |
 | Murphi models | no failure | messages 77,336 states, pipeline 8,785,652 states, both pass | `make model` at 10f2db1 |
 | Coverage | 90% of lines and branches | passes at both levels; top 99.7% of lines and 98.9% of branches, bank 100% and 98.8% | bank sign-off at 986ca16; route-7 sign-off at c8e12fd |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | bank route-10: SIGNOFF FAIL, 27 checks pass and slack fails by 3.9 ps (now on `signoff/pending`, not run again); the bank before it SIGNOFF PASS, 27 checks; top (route-7): SIGNOFF OPEN, 28 checks pass (record among them, 31 figures), slack and clocks open on their pending rows; the recorded run before the rows and the crossing entry were brought up to date passed 25 | route-10 at 225363c (`runs/ninth-routing.rst`); bank at 986ca16, and again on the rebuilt bank at f29eccd with the same figures; route-7 at 8671a14, recorded at c8e12fd (`runs/eighth-routing.rst`) |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | bank route-11: SIGNOFF PASS, 29 checks, and again with `--record`; route-10 SIGNOFF FAIL on slack by 3.9 ps; top (route-7): SIGNOFF OPEN, 28 checks pass (record among them, 31 figures), slack and clocks open on their pending rows; the recorded run before the rows and the crossing entry were brought up to date passed 25 | route-11 at dac242e, recorded at 8675871 (`runs/tenth-routing.rst`); route-10 at 225363c; route-7 at 8671a14, recorded at c8e12fd (`runs/eighth-routing.rst`) |
 
 ## What is closed and what is open
 
@@ -104,25 +105,27 @@ Closed:
   one clock gate together, so a shift seldom crosses unshared clock tree
   (`runs/scan-order.rst`, `runs/ninth-routing.rst`); the shift check has not
   run on route-10.
-* The bank, routed to GDS, signs off whole (SIGNOFF PASS, 27 checks,
-  986ca16), and the bank rebuilt from the committed files signs off again
-  with the same figures (f29eccd).
+* The bank, routed to GDS by `make` with the chains by clock gate and the
+  post-route stage on kept wires, signs off whole with the outline goal
+  (route-11: SIGNOFF PASS, 29 checks, dac242e; recorded at 8675871). The
+  earlier banks signed off at 986ca16 and f29eccd.
 * The top at the freeze (route-7), built by `make` from the committed files
   to GDS and views: routing, LVS and DRC clean, hold, signal slew and clock
   slew met, and 25 sign-off checks passing, IR, equivalence, gate-level
   simulation and mutants among them.
-* The top's post-route stage (`flow/eco.sh`) runs up to two rounds of repair
-  on extracted parasitics, each followed by a route of every signal net, and
-  keeps a round that has run to its end, so a stop costs only the round in
-  progress.
-* The bank's post-route stage (`flow/eco_hold.tcl`) routes only the nets that
-  its repair changed, around the other wires, which the router reads as fixed
-  special wiring for the route; tries that stop or leave markers tear up the
-  nets the router names, and a route of every net is the last resort. With
-  hold repaired to 15 ps on a trial, 629 new cells and 2,788 of 15,123 nets
-  routed clean in 18.6 min for the stage at 4 threads, against 134 min with
-  every net routed again (stage of b720b45 on route-9's routed bank,
-  `runs/bank-eco.rst`). Sign-off has not run on it.
+* The post-route stages of both levels route only the nets that their
+  repair changed, around the other wires, which the router reads as fixed
+  special wiring (`flow/eco_tries.tcl`); tries that stop or leave markers
+  tear up the nets the router names, and a route of every net is the last
+  resort. They repair whenever setup is under 10 ps or hold under its margin
+  (10 ps in the bank, 12 ps in the top), and the hold repair keeps the
+  10 ps setup margin. On route-11's bank the stage took 4 minutes (15 hold
+  buffers, 175 nets) against 1 h 48 min for route-10's full route. The top's
+  stage (`flow/eco.sh`, up to two rounds, a finished round kept after a
+  stop) ran in a scratch test on route-11's routed bank at 2 threads: 389
+  nets routed clean in its first round's single try (19.2 min), and its
+  second round repaired 4 cells and routed 19 nets clean (5.6 min), ending
+  at +10 ps setup and +12 ps hold at FF. It has not run on a routed top.
 * Bench seeds, with the RTL unchanged (bench of 6a290c2). The full-rate run
   drew its 512 warm lines freely, up to 159 of them in one bank, so its
   lookups were not evenly hashed, and every seed that read 985 to 989 (47,
@@ -149,30 +152,23 @@ Closed:
 
 Open:
 
-* The top has not been routed since route-7, so the response output stage,
-  the stream's select copies, the chain order by clock gate and the views'
-  unloaded outputs have reached its global route only. On route-10's final
-  views the top's global route reads -401 ps before repair (the worst from
-  `ahb_haddr[7]`, `mbist_en`, `scan_in[13]`/`[14]` and bank 3's outputs)
-  and stops on GRT-0116 congestion after the repair; both are the next
-  top run's starting point (`runs/ninth-routing.rst`).
-* Bank route-10 misses setup by 3.9 ps at SS on `req_data[51]`, where the
-  post-route hold repair stacked four BUFx2 on the input and the stage's
-  own timing read +3 ps. A stage of footprint-keeping threshold-voltage
-  swaps on the routed database would mend it without a new route; it does
-  not exist yet. Route-10's Liberty check ran at SS only (it fails as
-  before), and its scan shift check was not run.
-* The flow's scan stitch at HEAD (2dc1e63: groups nearest the scan ports
-  first and last, walks shortened by 2-opt) is newer than route-10's
-  (e6060fc). It was judged at the tree and global route
-  (`runs/scan-order.rst`): 932 hold buffers in the bank; on the placed
-  bank's views the top's global route read -81 ps and -30 ps FF hold
-  against -64 ps and -10 ps with the old order.
-* Route-10's bank was built with the earlier post-route stage, which routed
-  every signal net again (1 h 48 min beside other runs). The bank's stage at
-  HEAD routes only the changed nets (`runs/bank-eco.rst`) and has not built a
-  final database or been through sign-off; the top's stage still routes
-  every net.
+* The top has not been signed off since route-7. Route-11's second top run
+  (970046f, 10 threads, on the routed bank's views) is the first with the
+  response output stage, the stream's select copies, the chains by clock
+  gate, the new clock tree and the unit gates through the tree and global
+  route. TOP_OPEN_STATUS
+* The spine's traffic around the east stream macro. On route-11's placed
+  top, 1,242 to 1,428 nets cross each vertical cut from the gap between the
+  stream macros to x = 175 um, against about 750 elsewhere and about 640 in
+  the plan, because the stream's second stage and part of its row buffers
+  stand east of the east macro, whose pins face west. The trial map still
+  shows the strips around that macro full (84% mean usage over it) with
+  routability-driven placement; global route clears it in 11 extra
+  iterations only with a tenth of M6 held back. An inclusive region for
+  the stream's cells between the macros stopped global placement on
+  divergence (GPL-0307) in a trial (`runs/tenth-routing.rst`).
+* The scan shift check has not run on route-11, nor the bank's own checks
+  that need both levels.
 * Full-rate margin: the lowest of 1,000 seeds of the full-rate run reads 991
   against 990. In seeds 968, 47 and 1 a bank's dispatch held host ops for
   want of a response credit in 17% to 30% of the full-rate cycles, while
@@ -191,9 +187,16 @@ Open:
   stronger drivers before another round can help. The two hold buffers as
   BUFx12f read +17.8 ps on `resp_ready` and -28.4 ps worst, with hold at FF
   +6.8 ps, in a timing session on the routed database (no layout change).
-* Port register skew on `clk`, 62.8 ps at SS against 55.6 ps: the reset
-  synchronizer is clocked through the free registers' delay chain and a
-  repeater the tree builder put on that net.
+* Port register skew on `clk`, 62.8 ps at SS against 55.6 ps on route-7,
+  where the reset synchronizer was clocked through the free registers'
+  delay chain and a repeater the tree builder put on that net. The free
+  registers and port gates now hang on one delay line from the root, each
+  group at the tap that meets the mean, and `hclk` is a delay line of its
+  own (fba0790). On the placed bank's views that read 23.6 ps of port skew
+  on `clk` and 20.4 ps of `hclk` spread at the tree, against 27.4 and
+  121.0 ps before (`runs/top-clock-tree.rst`); neither has been measured on
+  a routed top. The `clk` spread at the tree is still 58 ps, inside the
+  stage-gate trees, and the trunk below the root gate is 3 to 7 levels deep.
 * Quarter-load power 42.9% against 40%, the same as route-6. Judged in
   scratch sessions and not in the design: BUFx4 for the post-route stage's
   clock buffers and no builder delay chain on the bank's free branch would
@@ -202,11 +205,10 @@ Open:
   are now in the RTL and take 101 of the root gate's 155 stage gates. Their
   enables decode flops of their own unit and the three head registers only,
   and the dispatch gates open in 41 to 55% of the quarter-rate cycles. The
-  top's mutants catch 26 of 30 with them. They have been through synthesis
-  only: the top's clock tree script still treats only the root gate as a
-  root (no trim, stage gates matched below it), and neither the timing of
-  their enables nor the quarter-load power has been measured
-  (`runs/unit-gates.rst`).
+  top's mutants catch 26 of 30 with them. The tree script treats them as
+  root gates, and route-11's second top run met setup with them at the tree
+  and at global route. The quarter-load power has not been measured on a
+  layout with them (`runs/unit-gates.rst`).
 * Flat timing on route-7: setup -107.1 ps (`resp_ready`), hold -1.9 ps at
   FF, skew 115.0 ps at SS on `clk` and 132.1 ps on `hclk`, against 100 ps.
 * The hand-off views' timing models miss the routed timing by more than the
@@ -216,8 +218,8 @@ Open:
   obstructs its own M9 pins. Both are in `doc/integration.rst`, section Known
   limits, with the fixes proposed (`runs/views-check.rst`).
 * The peak run is now a fixed pattern that keeps every bank's root gate
-  open in 998 to 1,000 of every 1,000 cycles. Route-10's bank figures (25.3
-  mW, IR 0.259%) come from it; the top's and `runs/workload-power.rst`'s
+  open in 998 to 1,000 of every 1,000 cycles. Route-10's and route-11's bank
+  figures (25.3 mW, IR 0.259%) come from it; the top's and `runs/workload-power.rst`'s
   figures were taken on the earlier, random peak stimulus and have not been
   redone.
 * Weaknesses noticed: the top's synthesis names twelve nets of the
@@ -225,22 +227,19 @@ Open:
   move while its netlist does not; the top's own logic is about 30,000
   cells against the 17,000 estimate (sign-off's size check passes); the
   tree builder's `-balance_levels` is obsolete in the installed OpenROAD
-  (CTS-0132), and the bank's tree still carries its delay buffers; each
-  post-route round of the top routes every signal net again (about 2 h 30 min
-  a round at 12 threads); the post-route stage's clock buffers add a
-  level to the leaf nets they split.
+  (CTS-0132), and the bank's tree still carries its delay buffers; the
+  post-route stage's clock buffers add a level to the leaf nets they split;
+  the comment at the head of `flow/cts_top.tcl` still speaks of one chain at
+  the head of each matched branch, which the free branch no longer has.
 * Noticed and left: the six-line block that arms assertions after the first
   reset stands in six RTL modules of the top (simulation only, one per
   module); flow/cts.tcl walks up a chain of clock buffers in two places
   (leaf trim and gate trim); `flow/eco_route.tcl` repeats about 60 lines of
-  `flow/eco_hold.tcl` (its repair part), kept apart until the bank moves to
-  the new stage; `flow/eco_detail.tcl` repeats the router call and the
-  count of unrouted nets of `flow/eco_hold_route.tcl` and `flow/detail_route.tcl`;
-  in `flow/eco_route.tcl` the load grouping beside a driver repeats the
-  centre sum of the clock-leaf split; the new `flow/eco_hold_route.tcl`
-  repeats the seven-line router call of `flow/detail_route.tcl` and
-  `flow/eco_detail.tcl`, and `flow/eco_hold.tcl` still shares its 14-line
-  repair setup with `flow/eco_route.tcl`; in `tb/rce_tb.sv` the peak run's
+  `flow/eco_hold.tcl` (its repair part and the changed-net count), since the
+  bank's stage keeps its single round; in `flow/eco_route.tcl` the load
+  grouping beside a driver repeats the centre sum of the clock-leaf split;
+  `flow/eco_hold_route.tcl` repeats the seven-line router call of
+  `flow/detail_route.tcl`; in `tb/rce_tb.sv` the peak run's
   window start (six counter snapshots) has the shape of the drain's
   saved-settings block, with different variables.
 
