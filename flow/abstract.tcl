@@ -68,6 +68,76 @@ puts "abstract: register clock latency [format %.1f [lindex $arrivals 0]] to [fo
 median [format %.1f [lindex $arrivals [expr {[llength $arrivals] / 2}]]] ps"
 
 write_timing_model -library_name ${level}_$suffix $out/${level}_$suffix.lib
+
+# Setup and hold with the derates
+# write_timing_model times the block with the constraints' derates set aside.
+# That suits its delay arcs, which the level above derates as cell delays, but
+# the level above never derates a setup or hold arc, and a setup arc of the
+# bank came out up to 53 ps short at SS. Every check arc is therefore timed
+# again here with the derates, late data against an early clock for setup and
+# the reverse for hold, and its figure replaces the model's. CRPR is turned
+# off so that the worst slack from a port is also its largest margin, because
+# its input delay starts from a reference register's clock.
+set sta_crpr_enabled 0
+set checks [dict create]
+foreach port [all_inputs -no_clocks] {
+  foreach edge {rise fall} {
+    foreach end [find_timing_paths -${edge}_from $port -path_delay min_max] {
+      if {![$end is_check] && ![$end is_gated_clock]} {
+        continue
+      }
+      set path [$end path]
+      set data [expr {[$path arrival] - [[$path start_path] arrival]}]
+      set latency [$end target_clk_delay]
+      if {[$end min_max] eq "max"} {
+        set type setup
+        set margin [expr {$data - $latency + [$end margin]}]
+      } else {
+        set type hold
+        set margin [expr {$latency - $data + [$end margin]}]
+      }
+      set clock [$end target_clk]
+      set capture [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+      set key [list [get_name $port] ${type}_$capture [get_name [get_property $clock sources]] $edge]
+      set margin [sta::time_sta_ui $margin]
+      if {[dict exists $checks $key]} {
+        set margin [expr {max($margin, [dict get $checks $key])}]
+      }
+      dict set checks $key $margin
+    }
+  }
+}
+
+set library $out/${level}_$suffix.lib
+set handle [open $library]
+set lines [split [read $handle] \n]
+close $handle
+set pin ""
+set related ""
+set type ""
+set edge ""
+set replaced 0
+set patched {}
+foreach line $lines {
+  regexp {^\s*pin\("(.*)"\)} $line -> pin
+  regexp {^\s*related_pin : "(.*)";} $line -> related
+  regexp {^\s*timing_type : (\w+);} $line -> type
+  regexp {^\s*(rise|fall)_constraint\(} $line -> edge
+  if {$edge ne "" && [regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail]} {
+    set key [list $pin $type $related $edge]
+    if {![dict exists $checks $key]} {
+      error "abstract: no derated figure for the model's $type arc from $pin ($edge)"
+    }
+    set line $head[format %.5f [dict get $checks $key]]$tail
+    set edge ""
+    incr replaced
+  }
+  lappend patched $line
+}
+set handle [open $library w]
+puts -nonewline $handle [join $patched \n]
+close $handle
+puts "abstract: $replaced setup and hold figures of the model replaced by derated ones"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }
