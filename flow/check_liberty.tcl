@@ -29,7 +29,7 @@ foreach line $routed {
   lassign $line kind name value clock load
   if {$kind eq "CLOCK"} {
     create_clock -name $name -period $value [get_ports $clock]
-  } elseif {$kind eq "INPUT"} {
+  } elseif {$kind in {SETUP HOLD}} {
     set_input_delay 0 -clock $clock [get_ports $name]
   } else {
     set_load $load [get_ports $name]
@@ -39,7 +39,8 @@ foreach line $routed {
 set_propagated_clock [all_clocks]
 
 # The level above times the model with the same 5% derates as the level's
-# own constraints, on the model's delay arcs but not on its setup and hold.
+# own constraints. They apply to the model's delay arcs but not to its setup
+# and hold arcs, which carry the level's own derates.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 
@@ -50,10 +51,14 @@ foreach line $routed {
     set end [lindex [find_timing_paths -to [get_ports $name] -path_delay max] 0]
     set figure [expr {[$end data_arrival_time] * 1e12}]
     set arc "clock-to-output"
-  } elseif {$kind eq "INPUT"} {
+  } elseif {$kind eq "SETUP"} {
     set end [lindex [find_timing_paths -from [get_ports $name] -path_delay max] 0]
     set figure [expr {([$end data_arrival_time] - [$end data_required_time] + [[$end target_clk] period]) * 1e12}]
     set arc "setup"
+  } elseif {$kind eq "HOLD"} {
+    set end [lindex [find_timing_paths -from [get_ports $name] -path_delay min] 0]
+    set figure [expr {([$end data_required_time] - [$end data_arrival_time]) * 1e12}]
+    set arc "hold"
   } else {
     continue
   }
@@ -62,6 +67,6 @@ foreach line $routed {
 [format %.1f $value] ps routed, off by [format %+.1f [expr {$figure - $value}]] ps"
   incr failures [expr {!$ok}]
 }
-puts "CHECK liberty_$suffix [expr {$failures ? "FAIL" : "PASS"}] $failures of [llength [lsearch -all -regexp $routed {^(INPUT|OUTPUT)}]]\
+puts "CHECK liberty_$suffix [expr {$failures ? "FAIL" : "PASS"}] $failures of [llength [lsearch -all -regexp $routed {^(SETUP|HOLD|OUTPUT)}]]\
 arcs off by more than $tolerance ps"
 exit [expr {$failures > 0}]

@@ -2,7 +2,8 @@
 # The constraints, corner and SPEF are those with which flow/abstract.tcl
 # wrote the corner's model. Each input then launches at 0 ps, each output
 # drives 5 fF and the clocks have no uncertainty, so that each figure is what
-# the model's arc should give.
+# the model's arc should give. Setup and hold are taken with the derates, as
+# the model's check arcs carry them.
 source flow/kit.tcl
 read_db $out/6_final.odb
 
@@ -28,7 +29,7 @@ if {$level eq "rce_bank"} {
     {ahb_haddr[0] hclk}}
 }
 foreach clock [all_clocks] {
-  set_clock_uncertainty -setup 0 $clock
+  set_clock_uncertainty 0 $clock
 }
 foreach arc $inputs {
   set_input_delay 0 -clock [lindex $arc 1] [get_ports [lindex $arc 0]]
@@ -47,10 +48,13 @@ foreach arc $outputs {
   set end [lindex [find_timing_paths -to [get_ports [lindex $arc 0]] -path_delay max] 0]
   puts $figures "OUTPUT [lindex $arc 0] [format %.2f [expr {[$end data_arrival_time] * 1e12}]] [lindex $arc 1] $load"
 }
-# Setup is the arrival less the required time's offset from the capture edge.
+# Setup is the arrival less the required time's offset from the capture edge,
+# hold the required time less the arrival.
 foreach arc $inputs {
   set end [lindex [find_timing_paths -from [get_ports [lindex $arc 0]] -path_delay max] 0]
-  puts $figures "INPUT [lindex $arc 0] [format %.2f [expr {([$end data_arrival_time] - [$end data_required_time] + [[$end target_clk] period]) * 1e12}]] [lindex $arc 1]"
+  puts $figures "SETUP [lindex $arc 0] [format %.2f [expr {([$end data_arrival_time] - [$end data_required_time] + [[$end target_clk] period]) * 1e12}]] [lindex $arc 1]"
+  set end [lindex [find_timing_paths -from [get_ports [lindex $arc 0]] -path_delay min] 0]
+  puts $figures "HOLD [lindex $arc 0] [format %.2f [expr {([$end data_required_time] - [$end data_arrival_time]) * 1e12}]] [lindex $arc 1]"
 }
 close $figures
 
