@@ -72,18 +72,19 @@ write_timing_model -library_name ${level}_$suffix $out/${level}_$suffix.lib
 # Setup and hold with the derates
 # write_timing_model times the block with the constraints' derates set aside.
 # That suits its delay arcs, which the level above derates as cell delays, but
-# the level above never derates a setup or hold arc, and a setup arc of the
-# bank came out up to 53 ps short at SS. Every check arc is therefore timed
-# again here with the derates, late data against an early clock for setup and
-# the reverse for hold, and its figure replaces the model's. CRPR is turned
-# off so that the worst slack from a port is also its largest margin, because
-# its input delay starts from a reference register's clock.
+# the level above never derates a setup or hold arc, so the bank's setup arcs
+# came out up to 53 ps short at SS. Every check arc is therefore timed again
+# with the derates (late data and early clock for setup, the reverse for hold)
+# and its figure replaces the model's. CRPR is off so that the worst slack from
+# a port is also its largest margin, since the port's input delay is launched
+# from a register's clock.
 set sta_crpr_enabled 0
 set checks [dict create]
 foreach port [all_inputs -no_clocks] {
   foreach edge {rise fall} {
     foreach end [find_timing_paths -${edge}_from $port -path_delay min_max] {
-      if {![$end is_check] && ![$end is_gated_clock]} {
+      # The model is timed without output delays.
+      if {[$end is_output_delay]} {
         continue
       }
       set path [$end path]
