@@ -290,8 +290,8 @@ $(TOP_VIEWS) $(TOP)/rce_top_ss.lib $(TOP)/rce_top_tt.lib $(TOP)/rce_top_ff.lib &
 	  LEVEL=rce_top THREADS=$(TOP_THREADS) SDC_MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(TOP)/views/views_$$mode.log; \
 	done
 
-# Liberty check at each corner: clock-to-output and setup of a few ports in
-# the model against the routed database, and its bad case
+# Liberty check at each corner: clock-to-output, setup and hold of a few
+# ports in the model against the routed database, and its bad case
 .SECONDARY: $(foreach level,$(BANK) $(TOP),$(foreach corner,SS TT FF,$(level)/liberty_check/routed_$(corner).txt))
 
 $(BANK)/liberty_check/routed_%.txt: $(BANK)/rce_bank_ss.lib $(BANK)/6_final.odb flow/liberty_routed.tcl

@@ -149,8 +149,8 @@ clock tree builder can read. On route-7's views:
 
 The median register latency over both clocks, as the top's timing-view
 session reports it, is 538.2 ps at SS, 401.3 ps at TT and 323.3 ps at FF.
-These figures are the model's own and carry no on-chip variation (see
-`Known limits`_).
+These figures are the model's own and carry no on-chip variation, which the
+chip's derates add (see `Hand-off views`_).
 
 How the banks line up
 ---------------------
@@ -596,19 +596,28 @@ The netlists leave out the filler and tap cells, which carry no logic. Flat
 timing of the chip reads ``rce_top.v`` and ``rce_bank.v``, links ``rce_top``, and
 reads each level's SPEF, the bank's once for each instance with ``-path``.
 
+The delay arcs of a Liberty model (clock-to-output and the clock tree path)
+are nominal, and the level above derates them by its own 5%. Its setup and
+hold arcs carry the level's own derates, because the level above never
+derates a check arc. ``write_timing_model`` leaves the derates out of every
+arc, so ``flow/abstract.tcl`` times each check arc again with them and writes
+that figure into the model. A derate on check arcs at the level above could
+not do the same, because it would scale the whole arc, while the data path
+inside must grow and the clock latency inside must shrink.
+
 Every Liberty file is checked against the routed database of its corner by
 ``flow/liberty_routed.tcl`` and ``flow/check_liberty.tcl`` (targets
 ``build/LEVEL/liberty_check/check_CORNER.log``, part of ``make views``). The
 check times a few ports of each level in the routed database with the level's
-own constraints, every input launched at 0 ps, every output at 5 fF and no
-uncertainty, and times the same ports through the Liberty model with the same
-5% derates that the level above applies. It fails when a clock-to-output or a
-setup figure differs by more than 5 ps. On the views of route-7 and the
-rebuilt bank it fails at every corner (see `Known limits`_), so ``make views``
-ends in an error after writing the views. ``make check-liberty-bad`` reads the
-fast model against the slow routed timing, as a model written in a session with
-several corners would be, and must fail with every clock-to-output over 100 ps
-short.
+own constraints and derates, every input launched at 0 ps, every output at
+5 fF and no uncertainty, and times the same ports through the Liberty model
+with the same 5% derates that the level above applies. It fails when a
+clock-to-output, setup or hold figure differs by more than 5 ps. The bank's
+models of route-11 pass at every corner. The top's models of route-7 fail (see
+`Known limits`_), so ``make views`` ends in an error after writing the views.
+``make check-liberty-bad`` reads the fast model against the slow routed timing,
+as a model written in a session with several corners would be, and must fail
+with every clock-to-output over 100 ps short.
 
 
 Known limits
@@ -626,29 +635,31 @@ Known limits
   on views of the placed bank, where the port skew on ``clk`` read 23.6 ps
   and the ``hclk`` flops spread over 20.4 ps at SS. The pin latencies of a
   top built with them were not measured.
-* The Liberty models fail their check at every corner, on two faults of
-  ``write_timing_model`` as the flow calls it (views of route-7 and the rebuilt
-  bank, checked with the scripts of 12cef62).
+* The top's Liberty models are still those of route-7 and fail their check
+  at every corner. They were written before two changes to
+  ``flow/abstract.tcl``, which the bank's models of route-11 have and which
+  bring the bank's 13 checked arcs within 0.9 ps of the routed figures at SS,
+  TT and FF.
 
-  - Its clock-to-output tables count the constraints' output load twice. The
-    bank's model at 5 fF reads 11 to 15 ps above the routed figure at SS, and
-    equals the routed figure at 10 fF within 1 ps. The top's reads 12.6 to
-    15.3 ps above, and 23.4 ps on ``fread_valid``, to which the constraints
-    give 10 fF. In a trial on the bank, setting the outputs' load to 0 in
-    ``flow/abstract.tcl`` right after the SPEF is read brought every
-    clock-to-output within 1 ps. That change is not made yet, because it
-    changes the bank's timing views, which the top's floorplan stamp covers,
-    so the next ``make`` of the top would start again from its floorplan.
-  - It leaves the constraints' 5% derates out of the model. The level above
-    derates the model's delay arcs with its own constraints, but not its setup
-    and hold arcs, so the bank's setup arcs are 12 to 52 ps optimistic at SS
-    (``req_valid`` 383.2 ps in the model, 435.6 ps routed, and exactly the
-    routed figure without derates) and the top's 21 to 48 ps. Hold arcs are
-    optimistic in the same way. We found no setting of the command that
-    changes this, so paths that cross the bank boundary must be judged by flat
-    timing (``checks/flat_timing.sh``), and a chip that times the top by its
-    model must add that margin or time it flat.
+  - The outputs' load is set to 0 before the model is written. With the
+    constraints' load left on, ``write_timing_model`` counted it twice, and
+    the top's clock-to-output came out 12.6 to 23.4 ps late at SS
+    (``fread_valid``, with 10 fF, the most).
+  - The setup and hold arcs carry the derates (see `Hand-off views`_).
+    Without them, a setup arc is short by 5% of the nominal data path plus
+    5% of the nominal clock latency, which was 52.6 ps on the bank's
+    ``req_valid`` at SS, and a hold arc by the same sum on its own paths
+    (27.4 ps on ``rst_n``). The top's were 21.1 to 48.4 ps short on setup.
 
+* A model holds one clock-to-output table for each output edge, taken from
+  the late analysis. The level above takes 95% of it as the earliest arrival,
+  but the routed bank's early analysis, with the smaller pin capacitances and
+  slews of the early analysis, launches earlier still: by 4.8 to 10.7 ps at FF
+  and up to 24.3 ps at SS (``resp_data[0]``), measured on route-11. Hold at
+  the top on paths from the bank's outputs is therefore optimistic by that
+  much when timed through the model. Flat timing (``checks/flat_timing.sh``)
+  does not have this error, and the Liberty check compares only the latest
+  clock-to-output.
 * The top's abstract LEF (``write_abstract_lef -bloat_occupied_layers``) has
   the 20 M9 strap pairs as its VDD and VSS pins, but no M8 strap at all, and
   one obstruction over the whole block on every layer from M1 to M9, the M9
