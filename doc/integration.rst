@@ -653,8 +653,8 @@ Known limits
 
 * A model holds one clock-to-output table for each output edge, taken from
   the late analysis. The level above takes 95% of it as the earliest arrival,
-  but the routed bank's early analysis, with the smaller pin capacitances and
-  slews of the early analysis, launches earlier still: by 4.8 to 10.7 ps at FF
+  but the routed bank's early analysis, with its smaller pin capacitances and
+  slews, launches earlier still: by 4.8 to 10.7 ps at FF
   and up to 24.3 ps at SS (``resp_data[0]``), measured on route-11. Hold at
   the top on paths from the bank's outputs is therefore optimistic by that
   much when timed through the model. Flat timing (``checks/flat_timing.sh``)
