@@ -73,7 +73,7 @@ write_timing_model -library_name ${level}_$suffix $out/${level}_$suffix.lib
 # write_timing_model times the block with the constraints' derates set aside.
 # That suits its delay arcs, which the level above derates as cell delays, but
 # the level above never derates a setup or hold arc, so the bank's setup arcs
-# came out up to 53 ps short at SS. Every check arc is therefore timed again
+# came out up to 61 ps short at SS. Every check arc is therefore timed again
 # with the derates (late data and early clock for setup, the reverse for hold)
 # and its figure replaces the model's. CRPR is off so that the worst slack from
 # a port is also its largest margin, since the port's input delay is launched

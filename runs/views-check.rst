@@ -158,7 +158,8 @@ model instances included, and set no ``-cell_check`` derate. The model's
 clock-to-output and clock tree arcs are therefore derated at the top exactly
 as the routed bank is, while its setup and hold arcs are used as written.
 Comparing both sides without derates would pass the check and leave the top
-timing every bank input up to 52.6 ps optimistic. A ``-cell_check`` derate at
+timing the bank's inputs optimistic, by up to 60.5 ps on setup and 29.6 ps on
+hold at SS over all 103 inputs. A ``-cell_check`` derate at
 the top cannot stand in either, because it scales the whole arc: 1.05 times
 418.3 ps is 439.2 ps for ``req_valid``, against 471.0 ps routed. So the model
 carries the derates on its check arcs. After ``write_timing_model``,
