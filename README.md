@@ -211,12 +211,20 @@ Open:
   layout with them (`runs/unit-gates.rst`).
 * Flat timing on route-7: setup -107.1 ps (`resp_ready`), hold -1.9 ps at
   FF, skew 115.0 ps at SS on `clk` and 132.1 ps on `hclk`, against 100 ps.
-* The hand-off views' timing models miss the routed timing by more than the
-  5 ps their check allows at every corner: `write_timing_model` counts the
-  output load twice (clock-to-output up to 23.4 ps high at SS) and leaves out
-  the 5% derates (setup up to 52.4 ps low). The top's LEF has no M8 straps and
-  obstructs its own M9 pins. Both are in `doc/integration.rst`, section Known
-  limits, with the fixes proposed (`runs/views-check.rst`).
+* Timing models. `write_timing_model` sets the derates aside, and the level
+  above derates only delay arcs, so the bank's setup and hold arcs were up
+  to 60.5 ps and 29.6 ps short at SS over its 103 inputs. The check arcs are
+  now timed again with the derates and written over the model's figures
+  (d4fbc24), and the bank's Liberty check passes at SS, TT and FF on
+  route-11 with hold compared too (13 arcs a corner; the wrong-corner case
+  still fails). Route-11's second top run was built on the earlier models,
+  so its bank-input paths were timed optimistically, and the next top build
+  starts again from its floorplan on the new ones. The model's earliest
+  clock-to-output is up to 10.7 ps late at FF (24.3 ps at SS), which makes
+  hold at the top on bank outputs optimistic by that much. The top's own
+  models are still route-7's, whose LEF has no M8 straps and obstructs its
+  own M9 pins (`doc/integration.rst`, section Known limits;
+  `runs/views-check.rst`).
 * The peak run is now a fixed pattern that keeps every bank's root gate
   open in 998 to 1,000 of every 1,000 cycles. Route-10's and route-11's bank
   figures (25.3 mW, IR 0.259%) come from it; the top's and `runs/workload-power.rst`'s
