@@ -259,10 +259,10 @@ proc trim_late_branches {block limit} {
   return $moved
 }
 
-# Steps of the top: delay buffers out, bank feed, branch match and gate trim
-if {$level eq "rce_top"} {
-  source flow/cts_top.tcl
-}
+# Steps of each level: the free branch of the bank; delay buffers out, bank
+# feed, branch match and gate trim in the top
+source flow/cts_line.tcl
+source flow/cts_[string map {rce_ {}} $level].tcl
 
 # Leaf trim rounds in the bank
 set trim_rounds [dict get {rce_bank 3 rce_top 0} $level]
