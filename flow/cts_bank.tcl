@@ -31,6 +31,22 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $removed delay buffers of the tree builder removed from the free branch"
 
+# Root gate on the port
+# The builder gives the root gate a tree of its own, two BUFx12 from the
+# port, which run in every cycle and delay every gated register by about
+# 45 ps at SS. The gate stands at the centre of its loads, 29 um from the
+# port, so it takes its clock straight from the port instead.
+set root_clock [[$block findInst u_root_gate.u_icg] findITerm CLK]
+set net [$root_clock getNet]
+set feed 0
+while {[llength [$net getBTerms]] == 0} {
+  set net [[[[driver_of $net] getInst] findITerm A] getNet]
+  incr feed
+}
+$root_clock disconnect
+$root_clock connect $port_net
+puts "cts: root gate fed from the port, $feed buffers cut off"
+
 # Free registers on a delay line
 # The free registers leave the builder's branch for one line of BUFx4 from
 # the port, each 60 um square of them a group with a tap of its own, at the

@@ -3,22 +3,29 @@ source flow/kit.tcl
 source flow/report.tcl
 read_db $out/5_cts.odb
 
-# Clock buffers left without a load by the tree's skew trim
-# They are deleted before the timer builds its graph.
+# Clock buffers left without a load by the tree's skew trim, or without a
+# driver where the bank's free branch was cut off, and the tree builder's
+# dummy loads left behind. They are deleted before the timer builds its graph.
 set block [ord::get_db_block]
 set removed 0
 set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1
-        && [llength [$net getBTerms]] == 0} {
+    set input_net [[$inst findITerm A] getNet]
+    set unloaded [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1
+      && [llength [$net getBTerms]] == 0}]
+    set undriven [expr {$input_net eq "NULL" && ($net eq "NULL" || [$net getSigType] eq "CLOCK")}]
+    if {[string match BUF* $master] && $unloaded || $undriven} {
       odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
       incr removed
       set again 1
     }
