@@ -78,7 +78,7 @@ $(BANK)/4_1_scan.odb $(BANK)/chains.txt &: $(BANK)/.scan.hash
 # Clock tree and repair at SS and FF
 $(BANK)/.cts.hash: $(BANK)/4_1_scan.odb
 $(BANK)/.cts.hash: INPUTS = $(BANK)/4_1_scan.odb flow/kit.tcl flow/report.tcl flow/cts.tcl \
-	constraints/rce_bank.sdc
+	flow/cts_line.tcl flow/cts_bank.tcl constraints/rce_bank.sdc
 $(BANK)/5_cts.odb: $(BANK)/.cts.hash
 	LEVEL=rce_bank THREADS=$(BANK_THREADS) CORNERS="SS FF" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BANK)/5_cts.log
 
@@ -180,7 +180,7 @@ $(TOP)/4_1_scan.odb $(TOP)/chains.txt &: $(TOP)/.scan.hash
 
 $(TOP)/.cts.hash: $(TOP)/4_1_scan.odb $(BANK)/rce_bank_ss.latency
 $(TOP)/.cts.hash: INPUTS = $(TOP)/4_1_scan.odb $(BANK)/rce_bank_ss.latency flow/kit.tcl flow/report.tcl \
-	flow/cts.tcl flow/cts_top.tcl constraints/rce_top.sdc
+	flow/cts.tcl flow/cts_line.tcl flow/cts_top.tcl constraints/rce_top.sdc
 $(TOP)/5_cts.odb: $(TOP)/.cts.hash
 	LEVEL=rce_top THREADS=$(TOP_THREADS) CORNERS="SS FF" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TOP)/5_cts.log
 
