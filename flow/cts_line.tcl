@@ -248,10 +248,16 @@ proc match_line {port nets taps target} {
 }
 
 # Line buffers past the last tap
+# Every net but the last also feeds the next line buffer, which is no tap.
 proc trim_line {nets} {
   set last 0
-  for {set index 1} {$index < [llength $nets]} {incr index} {
-    if {[llength [[lindex $nets $index] getITerms]] > 1} {
+  set count [llength $nets]
+  for {set index 1} {$index < $count} {incr index} {
+    set loads [expr {[llength [[lindex $nets $index] getITerms]] - 1}]
+    if {$index < $count - 1} {
+      incr loads -1
+    }
+    if {$loads > 0} {
       set last $index
     }
   }
