@@ -802,6 +802,61 @@ clocks are ideal, so hold figures before routing say little.
      - round 1: 389 nets routed clean in one try (19.2 min); round 2: 19 nets (5.6 min)
      - 71 cells changed in round 1, 4 in round 2
      - 2,212 um2, 55.4%
+   * - bank clock tree B0
+     - 7020238, flow/cts.tcl and flow/global_route.tcl, 3 threads, CORNERS="SS FF", route-11's scanned placement
+     - rce_bank
+     - global route
+     - +0.010 at the tree; -0.227 before global-route repair, +0.006 after
+     - 0 at the tree; -8.767 before global-route repair, 0 after
+     - +0.029 SS / +0.010 FF at the tree, +0.027 / +0.010 at global route
+     - 0 (172,476 um, 13 extra iterations)
+     - not routed
+     - 932 hold buffers at the tree, 164 at global route; 38 delay buffers (16 on the free branch); register latency 364.4 / 407.4 / 424.0 ps at SS; clock cells above the gates 0.120 mW at TT
+     - 2,206 um2, 55.3% at global route
+   * - bank clock tree B1
+     - 0ef5a16 (free registers on a BUFx4 line), as B0
+     - rce_bank
+     - global route
+     - +0.009 at the tree; -0.069 before global-route repair, +0.003 after
+     - 0 at the tree; -1.034 before global-route repair, 0 after
+     - +0.029 SS / +0.010 FF at the tree and at global route
+     - 0 (172,478 um, 11 extra iterations)
+     - not routed
+     - 927 hold buffers at the tree, 21 at global route; register latency median 405.2 ps at SS
+     - 2,203 um2, 55.3% at global route
+   * - bank clock tree B2
+     - a8daa54 (and the root gate on the port), as B0
+     - rce_bank
+     - global route
+     - +0.013 at the tree; -0.136 before global-route repair, +0.003 after
+     - 0 at the tree; -3.078 before global-route repair, 0 after
+     - +0.029 SS / +0.010 FF at the tree and at global route
+     - 0 (172,317 um, 14 extra iterations)
+     - not routed
+     - 918 hold buffers at the tree, 156 at global route; register latency median 358.7 ps at SS
+     - 2,201 um2, 55.3% at global route
+   * - bank clock tree B3
+     - 51d36f7 (and the line trim), as B0
+     - rce_bank
+     - global route
+     - +0.014 at the tree; -0.304 before global-route repair, +0.002 after
+     - 0 at the tree; -14.454 before global-route repair, 0 after
+     - +0.029 SS / +0.010 FF at the tree and at global route
+     - 0 (173,171 um, 16 extra iterations)
+     - not routed
+     - 916 hold buffers at the tree, 161 at global route; 22 delay buffers, all below the gates; register latency 315.8 / 358.7 / 375.4 ps at SS; clock cells above the gates 0.035 mW at TT
+     - 2,201 um2, 55.3% at global route
+   * - bank clock tree trials
+     - 0ef5a16 with a BUFx2 line; a8daa54 with BUFx4 inside the builder's chains below the gates; not merged
+     - rce_bank
+     - clock tree (BUFx2 line); global route (BUFx4 chains)
+     - BUFx2 line +0.010 at the tree; BUFx4 chains +0.004 at the tree, -0.267 before global-route repair, +0.003 after
+     - 0 after repair
+     - BUFx2 line +0.025 SS / +0.010 FF; BUFx4 chains +0.025 / +0.010 at the tree, +0.026 / +0.010 at global route
+     - BUFx4 chains 0 (173,956 um, 16 extra iterations)
+     - not routed
+     - BUFx2 line 925 hold buffers, 35 line buffers; BUFx4 chains 871 hold buffers at the tree, 139 at global route, 167 slew pins before global-route repair
+     - 2,183 um2 and 2,178 um2 at the tree, 55.2%
 
 Records:
 
@@ -847,3 +902,5 @@ Records:
 * tenth-routing: bank route-11 to sign-off with the post-route stage on kept
   wires, the top on the routed bank's views, the congestion around the east
   stream macro and the top's second run.
+* bank-clock-tree: the bank's free registers on a BUFx4 delay line and its
+  root gate on the clock port, judged at the tree and at global route.
