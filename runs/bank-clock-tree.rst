@@ -88,7 +88,7 @@ workload figure.
    * - Root gate clock pin at SS
      - 73.7 ps
      - 17.9 ps
-   * - Port registers at SS (spread)
+   * - Registers a buffer or inverter away from a port, at SS (spread)
      - 370.5 to 424.0 ps (53.5 ps)
      - 321.9 to 375.4 ps (53.5 ps)
    * - Clock buffers after the global-route clean-up
@@ -168,9 +168,10 @@ Open
 * The change is judged at the tree and at global route only. Detailed
   route, the bank's views and sign-off were not run, and neither was the
   top, whose bank feed will meet a register latency about 46 ps shorter.
-* The root gate's clock pin reads 39.1 ps of slew at SS with placement
-  parasitics, the worst clock pin of the bank (30.5 ps before), since it
-  now hangs on the port net with the line. In the top a BUFx12 beside the
-  pin drives it, against the BUFx4 of the bank's constraints.
+* The root gate's clock pin is now the bank's worst clock pin for slew,
+  since it hangs on the port net with the line: 26.5 ps at TT with placement
+  parasitics (23.5 ps at a register before), against sign-off's 60 ps, and
+  39.1 ps at SS. In the top a BUFx12 beside the pin drives it, against the
+  BUFx4 of the bank's constraints.
 * Most of the gated trees' power is in BUFx12 and in 225 dummy loads of the
   builder, and the quarter-load figure was not measured.
