@@ -69,6 +69,7 @@ foreach members [square_groups $free_registers 60.0] {
   lappend groups $members $members
 }
 set free_line [build_line clkbuf_free $port_net $groups 24]
+
 # The builder's branch is only cut off the port here, since deleting its
 # buffers in this session crashed repair_design (ORD-2018). Global routing
 # deletes it with the other unloaded clock buffers.
