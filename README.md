@@ -169,6 +169,18 @@ Open:
   divergence (GPL-0307) in a trial (`runs/tenth-routing.rst`).
 * The scan shift check has not run on route-11, nor the bank's own checks
   that need both levels.
+* The bank's clock tree at HEAD (d6a6938) puts its free registers on a
+  BUFx4 delay line from the port and clocks the root gate straight from the
+  port, in place of the builder's chain of 16 BUFx12. At the tree the
+  always-on clock cells fall from 0.120 mW to 0.035 mW a bank at TT
+  (default activity, which is exact for cells that switch every cycle), the
+  median latency from 407.4 to 358.7 ps at SS, and the hold buffers from
+  932 to 916; setup and hold still meet after the global-route repair
+  (`runs/bank-clock-tree.rst`). Route-11's signed-off bank was built before
+  it, so HEAD's bank is not yet routed or signed off, and the top's bank
+  feed has to meet the earlier latency. The move of the line procedures to
+  `flow/cts_line.tcl` and its trim fix also change the top's tree step,
+  which has not run since.
 * Full-rate margin: the lowest of 1,000 seeds of the full-rate run reads 991
   against 990. In seeds 968, 47 and 1 a bank's dispatch held host ops for
   want of a response credit in 17% to 30% of the full-rate cycles, while
