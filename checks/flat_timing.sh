@@ -13,7 +13,8 @@ fail() {
   exit 1
 }
 
-# Routed netlists and parasitics from the views of both levels. A trial
+# Routed netlists and each corner's parasitics from the views of both
+# levels. A trial
 # (FLAT_TIMING_TRIAL=1) takes a level that is not routed yet from its latest
 # placed netlist without parasitics and keeps the clocks ideal, to try the
 # script, and never passes.
@@ -21,8 +22,8 @@ trial=${FLAT_TIMING_TRIAL:-0}
 placed=
 for level in rce_bank rce_top; do
   netlist=build/$level/views/$level.v
-  spef=build/$level/views/$level.spef
-  if [[ -f build/$level/6_final.odb && -f $netlist && -f $spef ]]; then
+  spef=build/$level/views/${level}_CORNER.spef
+  if [[ -f build/$level/6_final.odb && -f $netlist && -f ${spef/CORNER/ss} && -f ${spef/CORNER/ff} ]]; then
     declare "${level}_netlist=$netlist" "${level}_spef=$spef"
   elif [[ $trial == 1 ]]; then
     env -u CHECK_CASE LEVEL=$level NETLIST=$out/$level.v openroad -no_splash -exit checks/write_netlist.tcl \
@@ -31,16 +32,17 @@ for level in rce_bank rce_top; do
     placed="$placed $level"
     grep '^NETLIST' "$out/$level.log"
   else
-    fail "no routed database of $level (build/$level/6_final.odb with views/$level.v and views/$level.spef)"
+    fail "no routed database of $level (build/$level/6_final.odb with views/$level.v, views/${level}_ss.spef and views/${level}_ff.spef)"
   fi
 done
 
 # Setup at SS, hold at SS and FF, in every mode, and skew at both corners
 : > "$out/timing.txt"
 for corner in SS FF; do
+  suffix=${corner,,}
   for mode in func shift mbist; do
     CORNER=$corner MODE=$mode OUT=$out BANK_NETLIST=$rce_bank_netlist TOP_NETLIST=$rce_top_netlist \
-      BANK_SPEF=$rce_bank_spef TOP_SPEF=$rce_top_spef PROPAGATED=$([[ -z $placed ]] && echo 1 || echo 0) \
+      BANK_SPEF=${rce_bank_spef/CORNER/$suffix} TOP_SPEF=${rce_top_spef/CORNER/$suffix} PROPAGATED=$([[ -z $placed ]] && echo 1 || echo 0) \
       sta -no_splash -exit checks/flat_timing.tcl > "$out/sta_${corner}_$mode.log" 2>&1 \
       || fail "sta stopped at $corner $mode (see $out/sta_${corner}_$mode.log)"
     grep -E '^(TIMING|SKEW)' "$out/sta_${corner}_$mode.log" | tee -a "$out/timing.txt"

@@ -7,7 +7,7 @@ read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
 
 # Parasitics: extracted on the routed level, estimated from placement before
-set spef build/$level/views/$level.spef
+set spef build/$level/views/${level}_tt.spef
 if {[file tail $database] eq "6_final.odb"} {
   if {![file exists $spef]} {
     puts "power: $database has no SPEF at $spef"
