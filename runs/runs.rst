@@ -772,12 +772,12 @@ clocks are ideal, so hold figures before routing say little.
    * - top route-11, second run
      - 970046f, make, 10 threads, route-11's final bank views
      - rce_top
-     - TOP2_STAGE
+     - sign-off on post-route round 1 (SIGNOFF FAIL: slack, electrical, clocks)
      - +0.007 at the tree; -0.054 before global-route repair, 0 after
      - -0.241 before global-route repair, 0 after
      - +0.006 SS / +0.004 FF at the tree; +0.005 / 0 after global-route repair
      - 0 after 11 extra iterations
-     - TOP2_DRC
+     - 0 after detailed route (25 iterations, 1 h 08 min); post-route round 1: 3,551 nets routed around 33,285 kept, clean in one try (19.0 min); round 2 stopped on GRT-0232
      - 1,431 hold buffers at the tree, 25 at global route; 5 slew pins after repair
      - 6,018 um2, 85.5% after global route
    * - top region trial

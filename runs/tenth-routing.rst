@@ -187,6 +187,38 @@ want of room.
 The first run's global-route stage was stopped after an hour in its hold
 repair (1,359 endpoints), once the second run had its result.
 
+The second run then went on by ``make`` (10 threads). Its detailed route
+ended clean after 25 iterations (14,674, 2,382, 1,771, 66, 9, 5 and then
+single figures down to 0; 1 h 08 min, 401.0 mm of wire). The post-route
+stage's first round read::
+
+   5_3_eco_r1_before_repair: setup WNS -0.023 ns, TNS -0.268 ns, hold ss -0.019 ns, hold ff -0.017 ns,
+   43 slew and 0 capacitance violations
+
+It split 23 clock leaf nets, buffered the electrical misses, and repaired
+setup and hold to +11.7 ps and +12.0 ps on its estimate, with 759 new,
+moved or resized cells and 1,443 changed nets. Its route held 33,285 kept
+nets as special wiring and routed 3,551 nets clean in one try (19.0 min;
+21.5 min for the round). On the routed wires the round read::
+
+   5_3_eco_r1: setup WNS -0.035 ns, TNS -0.466 ns, hold ss -0.026 ns, hold ff -0.025 ns,
+   5 slew and 0 capacitance violations
+
+so the route of the changed nets moved setup by 47 ps and hold by 38 ps
+from the repair's estimate. The worst paths run from ``u_stream.stage2_valid_reg``
+and ``stage2_forward_delta`` into the row buffers and their dirty bits,
+round the east stream macro, where the changed nets had to detour. The
+second round added 55 hold buffers and moved 170 to their loads, and then
+stopped in its incremental global route::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The final stage, the views and sign-off below ran on the first round's
+database, copied as ``5_3_eco.odb`` by hand; the stage as committed does
+not fall back to an earlier round.
+
+TOP_SIGNOFF_SECTION
+
 A third trial kept the stream's cells (1,100 of them, the training FIFO
 left out) in an inclusive region between the macros. Global placement
 stopped on it::

@@ -27,7 +27,18 @@ in the strips around the east stream macro. With routability-driven
 placement, a tenth of M6 held back instead of a fifth, the new clock tree
 (free registers, port gates and `hclk` on delay lines of their own) and the
 unit gates, its second run needed 11 extra iterations and met setup and
-hold after repair (-54 ps and -55 ps before it). TOP_ROUTE_STATUS
+hold after repair (-54 ps and -55 ps before it). It routed clean in 1 h 08
+min at 10 threads. Its post-route stage's first round routed 3,551 changed
+nets around 33,285 kept ones in one try (19 min), but on the routed wires
+read -35 ps of setup and -26 ps of hold against +12 ps on its estimate, and
+its second round stopped on congestion (GRT-0232). On that first round's
+database the top's whole sign-off run ends in **SIGNOFF FAIL**: setup
+-145.5 ps at SS (`scan_in[19]` into the `hclk` chain in the func and mbist
+modes, and the stream's second stage round the east macro at -35.4 ps),
+hold -26.3 ps at FF on 726 endpoints into two dispatch units' queues,
+5 slew pins up to 326.9 ps against 320 ps, and port skew 58.9 ps against
+55.6 ps; TOP_SIGNOFF_REST The open items are on `signoff/pending`
+(`runs/tenth-routing.rst`).
 
 The design is **not signed off**. The bank signs off whole in the project's
 build (route-11: SIGNOFF PASS, 29 checks with the outline goal, dac242e;
@@ -71,15 +82,15 @@ are typical-only, so every power and IR figure here is an estimate.
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank route-11 +31.2 ps (SS), +18.5 ps (TT), +9.8 ps (FF) in every mode; top +9.5 ps (passes); flat -1.9 ps at FF (bank 2's `fread_data[47]` into the read queue) (route-5 E2: top -8.3 ps, flat -8.3 ps) | bank route-11 sign-off at dac242e; route-7 sign-off and flat timing at c8e12fd |
 | Port budgets, modes func/shift/mbist | as the limits files | bank: sdc, constrained, exceptions and clocks pass, port skew 36.2 ps at SS; top: sdc, constrained and exceptions pass, port skew on `clk` 62.8 ps at SS against 55.6 ps (fails; 47.5 ps on route-5 E2), on `hclk` 73.6 ps against 125 ps | bank route-11 sign-off at dac242e; route-7 sign-off at c8e12fd |
 | Utilization of the routed bank | 56% | route-11 55.36% (sign-off), die 14,911 um2 against the 14,920 um2 goal; route-10 55.38%; before it 56.28% (sign-off), 56.3% (own check) | route-11 sign-off at dac242e; route-10 sign-off at 225363c; bank sign-off at 986ca16; `checks/utilization.sh` on route-7 at c8e12fd |
-| Top channels | <= 10 um | 8.088 um, spine 75.06 um | `checks/utilization.sh` on route-7 at c8e12fd (spine width from route-5 E2 at eb09d17) |
+| Top channels | <= 10 um | 8.088 um north and south, spine 75.06 um; bank 55.4% in the same check | `checks/utilization.sh` of 409b794 on route-11 (spine width from route-5 E2 at eb09d17) |
 | Spine global route (plan review R11) | no overflow | route-11 second top run: 0 overflow after 11 extra iterations (first run 27), not yet routed in detail; route-7: 0 overflow after 16 extra global-route iterations (as route-6), detailed route clean after 36 iterations and each post-route round's route clean (26 and 25); route-5: 0 after 19 extra iterations | route-11 (`runs/tenth-routing.rst`); route-7 (`runs/eighth-routing.rst`); route-5 (a4137f0 flow); route-6 (1c20589) |
-| Vt mix | SLVT <= 25% of cells | 10.2% bank, 5.7% top | `checks/vt_mix.sh` on route-7 at c8e12fd |
-| Clock skew | <= 100 ps across both levels | bank 55 ps (sign-off); flat on route-7 115.0 ps (SS) and 86.0 ps (FF) on clk, 132.1 / 106.3 ps on hclk (fails; route-6 122.2 / 93.4 and 133.3 / 106.2 ps) | bank sign-off at 986ca16; `checks/flat_timing.sh` on route-7 at c8e12fd |
-| Flops behind clock gates | >= 90% | 99.7% bank, 99.3% top, 99.5% whole | `checks/gated_flops.sh` on route-7 at c8e12fd |
-| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 11.2% / 42.9% (fails) on route-7's final netlists with extracted parasitics, peak 18.78 mW; the same on route-6 (47.6% on route-5 E2) | `checks/power.sh` on route-7 at c8e12fd; the breakdown in `runs/eighth-routing.rst` |
+| Vt mix | SLVT <= 25% of cells | 11.7% bank, 7.5% top | `checks/vt_mix.sh` of 409b794 on route-11 |
+| Clock skew | <= 100 ps across both levels | flat on route-11 212.7 ps (SS) and 131.0 ps (FF) on clk (fails; the dispatch queues below the unit gates latest), 36.1 / 23.1 ps on hclk (passes); route-7 115.0 / 86.0 ps on clk and 132.1 / 106.3 ps on hclk | `checks/flat_timing.sh` of 409b794 on route-11; route-7 at c8e12fd |
+| Flops behind clock gates | >= 90% | 99.7% bank, 99.3% top, 99.5% whole | `checks/gated_flops.sh` of 409b794 on route-11 |
+| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 10.4% / 39.9% (passes) on route-11's final netlists with extracted parasitics (idle 1.421 mW, quarter 5.438 mW, full 13.630 mW, peak 24.21 mW of standard cells); route-7 11.2% / 42.9% | `checks/power.sh` of 409b794 on route-11 (bank and second top run); route-7 at c8e12fd |
 | No macro enabled in an idle cycle | none | none of the 22 in the idle run's window | `checks/macro_idle.sh` at c8e12fd (freeze RTL) |
 | Static IR drop | 0.4% bank, 2.0% top at peak | bank route-11 0.258% VDD and 0.259% VSS (1.81 mV) at 25.3 mW on the fixed peak run; route-10 0.259%; top 1.52% VDD, 1.38% VSS at 88.7 mW | route-11 sign-off at dac242e; route-10 at 225363c; route-7 sign-off at c8e12fd |
-| Scan | 20 chains shift with the right length | all 20 | `checks/scan_shift.sh` on route-7 at c8e12fd |
+| Scan | 20 chains shift with the right length | all 20 | `checks/scan_shift.sh` of b544e50 on route-11; route-7 at c8e12fd |
 | Throughput, evenly hashed lookups | >= 990 per 1000 cycles | fullrate 999 on 128 warm lines a bank, 991 to 1,000 over seeds 1 to 1,000 (sequential 1000); route-7's run read 997 on a free draw of lines | bench sign-off run at 6a290c2 and seed runs of `+test=fullrate`; route-7 sign-off at c8e12fd |
 | Mutants | 85% of 30, 70% of 20 | bank 26 of 30 and 16 of 20; top 26 of 30 (86.7%) and 18 of 20 (90%), the same with the unit gates | bench runs at 6a290c2; unit gates at 04d9f9a; route-7 sign-off at c8e12fd |
 | Murphi models | no failure | messages 77,336 states, pipeline 8,785,652 states, both pass | `make model` at 10f2db1 |
@@ -156,7 +167,14 @@ Open:
   (970046f, 10 threads, on the routed bank's views) is the first with the
   response output stage, the stream's select copies, the chains by clock
   gate, the new clock tree and the unit gates through the tree and global
-  route. TOP_OPEN_STATUS
+  route. Its sign-off (FAIL) and flat timing are in the paragraph at the
+  top; the second post-route round, which stopped on GRT-0232 near the east
+  stream macro, and the 47 ps that the first round's route moved setup by
+  are the next run's starting point, with the dispatch queues' late clock
+  below the unit gates (735 ps against a median of 577.5 ps in flat timing)
+  and the func-mode budget of `scan_in[19]` into the `hclk` chain. The top
+  was built on the bank models before d4fbc24 and signed off with the new
+  ones; the next top build starts again from its floorplan.
 * The spine's traffic around the east stream macro. On route-11's placed
   top, 1,242 to 1,428 nets cross each vertical cut from the gap between the
   stream macros to x = 175 um, against about 750 elsewhere and about 640 in
