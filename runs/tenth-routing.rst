@@ -217,7 +217,69 @@ The final stage, the views and sign-off below ran on the first round's
 database, copied as ``5_3_eco.odb`` by hand; the stage as committed does
 not fall back to an earlier round.
 
-TOP_SIGNOFF_SECTION
+Sign-off and own checks
+-----------------------
+
+The bank's timing models were replaced before sign-off by those of d4fbc24,
+whose setup and hold arcs carry the derates (``runs/views-check.rst``); the
+top had been built on the earlier ones. ``signoff run signoff/rce_top.toml
+-j 4`` at 4abbf23 on that database::
+
+   FAIL  electrical   10 of 19 items passed
+           fail slew/func/SS: 5 pins over; worst _44139_/A 0.3269 ns (at most 0.32), wire6290/A 0.3266 ns (at most 0.32)
+   FAIL  slack        43 of 54 items passed
+           fail hold/func/FF: -0.026294 ns (at least 0), probe_word[15]_reg/QN to u_dispatch3.u_probe_queue.entries[85]_reg/D; 726 of 18746 endpoints miss
+           fail setup/func/SS: -0.14553 ns (at least 0), scan_in[19] to u_regs.u_ahb.ctrl_window[1]_reg/SI; 59 of 18754 endpoints miss, by 0.6111 ns in all
+   OPEN  clocks       22 of 24 items passed
+           fail port_skew/func/SS/clk: 0.058944 ns (at most 0.05555), u_core_reset_sync.meta_reg/CLK at 0.5093, mean 0.5682; 1 of 538 port registers over
+
+Size, placement, structure, design, equivalence, grid, LVS, crossings,
+macros, parasitics, corners, routing, RTL, coverage, bench, power, IR,
+constrained, exceptions, SDC, gate-level simulation (22 of 22) and
+mutants pass, and so do DRC (258 rules), the levels check and both goals
+(die area 81,824 um2 against 82,500 um2, and 999 lookups per 1000 cycles
+against 990). IR reads 1.98% on VDD and 1.80% on VSS at 117.8 mW on the
+fixed peak run, against 2.0%. The recorded-figures check fails, since
+``runs/signoff.csv`` still holds route-7's top (this run was not made with
+``--record``)::
+
+   SIGNOFF FAIL rce_top (not signed off): 26 passed; failed: slack, electrical, record; open: clocks; not applicable: frozen, antenna, rebuilt, faults
+
+* Setup. ``scan_in[19]`` feeds the first flop of the ``hclk`` scan chain.
+  In the func and mbist modes its input delay carries the ``clk`` tree's
+  latency to a port register (582 ps), and the clk-to-hclk crossing gives
+  it one period; the flow's test-free mode gives the same path nine core
+  cycles, so the flow never saw it. The other misses are the stream's
+  second stage into the row buffers (-35.4 ps), as the post-route round
+  left them.
+* Hold. The dispatch units' probe and fill queues of banks 3 and 1 are
+  clocked up to 158 ps after the median flop (flat timing: 735 ps against
+  577.5 ps at SS), below the new dispatch unit gates, so the words from the
+  top's own registers reach them early.
+* Port skew on ``clk`` fell from 62.8 ps (49 registers over) to 58.9 ps
+  with one register over, the core reset synchronizer's first stage, which
+  is now early (509.3 ps against a mean of 568.2 ps).
+
+The own checks ran on both levels' final databases (checks of b544e50 and
+409b794; flat timing and power needed 409b794, which reads each corner's
+SPEF of the views)::
+
+   CHECK scan_shift PASS 20 20
+   CHECK gated_flops PASS bank=99.7%,top=99.3%,design=99.5% >=90%
+   CHECK vt_mix PASS bank=11.7%,top=7.5% <=25%
+   CHECK utilization PASS bank=55.4%,north=8.088um,south=8.088um bank=56.0+-2.0%,channels<=10.0um
+   CHECK power PASS idle=10.4%,quarter=39.9%,peak=24.21mW idle<=15%,quarter<=40%
+   CHECK flat_timing FAIL setup=-119.7ps,hold=-30.8ps,skew=212.7ps setup>=0ps,hold>=0ps,skew<=100ps
+   CHECK macro_idle PASS 0 0
+
+The quarter-load ratio passes by a tenth of a point: 5.438 mW of standard
+cells at a quarter of the lookup rate against 13.630 mW at full rate
+(route-7: 42.9%). The unit gates and the top's new tree are in both
+figures, and the full-rate stimulus now spreads its warm lines evenly over
+the banks, so the denominator is not route-7's. Flat ``hclk`` skew is 36.1
+ps at SS (route-7: 132.1 ps); flat ``clk`` skew is 212.7 ps, with the
+dispatch queues latest and the banks' tag words earliest (523 ps).
+
 
 A third trial kept the stream's cells (1,100 of them, the training FIFO
 left out) in an inclusive region between the macros. Global placement

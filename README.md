@@ -8,10 +8,10 @@ speculative flash reads, AHB-Lite registers and an MBIST controller for its 22
 SRAMs. It is built in ASAP7 at 900 MHz as four copies of one hardened partition
 (`rce_bank`) around a shared top (`rce_top`).
 
-<img src="runs/rce_top_route7.png" alt="routed top, route-7" width="240"> <img src="runs/rce_bank_route11.png" alt="routed bank, route-11" width="240">
+<img src="runs/rce_top_route11.png" alt="routed top, route-11" width="240"> <img src="runs/rce_bank_route11.png" alt="routed bank, route-11" width="240">
 
-The pictures are the top's route-7 and bank route-11
-(`runs/tenth-routing.rst`).
+The pictures are route-11's top (second run, after its first post-route
+round) and bank (`runs/tenth-routing.rst`).
 
 **Latest build (route-11).** The bank was built by `make` at bdaa9f0 (scan
 stitch of 2dc1e63) with the post-route stage of ef2d09e, which routes only
@@ -37,26 +37,18 @@ database the top's whole sign-off run ends in **SIGNOFF FAIL**: setup
 modes, and the stream's second stage round the east macro at -35.4 ps),
 hold -26.3 ps at FF on 726 endpoints into two dispatch units' queues,
 5 slew pins up to 326.9 ps against 320 ps, and port skew 58.9 ps against
-55.6 ps; TOP_SIGNOFF_REST The open items are on `signoff/pending`
+55.6 ps; the recorded-figures check fails as well, since `runs/signoff.csv` still holds route-7's top. 26 checks pass, among them DRC, LVS, equivalence, IR (1.98% VDD and 1.80% VSS at 117.8 mW on the fixed peak run), gate-level simulation, mutants and the outline goal (81,824 um2 against 82,500 um2). The open items are on `signoff/pending`
 (`runs/tenth-routing.rst`).
 
 The design is **not signed off**. The bank signs off whole in the project's
 build (route-11: SIGNOFF PASS, 29 checks with the outline goal, dac242e;
-before it 986ca16 and f29eccd). The top's last signed database is route-7, the RTL freeze built
-again from the committed files after the build machine was replaced: the
-flow of a2cb4f7 to detailed route and the post-route stage of c1f3a19 in
-two rounds, 12 threads, routed clean to GDS and views by `make`. Its whole
-`signoff run --record` (code of c8e12fd) passes 25 checks, among them DRC,
-LVS, routing, IR (88.7 mW), equivalence, gate-level simulation (22 of 22)
-and mutants. What is still open is setup (-99.5 ps at SS on 120
-endpoints, 47 of them from `resp_ready`), the port register skew on `clk`
-(62.8 ps against 55.6 ps), the quarter-load power ratio (42.9%) and flat
-timing, all on `signoff/pending`. Hold, signal slew and clock slew, open on
-route-5 E2, pass on route-7. The recorded run failed its crossings check on
-a stale register name in the `hclk` scan chain's entry; with that entry
-mended and the pending rows brought up to date (8671a14), the whole run on
-the same database ends in SIGNOFF OPEN with 28 checks passing and only
-slack and clocks open, each on its row (`runs/eighth-routing.rst`).
+before it 986ca16 and f29eccd). The top does not: route-11's second run
+fails on setup, hold and slew, and its port skew is open, as above. Its
+previous database, route-7 (the RTL freeze, flow of a2cb4f7 and post-route
+stage of c1f3a19, recorded at c8e12fd), ended in SIGNOFF OPEN with 28
+checks passing once its pending rows were brought up to date (8671a14),
+with setup -99.5 ps (47 endpoints from `resp_ready`), port skew 62.8 ps,
+quarter-load power 42.9% and flat timing open (`runs/eighth-routing.rst`).
 
 **RTL freeze is declared at f6d98be.** Its last RTL change gives the top's
 queue pointers, the speculative-read buffers' control and the counters'
@@ -78,9 +70,9 @@ are typical-only, so every power and IR figure here is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank route-11 +11.7 ps (SS, `req_data[49]`), +238.4 ps (TT), +347.2 ps (FF); route-10 -3.9 ps (SS, one input); top -99.5 ps at SS on 120 of 18,551 endpoints, TNS -3.47 ns (47 from `resp_ready`, worst -94.1 ps; 69 from the stream's BIST write select, worst -28.4 ps); flat -107.1 ps from `resp_ready` (route-5 E2: top -45.3 ps, flat -66.8 ps) | bank: route-11 sign-off at dac242e, route-10 at 225363c; top: route-7 sign-off at c8e12fd; flat: `checks/flat_timing.sh` on route-7 at c8e12fd |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank route-11 +31.2 ps (SS), +18.5 ps (TT), +9.8 ps (FF) in every mode; top +9.5 ps (passes); flat -1.9 ps at FF (bank 2's `fread_data[47]` into the read queue) (route-5 E2: top -8.3 ps, flat -8.3 ps) | bank route-11 sign-off at dac242e; route-7 sign-off and flat timing at c8e12fd |
-| Port budgets, modes func/shift/mbist | as the limits files | bank: sdc, constrained, exceptions and clocks pass, port skew 36.2 ps at SS; top: sdc, constrained and exceptions pass, port skew on `clk` 62.8 ps at SS against 55.6 ps (fails; 47.5 ps on route-5 E2), on `hclk` 73.6 ps against 125 ps | bank route-11 sign-off at dac242e; route-7 sign-off at c8e12fd |
+| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank route-11 +11.7 ps (SS, `req_data[49]`), +238.4 ps (TT), +347.2 ps (FF); route-10 -3.9 ps (SS, one input); top route-11 -145.5 ps at SS on 59 of 18,754 endpoints, TNS -0.611 ns (`scan_in[19]` into the `hclk` chain in func and mbist modes; the stream's second stage -35.4 ps); route-7 -99.5 ps on 120; flat route-11 -119.7 ps, route-7 -107.1 ps | bank: route-11 sign-off at dac242e, route-10 at 225363c; top: route-11 sign-off at 4abbf23, route-7 at c8e12fd; flat: `checks/flat_timing.sh` of 409b794 on route-11, route-7 at c8e12fd |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank route-11 +31.2 ps (SS), +18.5 ps (TT), +9.8 ps (FF) in every mode; top route-11 -26.3 ps at FF on 726 endpoints (two dispatch units' queues, late below the unit gates), route-7 +9.5 ps; flat route-11 -30.8 ps at FF (bank 2's `fread_data[25]` into the read queue), route-7 -1.9 ps | bank route-11 sign-off at dac242e; top route-11 sign-off at 4abbf23 and flat timing of 409b794; route-7 at c8e12fd |
+| Port budgets, modes func/shift/mbist | as the limits files | bank: sdc, constrained, exceptions and clocks pass, port skew 36.2 ps at SS; top: sdc, constrained and exceptions pass, port skew on `clk` 58.9 ps at SS against 55.6 ps with one register over (fails; route-7 62.8 ps with 49 over) | bank route-11 sign-off at dac242e; top route-11 at 4abbf23; route-7 at c8e12fd |
 | Utilization of the routed bank | 56% | route-11 55.36% (sign-off), die 14,911 um2 against the 14,920 um2 goal; route-10 55.38%; before it 56.28% (sign-off), 56.3% (own check) | route-11 sign-off at dac242e; route-10 sign-off at 225363c; bank sign-off at 986ca16; `checks/utilization.sh` on route-7 at c8e12fd |
 | Top channels | <= 10 um | 8.088 um north and south, spine 75.06 um; bank 55.4% in the same check | `checks/utilization.sh` of 409b794 on route-11 (spine width from route-5 E2 at eb09d17) |
 | Spine global route (plan review R11) | no overflow | route-11 second top run: 0 overflow after 11 extra iterations (first run 27), not yet routed in detail; route-7: 0 overflow after 16 extra global-route iterations (as route-6), detailed route clean after 36 iterations and each post-route round's route clean (26 and 25); route-5: 0 after 19 extra iterations | route-11 (`runs/tenth-routing.rst`); route-7 (`runs/eighth-routing.rst`); route-5 (a4137f0 flow); route-6 (1c20589) |
@@ -89,13 +81,13 @@ are typical-only, so every power and IR figure here is an estimate.
 | Flops behind clock gates | >= 90% | 99.7% bank, 99.3% top, 99.5% whole | `checks/gated_flops.sh` of 409b794 on route-11 |
 | Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 10.4% / 39.9% (passes) on route-11's final netlists with extracted parasitics (idle 1.421 mW, quarter 5.438 mW, full 13.630 mW, peak 24.21 mW of standard cells); route-7 11.2% / 42.9% | `checks/power.sh` of 409b794 on route-11 (bank and second top run); route-7 at c8e12fd |
 | No macro enabled in an idle cycle | none | none of the 22 in the idle run's window | `checks/macro_idle.sh` at c8e12fd (freeze RTL) |
-| Static IR drop | 0.4% bank, 2.0% top at peak | bank route-11 0.258% VDD and 0.259% VSS (1.81 mV) at 25.3 mW on the fixed peak run; route-10 0.259%; top 1.52% VDD, 1.38% VSS at 88.7 mW | route-11 sign-off at dac242e; route-10 at 225363c; route-7 sign-off at c8e12fd |
+| Static IR drop | 0.4% bank, 2.0% top at peak | bank route-11 0.258% VDD and 0.259% VSS (1.81 mV) at 25.3 mW on the fixed peak run; route-10 0.259%; top route-11 1.98% VDD, 1.80% VSS at 117.8 mW on the fixed peak run (route-7 1.52% / 1.38% at 88.7 mW on a random draw) | route-11 sign-off at dac242e (bank) and 4abbf23 (top); route-10 at 225363c; route-7 at c8e12fd |
 | Scan | 20 chains shift with the right length | all 20 | `checks/scan_shift.sh` of b544e50 on route-11; route-7 at c8e12fd |
 | Throughput, evenly hashed lookups | >= 990 per 1000 cycles | fullrate 999 on 128 warm lines a bank, 991 to 1,000 over seeds 1 to 1,000 (sequential 1000); route-7's run read 997 on a free draw of lines | bench sign-off run at 6a290c2 and seed runs of `+test=fullrate`; route-7 sign-off at c8e12fd |
 | Mutants | 85% of 30, 70% of 20 | bank 26 of 30 and 16 of 20; top 26 of 30 (86.7%) and 18 of 20 (90%), the same with the unit gates | bench runs at 6a290c2; unit gates at 04d9f9a; route-7 sign-off at c8e12fd |
 | Murphi models | no failure | messages 77,336 states, pipeline 8,785,652 states, both pass | `make model` at 10f2db1 |
 | Coverage | 90% of lines and branches | passes at both levels; top 99.7% of lines and 98.9% of branches, bank 100% and 98.8% | bank sign-off at 986ca16; route-7 sign-off at c8e12fd |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | bank route-11: SIGNOFF PASS, 29 checks, and again with `--record`; route-10 SIGNOFF FAIL on slack by 3.9 ps; top (route-7): SIGNOFF OPEN, 28 checks pass (record among them, 31 figures), slack and clocks open on their pending rows; the recorded run before the rows and the crossing entry were brought up to date passed 25 | route-11 at dac242e, recorded at 8675871 (`runs/tenth-routing.rst`); route-10 at 225363c; route-7 at 8671a14, recorded at c8e12fd (`runs/eighth-routing.rst`) |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | bank route-11: SIGNOFF PASS, 29 checks, and again with `--record`; route-10 SIGNOFF FAIL on slack by 3.9 ps; top route-11 (second run, first post-route round): SIGNOFF FAIL, 26 checks pass, slack, electrical and record fail, clocks open; top route-7: SIGNOFF OPEN, 28 checks pass (record among them, 31 figures), slack and clocks open on their pending rows; the recorded run before the rows and the crossing entry were brought up to date passed 25 | bank route-11 at dac242e, recorded at 8675871; top route-11 at 4abbf23 (`runs/tenth-routing.rst`); route-10 at 225363c; route-7 at 8671a14, recorded at c8e12fd (`runs/eighth-routing.rst`) |
 
 ## What is closed and what is open
 
@@ -114,8 +106,8 @@ Closed:
 * Scan: four chains in each bank and four in the top, all 20 shifting with
   the right length and polarity on route-7. The chains now keep the flops of
   one clock gate together, so a shift seldom crosses unshared clock tree
-  (`runs/scan-order.rst`, `runs/ninth-routing.rst`); the shift check has not
-  run on route-10.
+  (`runs/scan-order.rst`, `runs/ninth-routing.rst`); all 20 shift on
+  route-11 as well (`checks/scan_shift.sh` of b544e50).
 * The bank, routed to GDS by `make` with the chains by clock gate and the
   post-route stage on kept wires, signs off whole with the outline goal
   (route-11: SIGNOFF PASS, 29 checks, dac242e; recorded at 8675871). The
@@ -156,10 +148,7 @@ Closed:
   and the replay of the top's bench logs through the Python model passes.
 * The channels between the banks are kept free of logic, and each side's
   bank pair has a feed buffer of its own (`runs/seventh-routing.rst`).
-* Where the quarter-load power sits: on route-7 the quarter-load power is
-  0.39 mW over 40% of the full load, and the top's root-gate tree alone,
-  which runs at full rate at a quarter of the lookup rate, is 0.57 mW over
-  its share (`runs/eighth-routing.rst`).
+
 
 Open:
 
@@ -185,8 +174,6 @@ Open:
   iterations only with a tenth of M6 held back. An inclusive region for
   the stream's cells between the macros stopped global placement on
   divergence (GPL-0307) in a trial (`runs/tenth-routing.rst`).
-* The scan shift check has not run on route-11, nor the bank's own checks
-  that need both levels.
 * The bank's clock tree at HEAD (d6a6938) puts its free registers on a
   BUFx4 delay line from the port and clocks the root gate straight from the
   port, in place of the builder's chain of 16 BUFx12. At the tree the
@@ -206,17 +193,17 @@ Open:
   response credit loop (four credits over the bank's eight-cycle loop),
   which has no slack for a wait in the response merge. A fifth credit has
   not been tried, and the design is frozen.
-* Top setup -99.5 ps at SS on 120 endpoints (route-7). 47 come from
-  `resp_ready` (worst -94.1 ps), where the post-route stage's second round
-  put two hold buffers on the port's path and the second took over a long
-  wire from a BUFx12f repeater; the first round had left -0.4 ps there.
-  69 come from the stream's BIST write select into the row buffers
-  (-28.4 ps). The stream's row-port, stream-gate and BIST write selects
-  now have one copy per stream (767df15), judged at the top's global route
-  only (`runs/ninth-routing.rst`). The stage's hold repair has to stop taking over nets from
-  stronger drivers before another round can help. The two hold buffers as
-  BUFx12f read +17.8 ps on `resp_ready` and -28.4 ps worst, with hold at FF
-  +6.8 ps, in a timing session on the routed database (no layout change).
+* Top setup on route-11 (sign-off at 4abbf23): -145.5 ps at SS from
+  `scan_in[19]` into the first flop of the `hclk` scan chain, in the func
+  and mbist modes only, where its input delay carries the `clk` tree's
+  latency to a port register and the clk-to-hclk crossing gives it one
+  period (the flow's test-free mode gives it nine core cycles, so the flow
+  never saw it), and -35.4 ps from the stream's second stage into the row
+  buffers round the east stream macro. Route-7's 120 misses from
+  `resp_ready` and the BIST write select are gone. Hold -26.3 ps at FF
+  into the dispatch queues of banks 3 and 1, which are clocked up to
+  158 ps late below the dispatch unit gates, and 5 slew pins up to
+  326.9 ps, which the stopped second post-route round would have buffered.
 * Port register skew on `clk`, 62.8 ps at SS against 55.6 ps on route-7,
   where the reset synchronizer was clocked through the free registers'
   delay chain and a repeater the tree builder put on that net. The free
@@ -227,20 +214,20 @@ Open:
   121.0 ps before (`runs/top-clock-tree.rst`); neither has been measured on
   a routed top. The `clk` spread at the tree is still 58 ps, inside the
   stage-gate trees, and the trunk below the root gate is 3 to 7 levels deep.
-* Quarter-load power 42.9% against 40%, the same as route-6. Judged in
-  scratch sessions and not in the design: BUFx4 for the post-route stage's
-  clock buffers and no builder delay chain on the bank's free branch would
-  take about 0.25 mW off the 0.39 mW excess (`runs/eighth-routing.rst`).
-  Unit gates for the stream, prefetch and MBIST side and for each dispatch
-  are now in the RTL and take 101 of the root gate's 155 stage gates. Their
-  enables decode flops of their own unit and the three head registers only,
-  and the dispatch gates open in 41 to 55% of the quarter-rate cycles. The
-  top's mutants catch 26 of 30 with them. The tree script treats them as
-  root gates, and route-11's second top run met setup with them at the tree
-  and at global route. The quarter-load power has not been measured on a
-  layout with them (`runs/unit-gates.rst`).
-* Flat timing on route-7: setup -107.1 ps (`resp_ready`), hold -1.9 ps at
-  FF, skew 115.0 ps at SS on `clk` and 132.1 ps on `hclk`, against 100 ps.
+* Quarter-load power passes by a tenth of a point on route-11 (39.9%,
+  idle 10.4%; `checks/power.sh` of 409b794), with the unit gates for the
+  stream, prefetch and MBIST side and for each dispatch (26 of 30 mutants
+  caught with them, `runs/unit-gates.rst`) and the top's new tree. The
+  full-rate stimulus that gives the denominator changed with the bench's
+  even warm lines, so route-7's 42.9% is not directly comparable. The
+  margin is thin; the bank's tree at HEAD would take about 0.34 mW more off
+  every load, but is not yet routed.
+* Flat timing on route-11 (`checks/flat_timing.sh` of 409b794): setup
+  -119.7 ps (`scan_in[19]`, as above), hold -30.8 ps at FF (bank 2's
+  `fread_data[25]` into the read queue), skew 212.7 ps at SS on `clk`, with
+  the dispatch queues below the unit gates latest (735 ps) and the banks'
+  tag words earliest (523 ps), against 100 ps. `hclk` skew is 36.1 ps
+  (route-7: 132.1 ps).
 * Timing models. `write_timing_model` sets the derates aside, and the level
   above derates only delay arcs, so the bank's setup and hold arcs were up
   to 60.5 ps and 29.6 ps short at SS over its 103 inputs. The check arcs are
