@@ -28,17 +28,24 @@ placement, a tenth of M6 held back instead of a fifth, the new clock tree
 (free registers, port gates and `hclk` on delay lines of their own) and the
 unit gates, its second run needed 11 extra iterations and met setup and
 hold after repair (-54 ps and -55 ps before it). It routed clean in 1 h 08
-min at 10 threads. Its post-route stage's first round routed 3,551 changed
-nets around 33,285 kept ones in one try (19 min), but on the routed wires
-read -35 ps of setup and -26 ps of hold against +12 ps on its estimate, and
-its second round stopped on congestion (GRT-0232). On that first round's
-database the top's whole sign-off run ends in **SIGNOFF FAIL**: setup
--145.5 ps at SS (`scan_in[19]` into the `hclk` chain in the func and mbist
-modes, and the stream's second stage round the east macro at -35.4 ps),
-hold -26.3 ps at FF on 726 endpoints into two dispatch units' queues,
-5 slew pins up to 326.9 ps against 320 ps, and port skew 58.9 ps against
-55.6 ps; the recorded-figures check fails as well, since `runs/signoff.csv` still holds route-7's top. 26 checks pass, among them DRC, LVS, equivalence, IR (1.98% VDD and 1.80% VSS at 117.8 mW on the fixed peak run), gate-level simulation, mutants and the outline goal (81,824 um2 against 82,500 um2). The open items are on `signoff/pending`
-(`runs/tenth-routing.rst`).
+min at 10 threads (code of 970046f). Its post-route stage's first round
+routed 3,551 changed nets around 33,285 kept ones in one try (19 min), but
+on the routed wires read -35 ps of setup and -26 ps of hold against +12 ps
+on its estimate, and its second round stopped on congestion (GRT-0232). The
+final stage ran on the first round's database, copied by hand, and the
+bank's models were replaced by those of d4fbc24 before sign-off. The top's
+whole sign-off run (4abbf23) ends in **SIGNOFF FAIL**: setup -145.5 ps at
+SS (`scan_in[19]` into the `hclk` chain in the func and mbist modes, and
+the stream's second stage round the east macro at -35.4 ps), hold -26.3 ps
+at FF on 726 endpoints into two dispatch units' queues, 5 slew pins up to
+326.9 ps against 320 ps, and port skew 58.9 ps against 55.6 ps; the
+recorded-figures check fails as well, since `runs/signoff.csv` still holds
+route-7's top. 26 checks pass, among them DRC, LVS, equivalence, IR (1.98%
+VDD and 1.80% VSS at 117.8 mW on the fixed peak run), gate-level
+simulation, mutants and the outline goal (81,824 um2 against 82,500 um2).
+The quarter-load power ratio now passes (39.9%, idle 10.4%), and so do the
+scan, gated-flop, Vt-mix, utilization and idle-macro checks; flat timing
+fails. The open items are on `signoff/pending` (`runs/tenth-routing.rst`).
 
 The design is **not signed off**. The bank signs off whole in the project's
 build (route-11: SIGNOFF PASS, 29 checks with the outline goal, dac242e;
