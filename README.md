@@ -271,7 +271,11 @@ Open:
   bank's stage keeps its single round; in `flow/eco_route.tcl` the load
   grouping beside a driver repeats the centre sum of the clock-leaf split;
   `flow/eco_hold_route.tcl` repeats the seven-line router call of
-  `flow/detail_route.tcl`; in `tb/rce_tb.sv` the peak run's
+  `flow/detail_route.tcl`; the free-register walk of `flow/cts_bank.tcl`
+  (14 lines) repeats that of `flow/cts_top.tcl`, and the group building of
+  `flow/cts_top.tcl` for the `clk` line has the shape of its `hclk` one;
+  the loop that removes the changed nets' wires stands in both
+  `flow/eco_route.tcl` and `flow/eco_hold.tcl`; in `tb/rce_tb.sv` the peak run's
   window start (six counter snapshots) has the shape of the drain's
   saved-settings block, with different variables.
 
