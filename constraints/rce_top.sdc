@@ -148,6 +148,18 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_
 # The snapshot data is held until the acknowledge returns.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
+# The hclk chain's scan input
+# It is timed from a clk port with the port's mean-arrival input delay, which
+# carries the clk tree's latency, against the crossing's one core period with
+# the capture latency ignored. It carries data only while scan_en is 1, that
+# is while shifting, when both clocks run at 10 ns; in the functional and
+# MBIST modes (and in the flow's test-free mode, clocked as functional) the
+# path gets nine core cycles, the budget of the other test controls. Shift
+# mode keeps the crossing's one period of its 10 ns clock.
+if {$::sdc_test_free || $::sdc_mode ne "shift"} {
+  set_max_delay [expr {9 * $clk_period}] -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
+}
+
 # Test controls in the implementation flow
 if {$::sdc_test_free} {
   # Left free in the flow, scan_en and test_mode still switch only around
@@ -159,11 +171,6 @@ if {$::sdc_test_free} {
   # over the multicycle path, so the same nine core cycles are given there
   # as a maximum delay from the ports. Its hold is already false.
   set_max_delay [expr {9 * $clk_period}] -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
-  # The hclk chain's scan input is timed from a clk port with the port's
-  # mean-arrival input delay, against the crossing's one period with the
-  # capture latency ignored. It carries data only while shifting, at 10 ns,
-  # so it gets the same nine core cycles.
-  set_max_delay [expr {9 * $clk_period}] -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
   # rst_n reaches the registers through the reset synchronizer's bypass only
   # while test_mode is set, when the clock runs at 10 ns, so those paths get
   # the same nine core cycles. The synchronizer keeps its one cycle.
