@@ -42,6 +42,196 @@ puts "cts: $removed delay buffers of the tree builder removed"
 detailed_placement
 estimate_parasitics -placement
 
+# Clock slew repair
+# On route-11's top, 45 clock nets came out of detailed routing with a pin
+# over 55 ps at SS, up to 232 ps on the delay lines' long tap wires, and the
+# post-route stage split 23 of them with 60 buffers, which made their
+# registers up to 158 ps late after the tree had been matched. Every one of
+# the 45 already read over 40 ps on the placement estimate of the tree stage,
+# so a clock net with a pin over 40 ps is mended here, before the matching
+# steps that follow, which then see its delay. A gate (an ICGx1, which
+# drove two buffers 33 um away at 116 ps) gets a BUFx12 beside it for all
+# its loads. A buffer whose loads stand in one 25 um square gets
+# a repeater every 50 um of the straight path to them when they are far,
+# else a BUFx12 in its place. A buffer with registers or gates among loads
+# in several squares is copied for each square but the nearest, at the
+# square's centre and on the buffer's own input net, so that its loads get
+# no level more (a level added there instead delayed whole branches by 80 ps
+# in a trial). A buffer whose loads are all buffers in several squares is
+# left as it is: copies there loaded the nets above, which needed copies in
+# turn, and the registers came 320 ps later in a trial. Once the
+# banks' feed is matched to the top's tree, the repairs leave the nets above
+# both alone: the root net, the feed and the delay chain ahead of the top's
+# tree.
+set ::clock_fixes 0
+proc clock_repeater {input_net x y} {
+  global block
+  incr ::clock_fixes
+  return [new_buffer clkfix_$::clock_fixes [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
+    [expr {round($x)}] [expr {round($y)}] $input_net]
+}
+
+# Repeaters on the straight path from a driver to a point; returns the net
+# that reaches the point
+proc clock_path {net from_x from_y to_x to_y step} {
+  set dx [expr {$to_x - $from_x}]
+  set dy [expr {$to_y - $from_y}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set count [expr {int($length / $step)}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1.0)}]
+    if {$along <= abs($dx)} {
+      set x [expr {$from_x + ($dx < 0 ? -$along : $along)}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+    }
+    set net [[[clock_repeater $net $x $y] findITerm Y] getNet]
+  }
+  return $net
+}
+
+proc repair_clock_slew {block limit {skip {}}} {
+  set step [ord::microns_to_dbu 50.0]
+  set grid [ord::microns_to_dbu 25.0]
+  for {set round 0} {$round < 3} {incr round} {
+    sta::worst_slack_cmd max
+    set over {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set skipped 0
+      foreach pattern $skip {
+        if {[string match $pattern [$net getName]]} {
+          set skipped 1
+        }
+      }
+      if {$skipped} {
+        continue
+      }
+      set driver ""
+      set loads {}
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+          continue
+        }
+        lappend loads $iterm
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne ""} {
+          set slew [get_property $pin slew_max]
+          if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+          }
+        }
+      }
+      if {$driver ne "" && [llength $loads] > 0 && $worst > $limit} {
+        lappend over $net $driver $loads $worst
+      }
+    }
+    if {[llength $over] == 0} {
+      break
+    }
+    set added $::clock_fixes
+    set resized 0
+    set left 0
+    foreach {net driver loads worst} $over {
+      set driver_inst [$driver getInst]
+      lassign [$driver_inst getLocation] driver_x driver_y
+      if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+        # A gate (ICGx1) drives a BUFx12 beside it, which takes its loads.
+        set buffer [clock_repeater $net $driver_x $driver_y]
+        foreach load $loads {
+          $load disconnect
+          $load connect [[$buffer findITerm Y] getNet]
+        }
+        continue
+      }
+      set groups [dict create]
+      foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        dict lappend groups "[expr {$x / $grid}],[expr {$y / $grid}]" $load
+      }
+      if {[dict size $groups] == 1} {
+        # One group: repeaters on a long path, else a stronger driver
+        lassign [[[lindex $loads 0] getInst] getLocation] load_x load_y
+        # A repeater of this step that still stands far from its load was
+        # moved there by legalization, and gets no further repeaters.
+        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $step
+            && ![string match clkfix_* [$driver_inst getName]]} {
+          set target [clock_path $net $driver_x $driver_y $load_x $load_y $step]
+          foreach load $loads {
+            $load disconnect
+            $load connect $target
+          }
+        } elseif {[string match BUFx4_* [[$driver_inst getMaster] getName]]
+                  || [string match BUFx8_* [[$driver_inst getMaster] getName]]} {
+          $driver_inst swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+          incr resized
+        } else {
+          incr left
+        }
+        continue
+      }
+      # Buffers in several squares are left as the tree builder made them:
+      # copies of their drivers loaded the nets above, which then needed
+      # copies in turn, and the top's registers came 320 ps later in a trial.
+      set leaf 0
+      foreach load $loads {
+        if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+          set leaf 1
+        }
+      }
+      if {!$leaf} {
+        incr left
+        continue
+      }
+      # A copy of the buffer for each square but the nearest
+      set input_net [[$driver_inst findITerm A] getNet]
+      set nearest ""
+      set nearest_distance 1e18
+      dict for {key members} $groups {
+        lassign [[[lindex $members 0] getInst] getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $key
+          set nearest_distance $distance
+        }
+      }
+      dict for {key members} $groups {
+        if {$key eq $nearest} {
+          continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $members {
+          lassign [[$load getInst] getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set centre_x [expr {$sum_x / [llength $members]}]
+        set centre_y [expr {$sum_y / [llength $members]}]
+        set target [[[clock_repeater $input_net $centre_x $centre_y] findITerm Y] getNet]
+        foreach load $members {
+          $load disconnect
+          $load connect $target
+        }
+      }
+    }
+    puts "cts: clock slew round $round, [expr {[llength $over] / 4}] nets over $limit ps,\
+[expr {$::clock_fixes - $added}] buffers added, $resized drivers resized, $left nets left"
+    if {$::clock_fixes == $added && $resized == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+repair_clock_slew $block 40
+
 # Gate trim
 # In the top, the registers of a gate with a large tree below it, or of a
 # gate that the branch match delayed too far, come out late as a group. Such
@@ -352,15 +542,22 @@ for {set round 0} {$round < 2} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+# The branch chains' last buffers drive the branches' wires: their nets and
+# the delay line's tap wires are mended before the gate trim.
+set trunk_nets [list [$root_net getName] clkbuf_bank_feed* delaybuf_top_* delaybuf_bank_*]
+repair_clock_slew $block 40 $trunk_nets
+
 # Gate trim rounds
 # In the top's wide tree the upper nets are far from the leaf buffers, and
 # moving leaves onto them made other branches later, so gates are moved
-# instead.
-for {set round 0} {$round < 2} {incr round} {
+# instead. A gate moved onto an upper net may stand far from it, so its
+# wire is mended after each round, and the next round sees that delay.
+for {set round 0} {$round < 3} {incr round} {
   if {[trim_late_gates $block 25] == 0} {
     break
   }
   estimate_parasitics -placement
+  repair_clock_slew $block 40 $trunk_nets
 }
 
 # The gated branches have moved the mean, so the line's taps follow it.
@@ -442,6 +639,7 @@ puts "cts: hclk rebuilt, [llength $hclk_buffers] buffers out, [llength $hclk_reg
 [llength $hclk_gates] gates on a delay line in [expr {[llength $groups] / 2}] groups"
 detailed_placement
 estimate_parasitics -placement
+repair_clock_slew $block 40 $trunk_nets
 set latest 0.0
 foreach {tap registers} [lindex $hclk_line 1] {
   if {[llength $registers] > 0} {

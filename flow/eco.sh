@@ -10,7 +10,8 @@
 # the hash of the stage's inputs) in 5_3_eco_rN.key. When the stage is run
 # again on the same stamp, for example after a stop during the second
 # round, a round whose key matches is kept and not run again; a round that
-# runs again clears the keys of the rounds after it.
+# runs again clears the keys of the rounds after it. A second round that
+# stops leaves the first round's database as the stage's result, and says so.
 # Usage: LEVEL=rce_top THREADS=N flow/eco.sh
 set -euo pipefail
 out=build/$LEVEL
@@ -31,8 +32,20 @@ for round in 1 2; do
     done
     rm -f $out/5_3_eco_r$round.none $out/5_3_eco_r$round.odb $out/5_3_eco_r${round}_placed.odb
     echo "eco: round $round on $input"
-    ECO_ROUND=$round ECO_IN=$input CORNERS="SS FF" $openroad flow/eco_route.tcl 2>&1 | tee $out/5_3_eco_r$round.log
-    [ -f $out/5_3_eco_r$round.none ] || test -f $out/5_3_eco_r$round.odb
+    if ! ECO_ROUND=$round ECO_IN=$input CORNERS="SS FF" $openroad flow/eco_route.tcl 2>&1 \
+         | tee $out/5_3_eco_r$round.log \
+       || ! { [ -f $out/5_3_eco_r$round.none ] || [ -f $out/5_3_eco_r$round.odb ]; }; then
+      # A later round that stops (route-11's second round stopped in global
+      # route, GRT-0232) leaves the earlier round's routed database, which
+      # was complete, as the stage's result; the first round must finish.
+      if [ $round -eq 1 ]; then
+        echo "eco: round 1 stopped, see $out/5_3_eco_r1.log" >&2
+        exit 1
+      fi
+      rm -f $out/5_3_eco_r$round.odb $out/5_3_eco_r${round}_placed.odb $out/5_3_eco_r$round.none
+      echo "eco: round $round stopped, see $out/5_3_eco_r$round.log; round $((round - 1))'s database is kept"
+      break
+    fi
     echo "$stamp" > $key
   fi
   if [ -f $out/5_3_eco_r$round.none ]; then
