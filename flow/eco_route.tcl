@@ -36,6 +36,13 @@ estimate_parasitics -placement
 foreach corner_name [sta::scenes] {
   read_spef -corner $corner_name ${prefix}_in.spef
 }
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC takes when it is read, so it is read again on the extracted wires.
+# Read only before them, on the placement estimate, the bank's reference
+# register was 31.8 ps earlier than sign-off's, and an input path that the
+# flow read at +25.4 ps missed sign-off by 6.4 ps (bank at d3165b2).
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
 report_stage 5_3_eco_r${round}_before_repair
 
 # Clock leaf nets that the tree builder spread too far
