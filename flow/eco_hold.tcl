@@ -25,12 +25,20 @@ estimate_parasitics -placement
 foreach corner_name [sta::scenes] {
   read_spef -corner $corner_name $out/5_2_route.spef
 }
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC takes when it is read, so it is read again on the extracted wires.
+# Read only before them, on the placement estimate, the reference register
+# was 31.8 ps earlier than sign-off's, and an input path that this stage
+# read at +25.4 ps missed sign-off by 6.4 ps (bank at d3165b2).
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
 report_stage 5_3_eco_before_repair
 
 # Margins
 # Hold keeps the margin of the stages before routing (ECO_HOLD_MARGIN, in
-# ps, raises it for a trial). Setup keeps 10 ps, since sign-off read
-# route-10's bank 7 ps worse than this session's timing on one input path.
+# ps, raises it for a trial). Setup keeps 10 ps: sign-off read route-10's
+# bank 7 ps worse than this session's timing on one input path, before the
+# SDC was read again on the extracted wires (above).
 set hold_margin 10
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   set hold_margin $::env(ECO_HOLD_MARGIN)

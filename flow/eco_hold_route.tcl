@@ -276,9 +276,11 @@ write_db $::env(ECO_OUT)
 
 # The stage's figures on the extracted wires, after the database is written,
 # since extraction drops the router's patches from the database it reads
+# The SDC comes after the parasitics, so that the port budgets count from
+# the mean clock arrival on the extracted wires, as at sign-off.
 set ::sdc_test_free 1
 set ::clock_tree_built 1
+read_extracted_parasitics $prefix.spef
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
-read_extracted_parasitics $prefix.spef
 report_stage [file tail $prefix]
