@@ -28,7 +28,7 @@ TOOLS := $(shell $(YOSYS) -V; openroad -version)
 .PHONY: all bank-synth bank-floorplan bank-pdn bank-place bank-abstract \
 	top-synth top-floorplan top-pdn top-place ci-flow check-bank check-top check-floorplan-bad \
 	check-sdc-bad ci ci-early ci-bench ci-model bank-scan bank-cts bank-grt bank-route bank-eco bank-final bank-timing \
-	bank-views check-liberty-bad top-congestion top-bumps top-ir-grid top-ir-grid-bad top-scan top-cts top-grt top-route top-eco top-final top-timing top-views views signoff model clean FORCE
+	bank-views check-liberty-bad top-congestion top-bumps top-ir-grid top-ir-grid-bad ir-map-bad top-scan top-cts top-grt top-route top-eco top-final top-timing top-views views signoff model clean FORCE
 
 all: bank-place top-place
 
@@ -235,6 +235,19 @@ top-ir-grid-bad: $(TOP)/4_place.odb $(BANK)/rce_bank_tt.lib
 	! LEVEL=rce_top THREADS=$(TOP_THREADS) BUMPS=tests/cases/ir_grid_corner_bumps.toml $(OPENROAD) flow/ir_grid.tcl \
 		2>&1 | tee $(TOP)/ir_grid_bad.log
 	grep -q '^CHECK ir_grid FAIL VDD=' $(TOP)/ir_grid_bad.log
+
+# The IR map must refuse a bad voltage CSV and write no picture
+IR_MAP_BAD := build/ir_map_bad
+ir-map-bad:
+	@mkdir -p $(IR_MAP_BAD)
+	rm -f $(IR_MAP_BAD)/*.png
+	! python3 flow/ir_map.py --csv tests/cases/ir_map_bad_header.csv --rail VDD --out $(IR_MAP_BAD)/header.png \
+		2>&1 | tee $(IR_MAP_BAD)/header.log
+	grep -q '^ir_map: .*: header is not' $(IR_MAP_BAD)/header.log
+	! python3 flow/ir_map.py --csv tests/cases/ir_map_bad_line.csv --rail VDD --out $(IR_MAP_BAD)/line.png \
+		2>&1 | tee $(IR_MAP_BAD)/line.log
+	grep -q '^ir_map: .*:3: cannot parse' $(IR_MAP_BAD)/line.log
+	test ! -e $(IR_MAP_BAD)/header.png && test ! -e $(IR_MAP_BAD)/line.png
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
