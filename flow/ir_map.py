@@ -9,11 +9,12 @@ import zlib
 HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
 BACKGROUND = (205, 205, 205)
 FRAME = (40, 40, 40)
-# Blue through cyan, green and yellow to red, equal steps apart
+# Blue to red, equal steps apart
 RAMP = [(20, 30, 140), (0, 110, 230), (0, 190, 200), (90, 200, 70), (240, 210, 0), (240, 110, 0), (180, 0, 0)]
 BAR_GAP = 16
 BAR_WIDTH = 24
 MARGIN = 8
+MARK = 6
 
 
 def fail(message):
@@ -82,7 +83,8 @@ def main():
     parser.add_argument("--rail", required=True, choices=("VDD", "VSS"))
     parser.add_argument("--nominal", type=float, default=0.7, help="supply voltage, V")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--bin", type=float, default=1.0, help="bin size, um")
+    parser.add_argument("--bin", type=float, default=1.0,
+                        help="bin size, um, no finer than the 0.54 um pitch of one rail's pins")
     parser.add_argument("--width", type=int, default=600, help="map width, pixels")
     arguments = parser.parse_args()
     if arguments.bin <= 0 or arguments.width < 10 or arguments.nominal <= 0:
@@ -109,11 +111,11 @@ def main():
     map_height = max(1, round(map_width * rows / columns))
     column_of = [min(columns - 1, pixel * columns // map_width) for pixel in range(map_width)]
     background = bytes(BACKGROUND)
-    bin_rows = {}
+    bin_rows = []
     for row in range(rows):
         colours = [colour(bins[(row, column)] / scale) if (row, column) in bins else background
                    for column in range(columns)]
-        bin_rows[row] = b"".join(colours[column] for column in column_of)
+        bin_rows.append(b"".join(colours[column] for column in column_of))
 
     # Colour bar, zero at the bottom
     width = MARGIN + map_width + BAR_GAP + BAR_WIDTH + MARGIN
@@ -127,6 +129,20 @@ def main():
         bar = bytes(FRAME) * BAR_WIDTH if edge else bytes(FRAME) + colour(fraction) * (BAR_WIDTH - 2) + bytes(FRAME)
         lines.append(background * MARGIN + bin_rows[row] + background * BAR_GAP + bar + background * MARGIN)
     lines += [blank] * MARGIN
+
+    # Worst point framed
+    # The worst drop is often one lone pin (a macro or a hard block), a pixel
+    # or two wide, so a square is drawn around it to find it.
+    lines = [bytearray(line) for line in lines]
+    worst_column = int((worst_x - x_low) / arguments.bin)
+    worst_row = rows - 1 - int((worst_y - y_low) / arguments.bin)
+    centre_x = MARGIN + int((worst_column + 0.5) * map_width / columns)
+    centre_y = MARGIN + int((worst_row + 0.5) * map_height / rows)
+    for offset in range(-MARK, MARK + 1):
+        for x, y in ((centre_x + offset, centre_y - MARK), (centre_x + offset, centre_y + MARK),
+                     (centre_x - MARK, centre_y + offset), (centre_x + MARK, centre_y + offset)):
+            if MARGIN <= x < MARGIN + map_width and MARGIN <= y < MARGIN + map_height:
+                lines[y][3 * x:3 * x + 3] = bytes(FRAME)
     write_png(arguments.out, width, height, lines)
 
     print(f"ir_map {arguments.rail} worst {worst * 1000:.2f} mV ({100 * worst / arguments.nominal:.2f}% of "
