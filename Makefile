@@ -360,7 +360,7 @@ ci-early: $(BANK)/4_place.odb $(TOP)/1_synth.v
 	signoff run signoff/rce_top.toml --early $(TOP)/1_synth.v
 
 # Everything CI runs on a landing
-ci: ci-flow ci-early ci-bench ci-model check-four_state check-four_state-bad check-peak_activity \
+ci: ci-flow ci-early ci-bench ci-model ir-map-bad check-four_state check-four_state-bad check-peak_activity \
 	check-peak_activity-bad
 
 # Bench, mutants and the bench's logs replayed through the reference model
