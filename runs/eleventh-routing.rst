@@ -111,3 +111,72 @@ The committed form leaves no register clock pin over 40 ps on the estimate
 above them, which then needed copies in turn, and that trial was stopped.
 The global-route figure before repair is a bank ``resp_valid`` wire, which
 repair closes.
+
+Top route-12
+============
+
+Built by ``make top-views BANK_THREADS=8 TOP_THREADS=10`` at 978c09e on
+route-12's bank. Stage times: synthesis to global route 17 min, detailed
+route 1 h 04 min (clean), post-route stage 22 min, final stage under a
+minute. The tree stage added 2,282 hold buffers; global route read -70 ps
+of setup before repair and met it after, with hold +10 / +4 ps at SS / FF.
+
+The post-route stage found no clock net to split (route-11: 23 nets, 60
+buffers)::
+
+   eco_route: worst setup slack -39.8 ps, hold -21.8 ps, 14 slew and 0 capacitance violations
+   eco_route: 0 clock buffers on 0 nets with a clock pin over 55 ps
+   5_3_eco_r1: setup WNS -0.059 ns, TNS -6.517 ns, hold ss 0.020 ns, hold ff -0.001 ns
+   eco: round 2 stopped, see build/rce_top/5_3_eco_r2.log; round 1's database is kept
+
+The second round stopped in global route (GRT-0703), and the stage kept the
+first round's database by script. The views step then stopped in
+``flow/abstract.tcl`` at SS (no derated figure for the model's setup arc
+from ``rst_n``), so the top has no Liberty, netlist or SPEF views, and the
+flat-timing and power checks, which read them, did not run.
+
+``signoff run signoff/rce_top.toml --record -j 8`` at 978c09e::
+
+   OPEN  electrical   16 of 19 items passed   (wire6154/A 322.6 ps)
+   OPEN  slack        49 of 54 items passed   (setup -58.6 ps, 353 endpoints; hold -1.0 ps, 1 endpoint)
+   OPEN  clocks       18 of 24 items passed   (port skew 159.5 ps at SS)
+   FAIL  levels       0 of 1 items passed     (the bank's report says FAIL)
+   SIGNOFF FAIL rce_top (not signed off): 25 passed; failed: levels; open: slack, clocks, electrical
+
+DRC, LVS, equivalence, IR (1.97% VDD, 1.79% VSS at 117.7 mW), mutants,
+gate-level simulation and both goals (81,824 um2) pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-11
+     - Route-12
+   * - Setup at SS
+     - -145.5 ps, 59 endpoints
+     - -58.6 ps, 353 endpoints
+   * - Hold at FF
+     - -26.3 ps, 726 endpoints
+     - -1.0 ps, 1 endpoint
+   * - Slew pins over 320 ps
+     - 5
+     - 1
+   * - Port register skew at SS
+     - 58.9 ps
+     - 159.5 ps
+
+The setup miss is the banks' ``resp_valid`` into the response output
+registers. The bank feed's nets were left out of the slew mending and the
+feed was matched on the estimate; routed, ``clkbuf_bank_feed`` takes 102 ps
+and the east side buffer 75 ps, so the banks launch late. The port skew is
+the host interface's skid registers on the ``clk`` delay line, about 160 ps
+early after routing; the cause was not read.
+
+Own checks on route-12 (rel build): scan shift 20 of 20, gated flops 99.5%,
+Vt mix 11.8% / 7.5%, utilization 55.3% and channels 8.088 um pass; flat
+timing and power did not run (no top views).
+
+Not done: the bank with 34914a0, a top on it, repeaters on the bank feed,
+the port-skew cause, the top's views, and the top's idle and quarter-load
+power and IR runs (the bank's are 16.62 mW with 0.071% IR and 17.68 mW with
+0.107%; peak 25.22 mW with 0.259%).

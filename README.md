@@ -8,44 +8,28 @@ speculative flash reads, AHB-Lite registers and an MBIST controller for its 22
 SRAMs. It is built in ASAP7 at 900 MHz as four copies of one hardened partition
 (`rce_bank`) around a shared top (`rce_top`).
 
-<img src="runs/rce_top_route11.png" alt="routed top, route-11" width="240"> <img src="runs/rce_bank_route11.png" alt="routed bank, route-11" width="240">
+<img src="runs/rce_top_route12.png" alt="routed top, route-12" width="240"> <img src="runs/rce_bank_route12.png" alt="routed bank, route-12" width="240">
 
-The pictures are route-11's top (second run, after its first post-route
-round) and bank (`runs/tenth-routing.rst`).
+The pictures are route-12's top and bank (`runs/eleventh-routing.rst`).
 
-**Latest build (route-11).** The bank was built by `make` at bdaa9f0 (scan
-stitch of 2dc1e63) with the post-route stage of ef2d09e, which routes only
-the nets that its repair changed and repairs whenever setup is under 10 ps
-or hold under its margin. That stage added 15 hold buffers and routed 175
-nets in 4 minutes. The bank's whole sign-off run at dac242e ends in
-**SIGNOFF PASS** (29 checks) with setup +11.7 ps at SS, hold +9.8 ps at FF,
-14,911 um2 against the 14,920 um2 outline goal, and IR 0.259% at 25.3 mW on
-the fixed peak run; the recorded run at 8675871 passes again (runs/signoff.csv).
-The top was built on the routed bank's views. Its first run read -223 ps
-before repair at global route after 27 extra iterations, with the overflow
-in the strips around the east stream macro. With routability-driven
-placement, a tenth of M6 held back instead of a fifth, the new clock tree
-(free registers, port gates and `hclk` on delay lines of their own) and the
-unit gates, its second run needed 11 extra iterations and met setup and
-hold after repair (-54 ps and -55 ps before it). It routed clean in 1 h 08
-min at 10 threads (code of 970046f). Its post-route stage's first round
-routed 3,551 changed nets around 33,285 kept ones in one try (19 min), but
-on the routed wires read -35 ps of setup and -26 ps of hold against +12 ps
-on its estimate, and its second round stopped on congestion (GRT-0232). The
-final stage ran on the first round's database, copied by hand, and the
-bank's models were replaced by those of d4fbc24 before sign-off. The top's
-whole sign-off run (4abbf23) ends in **SIGNOFF FAIL**: setup -145.5 ps at
-SS (`scan_in[19]` into the `hclk` chain in the func and mbist modes, and
-the stream's second stage round the east macro at -35.4 ps), hold -26.3 ps
-at FF on 726 endpoints into two dispatch units' queues, 5 slew pins up to
-326.9 ps against 320 ps, and port skew 58.9 ps against 55.6 ps; the
-recorded-figures check fails as well, since `runs/signoff.csv` still holds
-route-7's top. 26 checks pass, among them DRC, LVS, equivalence, IR (1.98%
-VDD and 1.80% VSS at 117.8 mW on the fixed peak run), gate-level
-simulation, mutants and the outline goal (81,824 um2 against 82,500 um2).
-The quarter-load power ratio now passes (39.9%, idle 10.4%), and so do the
-scan, gated-flop, Vt-mix, utilization and idle-macro checks; flat timing
-fails. The open items are on `signoff/pending` (`runs/tenth-routing.rst`).
+**Latest build (route-12).** Both levels were built by `make` from an empty
+build folder: the bank at f299eb2 (8 threads, 1 h 21 min to its views) and
+the top on its views at 978c09e (10 threads). The bank's sign-off
+(d3165b2) ends in **SIGNOFF FAIL** on one input path, -6.4 ps at SS
+(`req_data[54]`); every other check passes, IR 0.259% at 25.22 mW. The
+cause is in the flow: the post-route stage read the SDC before the
+extracted parasitics, so its port budgets were not sign-off's. 34914a0
+mends it (trial on the routed bank: repaired to +6 ps) but is not in this
+build. The top's tree stage now mends clock nets over 40 ps on the
+estimate, and no clock net needed a post-route split; hold went from
+-26.3 ps on 726 endpoints to -1.0 ps on one. The top's sign-off (978c09e)
+ends in **SIGNOFF FAIL**: levels (the bank fails), setup -58.6 ps on 353
+endpoints (the banks' `resp_valid`, late through the bank feed's long
+nets), port skew 159.5 ps, one slew pin at 322.6 ps; 25 checks pass, IR
+1.97% / 1.79% at 117.7 mW. The top's views stopped in `flow/abstract.tcl`,
+so flat timing and the power ratios did not run on route-12. Open items and
+causes are on `signoff/pending`. The figures in the table below are older
+runs' unless they name route-12.
 
 The design is **not signed off**. The bank signs off whole in the project's
 build (route-11: SIGNOFF PASS, 29 checks with the outline goal, dac242e;
