@@ -857,6 +857,28 @@ clocks are ideal, so hold figures before routing say little.
      - not routed
      - BUFx2 line 925 hold buffers, 35 line buffers; BUFx4 chains 871 hold buffers at the tree, 139 at global route, 167 slew pins before global-route repair
      - 2,183 um2 and 2,178 um2 at the tree, 55.2%
+   * - route-12 bank
+     - f299eb2 (sign-off d3165b2)
+     - rce_bank
+     - sign-off
+     - -0.006
+     - -0.006
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 9,521 synthesized
+     - die 14,911 um2
+   * - route-12 top
+     - 978c09e
+     - rce_top
+     - sign-off
+     - -0.059
+     - -6.511
+     - -0.001 (FF)
+     - 0
+     - 0
+     - n/a
+     - die 81,824 um2
 
 Records:
 
@@ -904,3 +926,6 @@ Records:
   stream macro and the top's second run.
 * bank-clock-tree: the bank's free registers on a BUFx4 delay line and its
   root gate on the clock port, judged at the tree and at global route.
+* eleventh-routing: route-12, both levels from an empty build folder, the
+  tree stage's clock-net mending and its trials, the post-route stage's
+  port-budget error, both sign-offs.
