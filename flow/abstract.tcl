@@ -78,11 +78,16 @@ write_timing_model -library_name ${level}_$suffix $out/${level}_$suffix.lib
 # and its figure replaces the model's. CRPR is off so that the worst slack from
 # a port is also its largest margin, since the port's input delay is launched
 # from a register's clock.
+# The worst path to every endpoint is taken, not the worst of each path
+# group: the top's rst_n has maximum delays to registers of both clocks, all
+# in one group, and one search per group gave the clk arc only (2,495
+# endpoints on clk and 2 on hclk on the placed top).
 set sta_crpr_enabled 0
 set checks [dict create]
 foreach port [all_inputs -no_clocks] {
   foreach edge {rise fall} {
-    foreach end [find_timing_paths -${edge}_from $port -path_delay min_max] {
+    foreach end [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 1000000 \
+                   -endpoint_path_count 1] {
       # The model is timed without output delays.
       if {[$end is_output_delay]} {
         continue
@@ -118,6 +123,7 @@ set related ""
 set type ""
 set edge ""
 set replaced 0
+set kept {}
 set patched {}
 foreach line $lines {
   regexp {^\s*pin\("(.*)"\)} $line -> pin
@@ -126,12 +132,18 @@ foreach line $lines {
   regexp {^\s*(rise|fall)_constraint\(} $line -> edge
   if {$edge ne "" && [regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail]} {
     set key [list $pin $type $related $edge]
-    if {![dict exists $checks $key]} {
-      error "abstract: no derated figure for the model's $type arc from $pin ($edge)"
+    if {[dict exists $checks $key]} {
+      set line $head[format %.5f [dict get $checks $key]]$tail
+      incr replaced
+    } else {
+      # The model writer keeps a check that the constraints make false (the
+      # top's scan_en into hclk registers has no hold check, since the
+      # crossing's hold is false, and the model gives it -454 ps at SS on
+      # the placed top). No path is timed for it, and the model's own figure
+      # stays, listed here.
+      lappend kept "$pin $type $related $edge"
     }
-    set line $head[format %.5f [dict get $checks $key]]$tail
     set edge ""
-    incr replaced
   }
   lappend patched $line
 }
@@ -139,6 +151,10 @@ set handle [open $library w]
 puts -nonewline $handle [join $patched \n]
 close $handle
 puts "abstract: $replaced setup and hold figures of the model replaced by derated ones"
+puts "abstract: [llength $kept] figures kept as the model wrote them, with no timed path in the block"
+foreach arc $kept {
+  puts "abstract:   kept $arc"
+}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }
