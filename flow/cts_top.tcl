@@ -299,7 +299,11 @@ proc trim_late_gates {block limit} {
 # Bank feed
 # Each bank gets a buffer beside its clock pin, fed by a buffer for its side,
 # and the two side buffers by one at the centre of the four pins, from the
-# net after the clock port's buffer. The
+# net after the clock port's buffer. Each of these wires gets a BUFx12
+# repeater every 50 um: on route-12 the feed's nets were left out of the slew
+# mending, and routed, the centre buffer's net reached 102 ps of slew at SS
+# and the east side buffer's 75 ps (48 ps on the estimate), so the banks
+# launched late and their resp_valid paths missed by up to 58.6 ps. The
 # banks' registers must line up with the top's, so the feed or the top's
 # tree gets a chain of delay buffers above every gate, whichever is early.
 proc bank_latency {} {
@@ -307,6 +311,29 @@ proc bank_latency {} {
   set latency [string trim [read $handle]]
   close $handle
   return $latency
+}
+
+# BUFx12 repeaters every step on the straight path from one point to
+# another, the horizontal leg first, named after the wire; returns the net
+# that reaches the far point
+proc feed_path {name net from_x from_y to_x to_y step} {
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set dx [expr {$to_x - $from_x}]
+  set dy [expr {$to_y - $from_y}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set count [expr {int($length / $step)}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1.0)}]
+    if {$along <= abs($dx)} {
+      set x [expr {$from_x + ($dx < 0 ? -$along : $along)}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+    }
+    set net [[[new_buffer ${name}_$index $master [expr {round($x)}] [expr {round($y)}] $net] findITerm Y] getNet]
+  }
+  return $net
 }
 
 # Chain of delay buffers spliced in after a driver, ahead of the loads given
@@ -346,6 +373,7 @@ if {[llength $bank_clocks] > 0} {
     incr centre_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $bank_clocks]}]
     incr centre_y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $bank_clocks]}]
   }
+  set feed_step [ord::microns_to_dbu 50.0]
   set feed [new_buffer clkbuf_bank_feed $buffer_master $centre_x $centre_y $root_net]
   set feed_net [[$feed findITerm Y] getNet]
   # One buffer for each side, at the height of the centre and in the column
@@ -364,17 +392,28 @@ if {[llength $bank_clocks] > 0} {
       set box [$iterm getBBox]
       incr side_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
     }
-    set side_buffer [new_buffer clkbuf_bank_feed_$side $buffer_master $side_x $centre_y $feed_net]
+    set side_input [feed_path clkbuf_bank_feed_${side}_rep $feed_net $centre_x $centre_y $side_x $centre_y $feed_step]
+    set side_buffer [new_buffer clkbuf_bank_feed_$side $buffer_master $side_x $centre_y $side_input]
     set side_net [[$side_buffer findITerm Y] getNet]
     foreach iterm $iterms {
       set bank [$iterm getInst]
       set box [$iterm getBBox]
-      set buffer [new_buffer clkbuf_bank_[string map {. _} [$bank getName]] $buffer_master \
-        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $side_net]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set bank_name [string map {. _} [$bank getName]]
+      set bank_input [feed_path clkbuf_bank_feed_${bank_name}_rep $side_net $side_x $centre_y $pin_x $pin_y $feed_step]
+      set buffer [new_buffer clkbuf_bank_$bank_name $buffer_master $pin_x $pin_y $bank_input]
       $iterm connect [[$buffer findITerm Y] getNet]
     }
   }
 
+  set repeaters 0
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_bank_feed_*_rep_* [$inst getName]]} {
+      incr repeaters
+    }
+  }
+  puts "cts: bank feed of [llength $bank_clocks] pins with $repeaters repeaters"
   set_placement_padding -global -left 0 -right 0
   detailed_placement
   set_propagated_clock [all_clocks]
@@ -480,12 +519,13 @@ set groups {}
 foreach members [square_groups $free_registers 60.0] {
   lappend groups $members $members
 }
-foreach members [square_groups $port_gates 60.0] {
-  set registers {}
-  foreach gate $members {
-    lappend registers {*}[gate_registers [$gate getInst]]
-  }
-  lappend groups $members $registers
+# Each port gate is a group of its own. In a square of five host interface
+# gates, the port control gate's five registers sat 114 ps before the clk
+# mean while the group's mean met it (placed-bank top; on route-12, the
+# 159.5 ps port skew), since its tree below the gate is shallower than
+# those of the four gates with about 100 registers each.
+foreach gate $port_gates {
+  lappend groups [list $gate] [gate_registers [$gate getInst]]
 }
 set clk_line [build_line clkbuf_free $root_net $groups 16]
 foreach load [$root_net getITerms] {
@@ -560,10 +600,6 @@ for {set round 0} {$round < 3} {incr round} {
   repair_clock_slew $block 40 $trunk_nets
 }
 
-# The gated branches have moved the mean, so the line's taps follow it.
-estimate_parasitics -placement
-match_rounds clk $clk_line
-puts "cts: clk delay line of [trim_line [lindex $clk_line 0]] buffers"
 
 # AHB clock tree
 # The tree builder's hclk tree reached its registers in seven to nine levels,
@@ -648,5 +684,16 @@ foreach {tap registers} [lindex $hclk_line 1] {
 }
 match_rounds hclk $hclk_line $latest
 puts "cts: hclk delay line of [trim_line [lindex $hclk_line 0]] buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# The gated branches have moved the mean, and the slew mending after the
+# hclk line also mends clk nets, so the clk line's taps follow last of all.
+# Matched before that mending, the host interface's port gate came out
+# 114 ps early on the placed-bank top (a repeater on its tap's 184 ps wire),
+# and route-12's port skew was that gate's registers at 401 ps against a
+# mean of 561 ps.
+match_rounds clk $clk_line
+puts "cts: clk delay line of [trim_line [lindex $clk_line 0]] buffers"
 detailed_placement
 estimate_parasitics -placement
