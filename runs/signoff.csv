@@ -21,18 +21,18 @@ rce_bank,bench_quarter_start_ns,1503
 rce_bank,bench_sequential_end_ns,7657
 rce_bank,bench_sequential_start_ns,2097
 rce_bank,bench_train_drops,175
-rce_bank,cell_area_um2,2203.45
+rce_bank,cell_area_um2,2203.53
 rce_bank,core_area_um2,14390.6
 rce_bank,die_area_um2,14911.3
 rce_bank,excepted_endpoints,0
 rce_bank,exceptions,2
-rce_bank,hold_slack_ns,0.008604
+rce_bank,hold_slack_ns,0.008826
 rce_bank,period_ns,1.111
-rce_bank,power_mw,25.2202
-rce_bank,setup_slack_ns,-0.006416
+rce_bank,power_mw,25.2211
+rce_bank,setup_slack_ns,0.005625
 rce_bank,synth_cells,9521
 rce_bank,timed_endpoints,21465
-rce_bank,wire_length_um,144508
+rce_bank,wire_length_um,144531
 rce_top,bench_case6_train_drops,180
 rce_top,bench_cycles,3000
 rce_top,bench_four_namespace_freads,10
