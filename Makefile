@@ -195,7 +195,7 @@ $(TOP)/.route.hash: INPUTS = $(TOP)/5_1_grt.odb flow/kit.tcl flow/detail_route.t
 $(TOP)/5_2_route.odb: $(TOP)/.route.hash
 	LEVEL=rce_top THREADS=$(TOP_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/5_2_route.log
 
-# Post-route repair on extracted parasitics in up to two rounds, each
+# Post-route repair on extracted parasitics in up to three rounds, each
 # followed by a detailed route of the changed nets around the kept wires
 # (flow/eco.sh). The bank has a single round (flow/eco_hold.tcl).
 $(TOP)/.eco.hash: $(TOP)/5_2_route.odb

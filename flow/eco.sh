@@ -1,17 +1,18 @@
 #!/usr/bin/env bash
-# The post-route stage: up to two rounds of repair on extracted parasitics,
+# The post-route stage: up to three rounds of repair on extracted parasitics,
 # each followed by a detailed route of the changed nets around the kept
-# wires (flow/eco_route.tcl). The second round reads the first round's
-# routed wires extracted, its new buffers' nets among them; a round with
-# nothing to repair ends the stage. Writes build/LEVEL/5_3_eco.odb and
+# wires (flow/eco_route.tcl). Each later round reads the round before it
+# routed and extracted, its new buffers' nets among them; a round with
+# nothing to repair ends the stage. The third round repairs setup to a
+# wider margin (flow/eco_route.tcl). Writes build/LEVEL/5_3_eco.odb and
 # 5_3_eco_timing.rpt, the figures of the last database written.
 #
 # A round that has run to its end records the stage's stamp (.eco.hash,
 # the hash of the stage's inputs) in 5_3_eco_rN.key. When the stage is run
 # again on the same stamp, for example after a stop during the second
 # round, a round whose key matches is kept and not run again; a round that
-# runs again clears the keys of the rounds after it. A second round that
-# stops leaves the first round's database as the stage's result, and says so.
+# runs again clears the keys of the rounds after it. A later round that
+# stops leaves the round before it as the stage's result, and says so.
 # Usage: LEVEL=rce_top THREADS=N flow/eco.sh
 set -euo pipefail
 out=build/$LEVEL
@@ -21,13 +22,13 @@ report=""
 stamp=$(cat $out/.eco.hash)
 test -n "$stamp"
 
-for round in 1 2; do
+for round in 1 2 3; do
   key=$out/5_3_eco_r$round.key
   if [ -f $key ] && [ "$(cat $key)" = "$stamp" ] \
      && { [ -f $out/5_3_eco_r$round.none ] || [ -f $out/5_3_eco_r$round.odb ]; }; then
     echo "eco: round $round kept from an earlier run on the same stamp ($key)"
   else
-    for later in $(seq $round 2); do
+    for later in $(seq $round 3); do
       rm -f $out/5_3_eco_r$later.key
     done
     rm -f $out/5_3_eco_r$round.none $out/5_3_eco_r$round.odb $out/5_3_eco_r${round}_placed.odb

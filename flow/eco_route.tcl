@@ -68,7 +68,11 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk
 # route touches only the changed nets. Detailed routing can push a long net
 # past the slew limit that global route left it under, and it took 36 ps of
 # setup from the top, so electrical misses start a round as well.
-set setup_margin 10
+# The third round, which meets the last few paths, repairs setup to 25 ps:
+# on route-13's top the routes of the first two rounds took back 30 ps and
+# 17 ps of the setup that their repair had read on the estimate (+10.6 and
+# +10.3 ps before the route, -22 and -7 ps after it).
+set setup_margin [expr {$round >= 3 ? 25 : 10}]
 set hold_margin 12
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
