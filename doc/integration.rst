@@ -155,16 +155,17 @@ chip's derates add (see `Hand-off views`_).
 How the banks line up
 ---------------------
 
-A bank is hardened with its own clock tree, and its registers sit 376.2 ps
-(SS), 272.8 ps (TT) and 214.4 ps (FF) after its ``clk`` pin, as its timing
-views record (rebuilt bank, f29eccd). The top builds its own tree without
+A bank is hardened with its own clock tree, and its registers sit 331.5 ps
+(SS), 239.5 ps (TT) and 187.6 ps (FF) after its ``clk`` pin (medians), as
+its timing views record (route-13). The top builds its own tree without
 the banks and feeds the four bank pins straight from the root, through one
 buffer at the centre of the four pins, one for each side and one beside each
-pin. The bank pins are therefore reached early, and the bank's own latency
-brings its registers into line with the top's. Whichever level comes out
-early gets a chain of delay buffers above every clock gate: on route-7 the
-top's tree got two, and the tree stage then read the bank registers at
-589.4 ps and the top's at 600.3 ps at SS. After routing, the flat clock skew
+pin, with a repeater every 50 um of those wires. The bank pins are therefore
+reached early, and the bank's own latency brings its registers into line
+with the top's. Whichever level comes out early gets a chain of delay
+buffers ahead of it: on route-13 the top's tree got two and the feed one,
+and the tree stage then read the bank registers at 598.9 ps and the top's
+at 589.7 ps at SS. After routing, the flat clock skew
 across both levels on ``clk`` is 115.0 ps at SS and 86.0 ps at FF
 (``checks/flat_timing.sh`` on route-7 at c8e12fd), over the 100 ps target.
 
@@ -281,24 +282,24 @@ one layout and are read from ``build/rce_bank/chains.txt`` and
    * - 16
      - top
      - ``clk``
-     - 2,871
+     - 2,904
    * - 17
      - top
      - ``clk``
-     - 2,873
+     - 2,905
    * - 18
      - top
      - ``clk``
-     - 2,876
+     - 2,910
    * - 19
      - top
      - ``hclk``
      - 109
 
 
-The longest chain is 2,876 flops, so one load and unload takes 2,876 cycles,
-28.8 us at 10 ns. These lengths are those of route-7 and the rebuilt bank, and
-``checks/scan_shift.sh`` on route-7 at c8e12fd shifted a random pattern through
+The longest chain is 2,910 flops, so one load and unload takes 2,910 cycles,
+29.1 us at 10 ns. These lengths are those of route-13, and
+``checks/scan_shift.sh`` on route-13 shifted a random pattern through
 all 20 chains on the final netlists and found each with its length and
 polarity. No ATPG pattern set has been made.
 
@@ -403,7 +404,7 @@ typical-only SRAM models and on the SRAM estimates, so every figure is an
 estimate. The runs, their commands and databases are in the record
 ``runs/workload-power.rst``.
 
-.. list-table:: Bank (rebuilt bank, ``u_bank0``'s activity; limit 0.4% at peak)
+.. list-table:: Bank (route-13, ``u_bank0``'s activity; limit 0.4% at peak)
    :header-rows: 1
    :widths: 14 18 18 14 18 18
 
@@ -414,23 +415,23 @@ estimate. The runs, their commands and databases are in the record
      - VDD drop
      - VSS drop
    * - idle
-     - 0.210
+     - 0.123
      - 16.50
-     - 16.71
-     - 0.122% (0.85 mV)
-     - 0.113% (0.79 mV)
+     - 16.62
+     - 0.071% (0.50 mV)
+     - 0.070% (0.49 mV)
    * - quarter
-     - 0.700
+     - 0.614
      - 17.06
-     - 17.76
-     - 0.177% (1.24 mV)
-     - 0.185% (1.30 mV)
+     - 17.68
+     - 0.107% (0.75 mV)
+     - 0.107% (0.75 mV)
    * - peak
-     - 1.696
-     - 17.77
-     - 19.47
-     - 0.308% (2.16 mV)
-     - 0.322% (2.26 mV)
+     - 3.388
+     - 21.83
+     - 25.22
+     - 0.258% (1.81 mV)
+     - 0.259% (1.81 mV)
 
 
 .. list-table:: Top (route-7, the four banks at their own runs' power; limit 2.0% at peak)
@@ -468,8 +469,9 @@ estimate. The runs, their commands and databases are in the record
 
 
 The SRAM column of the bank is four tag macros at 4.0 mW and the PLRU macro at
-the larger of 0.5 mW and its Liberty power. The worst drop of the bank lies at
-the clock buffer of tag macro 3 at quarter load and peak, and at the top at the
+the larger of 0.5 mW and its Liberty power. The
+worst drop of the bank lies at the PLRU macro at quarter load and peak and at
+the tag macros at idle, and at the top at the
 M6 supply pins of ``u_bank1`` (VDD) and ``u_bank0`` (VSS), the north banks
 farthest from the bumps.
 
