@@ -127,30 +127,41 @@ Clock pin latency
 
 Each clock pin of the block is a sink with its own insertion delay. The top's
 Liberty model carries it as the clock tree path of the pin, which the chip's
-clock tree builder can read. On route-7's views:
+clock tree builder can read. On route-13's views (rise / fall, in ps):
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
-   * - Pin
-     - SS (min to max)
+   * - Pin, path
+     - SS
      - TT
      - FF
-   * - ``clk``
-     - 455 to 584 ps
-     - 339 to 444 ps
-     - 273 to 364 ps
-   * - ``hclk``
-     - 210 to 343 ps
-     - 160 to 275 ps
-     - 131 to 235 ps
+   * - ``clk``, min
+     - 437.6 / 486.8
+     - 328.5 / 349.7
+     - 266.6 / 275.5
+   * - ``clk``, max
+     - 212.3 / 232.9
+     - 164.6 / 176.2
+     - 137.7 / 356.6
+   * - ``hclk``, min
+     - 273.6 / 303.5
+     - 212.1 / 228.3
+     - 176.9 / 186.3
+   * - ``hclk``, max
+     - 315.9 / 357.5
+     - 244.7 / 265.6
+     - 202.6 / 214.5
 
-
-The median register latency over both clocks, as the top's timing-view
-session reports it, is 538.2 ps at SS, 401.3 ps at TT and 323.3 ps at FF.
-These figures are the model's own and carry no on-chip variation, which the
-chip's derates add (see `Hand-off views`_).
+The ``clk`` maximum comes out below its minimum at every corner, and at FF
+its rise and fall differ by 219 ps. The model writer's figures are given as
+written; their cause was not read, and a chip tree should not be balanced on
+the ``clk`` maximum (see `Known limits`_). The register clock latency of the
+top's own registers, as the top's timing-view session reports it, is 296.5
+to 573.0 ps at SS (median 515.1 ps), 229.1 to 435.7 ps at TT (387.0 ps) and
+190.3 to 357.7 ps at FF (313.9 ps). These figures are nominal and carry no
+on-chip variation, which the chip's derates add (see `Hand-off views`_).
 
 How the banks line up
 ---------------------
@@ -165,9 +176,9 @@ reached early, and the bank's own latency brings its registers into line
 with the top's. Whichever level comes out early gets a chain of delay
 buffers ahead of it: on route-13 the top's tree got two and the feed one,
 and the tree stage then read the bank registers at 598.9 ps and the top's
-at 589.7 ps at SS. After routing, the flat clock skew
-across both levels on ``clk`` is 115.0 ps at SS and 86.0 ps at FF
-(``checks/flat_timing.sh`` on route-7 at c8e12fd), over the 100 ps target.
+at 589.7 ps at SS. After routing, the flat clock skew across both levels on
+``clk`` is 112.9 ps at SS and 70.6 ps at FF (``checks/flat_timing.sh`` on
+route-13), over the 100 ps target at SS.
 
 Nothing here is visible at the chip level. The chip only has to deliver a
 clean edge at the ``clk`` and ``hclk`` pins, with the insertion delay above.
@@ -314,7 +325,7 @@ quiesce ends at once and only the March itself takes time: 3,076 ``clk``
 cycles, about 3.4 us. ``mbist_fail`` is valid when ``mbist_done`` is 1. In
 system, a write of 1 to BIST.START does the same, after the quiesce described
 under `Controller`_. The bench's MBIST run passes on the final netlists in
-sign-off's gate-level simulation (route-7, 22 of 22 runs).
+sign-off's gate-level simulation (route-13, 22 of 22 runs at each level).
 
 
 Power grid
@@ -336,8 +347,8 @@ The block has one supply pair, VDD and VSS, at 0.7 V typical.
      - standard-cell rails
    * - bank
      - M5
-     - 0.12 um pairs, 5.4 um pitch
-     - straps, with stripes of their own at 1.08 um pitch over the PLRU macro
+     - 0.12 um pairs, 2.7 um pitch
+     - straps, with stripes of their own at 0.54 um pitch over the PLRU macro
    * - bank
      - M6
      - 0.288 um pairs, 5.4 um pitch
@@ -615,8 +626,9 @@ own constraints and derates, every input launched at 0 ps, every output at
 5 fF and no uncertainty, and times the same ports through the Liberty model
 with the same 5% derates that the level above applies. It fails when a
 clock-to-output, setup or hold figure differs by more than 5 ps. The bank's
-models of route-11 pass at every corner. The top's models of route-7 fail (see
-`Known limits`_), so ``make views`` ends in an error after writing the views.
+models of route-13 pass at every corner. The top's models of route-13 fail on
+one arc of 18 at each corner (see `Known limits`_), so ``make views`` ends in
+an error after writing the views.
 ``make check-liberty-bad`` reads the fast model against the slow routed timing,
 as a model written in a session with several corners would be, and must fail
 with every clock-to-output over 100 ps short.
@@ -625,34 +637,23 @@ with every clock-to-output over 100 ps short.
 Known limits
 ============
 
-* The block is not signed off. On route-7 the top misses setup by 99.5 ps at
-  SS on 120 endpoints, 47 of them from ``resp_ready``, its port register skew
-  on ``clk`` (62.8 ps against 55.6 ps), the quarter-load power ratio (42.9%
-  against 40%) and flat timing (setup -107.1 ps, clock skew 115.0 ps on
-  ``clk`` and 132.1 ps on ``hclk`` at SS). The README lists them with their
-  runs. The top's clock tree steps have since been reworked for the port
-  skew and the ``hclk`` spread. The free registers and port gates of ``clk``
-  now hang on one delay line from the root, and ``hclk`` is rebuilt as a
-  delay line of its own. The new steps were judged only at the tree stage,
-  on views of the placed bank, where the port skew on ``clk`` read 23.6 ps
-  and the ``hclk`` flops spread over 20.4 ps at SS. The pin latencies of a
-  top built with them were not measured.
-* The top's Liberty models are still those of route-7 and fail their check
-  at every corner. They were written before two changes to
-  ``flow/abstract.tcl``, which the bank's models of route-11 have and which
-  bring the bank's 13 checked arcs within 0.9 ps of the routed figures at SS,
-  TT and FF.
-
-  - The outputs' load is set to 0 before the model is written. With the
-    constraints' load left on, ``write_timing_model`` counted it twice, and
-    the top's clock-to-output came out 12.6 to 23.4 ps late at SS
-    (``fread_valid``, with 10 fF, the most).
-  - The setup and hold arcs carry the derates (see `Hand-off views`_).
-    Without them, a setup arc is short by 5% of the nominal data path plus
-    5% of the nominal clock latency, which was 52.6 ps on the bank's
-    ``req_valid`` at SS, and a hold arc by the same sum on its own paths
-    (27.4 ps on ``rst_n``). The top's were 21.1 to 48.4 ps short on setup.
-
+* The block is not signed off. On route-13 the bank signs off (SIGNOFF
+  PASS) and the top's sign-off is open on one setup path: -6.9 ps at SS from
+  ``u_bank1``'s ``resp_valid`` into ``resp_data[29]_reg``, which crosses the
+  block from the north-east bank to the response output registers. Flat
+  timing reads the same path at -12.0 ps, and the flat clock skew on
+  ``clk`` at 112.9 ps at SS against 100 ps. Hold, port skew, IR and the
+  power ratios pass. The README lists each with its run.
+* The top's Liberty models pass their check on 17 of 18 arcs at SS, TT and
+  FF; ``ahb_hrdata[0]``'s clock-to-output is 10.8 to 11.4 ps shorter in the
+  model than on the routed top. The ``clk`` pin's maximum clock tree path
+  comes out below its minimum (see `Clock pin latency`_). Neither cause was
+  read.
+* The model writer keeps hold arcs for checks that the constraints make
+  false (``scan_en``, ``test_mode`` and ``scan_in[19]`` into ``hclk``
+  registers, whose crossing hold is false); with no timed path in the block
+  they keep the writer's own figures, and ``flow/abstract.tcl`` lists them
+  in its log.
 * A model holds one clock-to-output table for each output edge, taken from
   the late analysis. The level above takes 95% of it as the earliest arrival,
   but the routed bank's early analysis, with its smaller pin capacitances and
@@ -679,13 +680,11 @@ Known limits
 * The SRAM models are typical-only, so SRAM timing at SS and FF and all SRAM
   power are estimates. The IR figures count every SRAM at its estimate in every
   workload.
-* The peak figures above come from the testbench of commit 986ca16, whose
-  peak stimulus was drawn at random (the bank read 24.6 mW instead of
-  19.5 mW on another draw). The fixed pattern that replaced it keeps every
-  bank's root gate open in 998 to 1,000 of every 1,000 measured cycles, so
-  the Liberty power of the tag and PLRU macros should rise towards 2.55 mW,
-  and with the 2.25 mW added to it a tag macro would count at about 4.8 mW
-  instead of its 4.0 mW estimate. The peak power and IR runs and that
-  addition have to be redone on the fixed pattern.
+* The peak figures above come from the bench's fixed peak pattern, which
+  keeps every bank's root gate open in 998 to 1,000 of every 1,000 measured
+  cycles. Where a macro's Liberty power at that activity is above its
+  estimate, sign-off counts the Liberty figure (the bank's macros come to
+  21.83 mW at peak against 16.5 mW of estimates), so the peak figures are
+  the larger of the two.
 * The SPEF files of the three corners of a level are one extraction, because
   the kit has one rule set.

@@ -879,6 +879,28 @@ clocks are ideal, so hold figures before routing say little.
      - 0
      - n/a
      - die 81,824 um2
+   * - route-13 bank
+     - 88a5f89 (sign-off 40bae0f, 58463c0)
+     - rce_bank
+     - sign-off (SIGNOFF PASS)
+     - +0.006
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 9,521 synthesized
+     - die 14,911 um2
+   * - route-13 top
+     - 40bae0f (post-route 9d7bba5)
+     - rce_top
+     - sign-off (SIGNOFF OPEN)
+     - -0.007
+     - -0.007
+     - +0.008 (FF)
+     - 0
+     - 0
+     - n/a
+     - die 81,824 um2
 
 Records:
 
@@ -929,3 +951,7 @@ Records:
 * eleventh-routing: route-12, both levels from an empty build folder, the
   tree stage's clock-net mending and its trials, the post-route stage's
   port-budget error, both sign-offs.
+* twelfth-routing: route-13, both levels from an empty build folder; the
+  bank signs off, the top's tree with the bank feed repeaters and port gates
+  of their own, the timing-model fix, the top's post-route rounds and
+  sign-off.

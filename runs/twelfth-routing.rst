@@ -153,3 +153,50 @@ clock arrives at 462.7 ps through the root gate and the output stage's gate.
 The feed is no longer the cause: the miss is the length of that path from
 the east banks. Each round's repair read about +10 ps on its estimate and
 the route took 30 ps (round 1) and 17 ps (round 2) of it back.
+
+A third round, with setup repaired to 25 ps (9d7bba5), was run on the
+routed database with the stamps of the first two rounds carried over by
+hand, since those rounds run as before under 9d7bba5. It stopped in its
+setup repair::
+
+   eco_route: worst setup slack -6.9 ps, hold 7.9 ps, 0 slew and 0 capacitance violations
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place4545/Y' and net 'net4544' ...: found route to 2 pins, expected 34
+   eco: round 3 stopped, see build/rce_top/5_3_eco_r3.log; round 2's database is kept
+
+The stage kept the second round's database, so the final database, views
+and sign-off below are those of the two-round stage. Why the round's global
+routes reach 2 of the net's 34 pins was not read.
+
+Views: the top's three models were written (974 check figures replaced by
+derated ones a corner, 6 kept as the model wrote them: ``scan_en``,
+``test_mode`` and ``scan_in[19]`` hold into ``hclk``). The Liberty check
+fails at every corner on one arc of 18, ``ahb_hrdata[0]``'s clock-to-output
+(-10.8 ps at SS, -11.3 ps at TT, -11.4 ps at FF); the other 17 are within
+1.8 ps.
+
+``signoff run signoff/rce_top.toml --record -j 8`` (files of a6ad6fa, build
+of 9d7bba5)::
+
+   OPEN  slack        52 of 54 items passed   (setup -6.9 ps, 1 of 18,754 endpoints, func and mbist)
+   PASS  clocks       24 of 24 items passed   (port skew clk 30.4 ps, hclk 18.2 ps at SS)
+   PASS  electrical   19 of 19 items passed
+   PASS  ir           2 of 2 items passed     (VDD 1.97%, VSS 1.79% at 117.7 mW)
+   SIGNOFF OPEN rce_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+A first sign-off run on the same database, stopped part-way when the third
+round was started, had read the same setup miss and nothing under
+route-12's rows for hold, slew and port skew, which were then taken out. Hold is +7.9 ps at FF
+(``fill_word[22]_reg`` into the dispatch fill queue), coverage 99.7% of
+lines and 99.0% of branches, mutants 26 of 30 and 18 of 20, goals 81,824
+um2 and 999 lookups per 1,000 cycles.
+
+Own checks (``make checks THREADS=4`` at a6ad6fa on route-13)::
+
+   CHECK four_state PASS 0 0
+   CHECK power PASS idle=9.9%,quarter=39.4%,peak=24.18mW idle<=15%,quarter<=40%
+   CHECK gated_flops PASS bank=99.7%,top=99.3%,design=99.5% >=90%
+   CHECK macro_idle PASS 0 0
+   CHECK peak_activity PASS 0 0
+   CHECK vt_mix PASS bank=11.9%,top=7.9% <=25%
+   CHECK utilization PASS bank=55.3%,north=8.088um,south=8.088um bank=56.0+-2.0%,channels<=10.0um
+   CHECK flat_timing FAIL setup=-12.0ps,hold=7.9ps,skew=112.9ps setup>=0ps,hold>=0ps,skew<=100ps
