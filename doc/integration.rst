@@ -445,39 +445,42 @@ estimate. The runs, their commands and databases are in the record
      - 0.259% (1.81 mV)
 
 
-.. list-table:: Top (route-7, the four banks at their own runs' power; limit 2.0% at peak)
+.. list-table:: Top (route-13, the four banks at their own runs' power; limit 2.0% at peak)
    :header-rows: 1
-   :widths: 12 15 15 15 11 16 16
+   :widths: 12 20 15 15 19 19
 
    * - Workload
-     - Top's standard cells (mW)
-     - Stream SRAMs at their estimates (mW)
+     - Top's own cells and stream SRAMs (mW)
      - Four banks (mW)
      - Total (mW)
      - VDD drop
      - VSS drop
    * - idle
-     - 0.655
-     - 6.00
-     - 66.84
-     - 73.49
-     - 1.297% (9.08 mV)
-     - 1.178% (8.25 mV)
+     - 6.85
+     - 66.49
+     - 73.34
+     - 1.291% (9.04 mV)
+     - 1.309% (9.16 mV)
    * - quarter
-     - 2.788
-     - 6.00
-     - 71.06
-     - 79.85
-     - 1.384% (9.69 mV)
-     - 1.255% (8.79 mV)
+     - 3.97
+     - 70.72
+     - 74.68
+     - 1.369% (9.58 mV)
+     - 1.294% (9.06 mV)
    * - peak
-     - 4.884
-     - 6.00
-     - 77.86
-     - 88.74
-     - 1.519% (10.6 mV)
-     - 1.378% (9.64 mV)
+     - 16.85
+     - 100.88
+     - 117.73
+     - 1.972% (13.8 mV)
+     - 1.792% (12.5 mV)
 
+
+The top's own figure at quarter load is below its idle figure. Sign-off's
+macro power less the four banks' is 6.0 mW at idle and 5.9 mW at peak, the
+two stream SRAMs at their estimates, but 1.2 mW at quarter load. The cause
+was not read, so the top's quarter-load row is the least certain. The worst
+drop at idle and quarter load on VSS lies at the ``clk`` port's buffer
+(``wire6264``) in the spine.
 
 The SRAM column of the bank is four tag macros at 4.0 mW and the PLRU macro at
 the larger of 0.5 mW and its Liberty power. The
@@ -500,21 +503,21 @@ scaled by 1.25:
      - At 1.25 times peak
      - Limit
    * - VDD
-     - 0.308%
-     - 1.519%
-     - 1.827%
-     - 2.28% (16.0 mV)
+     - 0.258%
+     - 1.972%
+     - 2.230%
+     - 2.79% (19.5 mV)
      - 3%
    * - VSS
-     - 0.322%
-     - 1.378%
-     - 1.700%
-     - 2.13% (14.9 mV)
+     - 0.259%
+     - 1.792%
+     - 2.051%
+     - 2.56% (17.9 mV)
      - 3%
 
 
-Both rails are within the 3% limit and within each level's share. These are
-estimates, for the reasons above.
+Both rails are within the 3% limit and within each level's share (route-13;
+VDD by 0.21 points). These are estimates, for the reasons above.
 
 
 Hand-off views

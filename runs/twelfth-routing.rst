@@ -200,3 +200,60 @@ Own checks (``make checks THREADS=4`` at a6ad6fa on route-13)::
    CHECK vt_mix PASS bank=11.9%,top=7.9% <=25%
    CHECK utilization PASS bank=55.3%,north=8.088um,south=8.088um bank=56.0+-2.0%,channels<=10.0um
    CHECK flat_timing FAIL setup=-12.0ps,hold=7.9ps,skew=112.9ps setup>=0ps,hold>=0ps,skew<=100ps
+   CHECK scan_shift PASS 20 20
+
+Flat timing's setup miss is the sign-off path (``u_bank1/resp_valid_reg``
+into ``resp_data[29]_reg``), read through the bank's netlist and SPEF; its
+``clk`` skew is 112.9 ps at SS and 70.6 ps at FF over 21,323 registers of
+both levels (route-11: 212.7 ps), ``hclk`` 35.2 ps. Hold is +7.9 ps at FF.
+
+Workload power and IR
+=====================
+
+``signoff run signoff/rce_top.toml --only power,ir -D workload=W -D
+bank_report=build/signoff/rce_bank_W/report.json -j 3 --out
+build/signoff/rce_top_W`` for the idle and quarter-load runs, and the
+recorded sign-off for peak; each bank counts at its own run's power. All
+figures rest on the typical-only SRAM models and the SRAM estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Bank
+     - Bank IR (VDD / VSS)
+     - Top total
+     - Top IR (VDD / VSS)
+   * - idle
+     - 16.62 mW
+     - 0.071% / 0.070%
+     - 73.34 mW
+     - 1.291% / 1.309%
+   * - quarter
+     - 17.68 mW
+     - 0.107% / 0.107%
+     - 74.68 mW
+     - 1.369% / 1.294%
+   * - peak
+     - 25.22 mW
+     - 0.258% / 0.259%
+     - 117.73 mW
+     - 1.972% / 1.792%
+
+Full block at 1.25 times peak: VDD (0.258 + 1.972) x 1.25 = 2.79%, VSS
+(0.259 + 1.792) x 1.25 = 2.56%, against 3%. IR maps of VDD at peak:
+``runs/rce_bank_ir_vdd_route13.png`` and ``runs/rce_top_ir_vdd_route13.png``
+(``flow/ir_map.py`` on sign-off's voltage files).
+
+Release runs
+============
+
+``signoff run signoff/NAME.toml --release``, each in its own ``--out``:
+
+* ``rce_bank`` (58463c0): SIGNOFF PASS, 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults.
+* ``rce_top`` (a6ad6fa, build of 9d7bba5): SIGNOFF FAIL, 29 passed; failed:
+  slack (the one setup path, which the release bars do not let stand open).
+
+CI: ``.ci/run`` from a clean clone of a6ad6fa with an empty HOME passed in
+21 min 25 s.

@@ -35,17 +35,18 @@ database. Figures name route-13 unless they say otherwise; the record is
   30.4 ps on `clk` (limit 55.6 ps), clock-pin slew, DRC, LVS, equivalence,
   IR 1.97% / 1.79% at 117.7 mW, gate-level simulation, mutants, coverage
   and the goals (81,824 um2, 999 lookups per 1,000 cycles) pass.
-  @@TOPREL@@
+  Under `--release` the top reads SIGNOFF FAIL, 29 passed, failed: slack
+  (the same path, which the release bars do not let stand open).
 * The design is therefore **not signed off**: the top misses setup by
-  6.9 ps on one path. The own checks: @@OWN@@
+  6.9 ps on one path. The own checks: four-state reset, power ratios (idle 9.9%, quarter 39.4%), gated flops (99.5%), macro enables in idle, the peak run's activity, Vt mix, utilization and channels, and scan shift (20 of 20) pass; flat timing fails on setup (-12.0 ps, the same path) and on `clk` skew (112.9 ps at SS against 100 ps), with hold +7.9 ps.
 
 **Release 1.0** is route-13, the best routed build after three recorded
 attempts at the top (route-11, route-12 and route-13), with its misses
 listed here and on `signoff/pending`. It was built by `make bank-views`
 and `make top-views` from an empty build folder, with the sign-off runs
 started by hand; it was not made by one `make signoff` from a clean
-checkout. Commit: @@RELCOMMIT@@, build of 2026-12-23. Verdicts under
-`--release`: `rce_bank` SIGNOFF PASS, `rce_top` @@TOPRELV@@.
+checkout. Commit: the build's code is 9d7bba5 and its records are at the commit of this README (route-13 rows of `runs/runs.rst`), build of 2026-12-23. Verdicts under
+`--release`: `rce_bank` SIGNOFF PASS, `rce_top` SIGNOFF FAIL (slack: the one setup path). No tag is kept in this repository, so this section names the commit.
 
 **RTL freeze is declared at f6d98be.** After it an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
@@ -78,7 +79,7 @@ estimate.
 | Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 9.9% / 39.4% (passes; peak 24.18 mW of standard cells) | `checks/power.sh` |
 | No macro enabled in an idle cycle | none | none of the 22 | `checks/macro_idle.sh` |
 | Static IR drop | 0.4% bank, 2.0% top at peak | bank 0.258% VDD, 0.259% VSS (1.81 mV) at 25.22 mW; top 1.97% VDD, 1.79% VSS (13.8 / 12.5 mV) at 117.7 mW | both sign-offs |
-| Scan | 20 chains shift with the right length | @@SCAN@@ | `checks/scan_shift.sh` |
+| Scan | 20 chains shift with the right length | all 20 (four a bank, four in the top; longest 2,910 flops) | `checks/scan_shift.sh` |
 | Throughput, evenly hashed lookups | >= 990 per 1000 cycles | 999 (sign-off's bench goal); 991 to 1,000 over seeds 1 to 1,000 | top sign-off; seed runs of `+test=fullrate` at 6a290c2 |
 | Mutants | 85% of 30, 70% of 20 | bank 26 of 30 and 16 of 20; top 26 of 30 and 18 of 20 | both sign-offs |
 | Murphi models | no failure | messages 77,336 states, pipeline 8,785,652 states, both pass | `make model` at 10f2db1 |
@@ -113,7 +114,7 @@ Closed:
   stopped on `rst_n`.
 * Own checks on route-13: four-state reset, power ratios (idle 9.9%,
   quarter 39.4%), gated flops 99.5%, macro enables in idle, the peak run's
-  activity, Vt mix, utilization and channels pass; @@SCANCL@@
+  activity, Vt mix, utilization and channels pass; scan shift passes on all 20 chains. Flat timing fails (below).
 * The post-route stages route only the nets that their repair changed,
   around the other wires held as special wiring (`flow/eco_tries.tcl`): the
   bank's single round took 5 min (278 nets), the top's two rounds 40 min
@@ -152,7 +153,11 @@ Open:
   third round on the routed database with the stamps of rounds 1 and 2
   carried over by hand (those rounds' behaviour is unchanged by 9d7bba5); a
   clean build runs all three rounds itself.
-* @@TOPWL@@
+* The top's quarter-load power counts the stream SRAMs at 1.2 mW against
+  6.0 mW at idle and 5.9 mW at peak (sign-off's macro power less the four
+  banks'); the cause was not read (`doc/integration.rst`). Route-13's
+  workloads: top 73.34 / 74.68 / 117.73 mW with IR 1.31% / 1.37% / 1.97% on
+  the worse rail; the full block at 1.25 times peak 2.79% on VDD against 3%.
 * Full-rate margin: the lowest of 1,000 seeds of the full-rate run reads 991
   against 990. The margin is set by the response credit loop (four credits
   over the bank's eight-cycle loop); a fifth credit has not been tried, and
