@@ -412,8 +412,9 @@ on the final netlist with extracted parasitics, IR at that power with the bank
 fed over its M6 pins and the top at its bumps. Each bank copy counts at the
 top with its own run's power at the same workload. Every figure rests on the
 typical-only SRAM models and on the SRAM estimates, so every figure is an
-estimate. The runs, their commands and databases are in the record
-``runs/workload-power.rst``.
+estimate. The runs and their commands are in the record
+``runs/twelfth-routing.rst`` (route-13); ``runs/workload-power.rst`` holds
+route-7's.
 
 .. list-table:: Bank (route-13, ``u_bank0``'s activity; limit 0.4% at peak)
    :header-rows: 1

@@ -236,6 +236,6 @@ placed database but never rebuild one),
 whole sign-off). Sign-off's power and IR checks take the peak run; `-D
 workload=idle` or `quarter` selects another (for the top with `-D
 bank_report=` the bank's run of the same workload), and
-`runs/workload-power.rst` has the figures of all three. `signoff/pending` lists what sign-off still finds, each with its
+`runs/twelfth-routing.rst` has route-13's figures of all three (`runs/workload-power.rst` those of route-7). `signoff/pending` lists what sign-off still finds, each with its
 figure and cause, and `runs/signoff.csv` holds the figures of the last recorded
 run, written by `signoff run --record`.
