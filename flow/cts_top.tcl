@@ -71,9 +71,11 @@ proc clock_repeater {input_net x y} {
     [expr {round($x)}] [expr {round($y)}] $input_net]
 }
 
-# Repeaters on the straight path from a driver to a point; returns the net
-# that reaches the point
-proc clock_path {net from_x from_y to_x to_y step} {
+# Repeaters on the straight path from a driver to a point, the horizontal
+# leg first; returns the net that reaches the point. The repeaters are the
+# slew mending's clkfix_ buffers, or BUFx12 named NAME_1, NAME_2 and so on
+# when a name is given (the bank feed).
+proc clock_path {net from_x from_y to_x to_y step {name ""}} {
   set dx [expr {$to_x - $from_x}]
   set dy [expr {$to_y - $from_y}]
   set length [expr {abs($dx) + abs($dy)}]
@@ -87,7 +89,13 @@ proc clock_path {net from_x from_y to_x to_y step} {
       set x $to_x
       set y [expr {$from_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
     }
-    set net [[[clock_repeater $net $x $y] findITerm Y] getNet]
+    if {$name eq ""} {
+      set buffer [clock_repeater $net $x $y]
+    } else {
+      set buffer [new_buffer ${name}_$index [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
+        [expr {round($x)}] [expr {round($y)}] $net]
+    }
+    set net [[$buffer findITerm Y] getNet]
   }
   return $net
 }
@@ -313,29 +321,6 @@ proc bank_latency {} {
   return $latency
 }
 
-# BUFx12 repeaters every step on the straight path from one point to
-# another, the horizontal leg first, named after the wire; returns the net
-# that reaches the far point
-proc feed_path {name net from_x from_y to_x to_y step} {
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set dx [expr {$to_x - $from_x}]
-  set dy [expr {$to_y - $from_y}]
-  set length [expr {abs($dx) + abs($dy)}]
-  set count [expr {int($length / $step)}]
-  for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {$length * $index / ($count + 1.0)}]
-    if {$along <= abs($dx)} {
-      set x [expr {$from_x + ($dx < 0 ? -$along : $along)}]
-      set y $from_y
-    } else {
-      set x $to_x
-      set y [expr {$from_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
-    }
-    set net [[[new_buffer ${name}_$index $master [expr {round($x)}] [expr {round($y)}] $net] findITerm Y] getNet]
-  }
-  return $net
-}
-
 # Chain of delay buffers spliced in after a driver, ahead of the loads given
 proc insert_delay {name count driver_iterm loads {master_name BUFx12_ASAP7_75t_L}} {
   global block
@@ -392,7 +377,7 @@ if {[llength $bank_clocks] > 0} {
       set box [$iterm getBBox]
       incr side_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
     }
-    set side_input [feed_path clkbuf_bank_feed_${side}_rep $feed_net $centre_x $centre_y $side_x $centre_y $feed_step]
+    set side_input [clock_path $feed_net $centre_x $centre_y $side_x $centre_y $feed_step clkbuf_bank_feed_${side}_rep]
     set side_buffer [new_buffer clkbuf_bank_feed_$side $buffer_master $side_x $centre_y $side_input]
     set side_net [[$side_buffer findITerm Y] getNet]
     foreach iterm $iterms {
@@ -401,7 +386,7 @@ if {[llength $bank_clocks] > 0} {
       set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
       set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
       set bank_name [string map {. _} [$bank getName]]
-      set bank_input [feed_path clkbuf_bank_feed_${bank_name}_rep $side_net $side_x $centre_y $pin_x $pin_y $feed_step]
+      set bank_input [clock_path $side_net $side_x $centre_y $pin_x $pin_y $feed_step clkbuf_bank_feed_${bank_name}_rep]
       set buffer [new_buffer clkbuf_bank_$bank_name $buffer_master $pin_x $pin_y $bank_input]
       $iterm connect [[$buffer findITerm Y] getNet]
     }

@@ -177,9 +177,8 @@ Open:
 * Noticed and left: the six-line block that arms assertions after the first
   reset stands in six RTL modules of the top (simulation only); flow/cts.tcl
   walks up a chain of clock buffers in two places (leaf trim and gate
-  trim), and `flow/cts_top.tcl` has a third walk of that shape; the
-  repeater placement of `feed_path` in `flow/cts_top.tcl` repeats that of
-  `clock_path` with other names; `flow/eco_route.tcl` repeats about 60 lines
+  trim), and `flow/cts_top.tcl` has a third walk of that shape;
+  `flow/eco_route.tcl` repeats about 60 lines
   of `flow/eco_hold.tcl`; `flow/eco_hold_route.tcl` repeats the seven-line
   router call of `flow/detail_route.tcl`; the free-register walk of
   `flow/cts_bank.tcl` repeats that of `flow/cts_top.tcl`, and the group
