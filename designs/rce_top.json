@@ -20,6 +20,7 @@
   "rtl/rce_prefetch.sv",
   "rtl/rce_regs.sv",
   "rtl/rce_regs_ahb.sv",
+  "rtl/rce_reset_reg.sv",
   "rtl/rce_reset_sync.sv",
   "rtl/rce_resp_merge.sv",
   "rtl/rce_sram_256x128.sv",

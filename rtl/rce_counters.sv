@@ -8,6 +8,7 @@ module rce_counters
   input  logic                                 rst_n,
   input  logic                                 scan_en,
   input  logic                                 init_busy,
+  input  logic                                 init_end,
   input  logic [NUM_BANKS-1:0][BANK_EVENTS-1:0] bank_event,
   input  logic                                 ev_train_drop,
   input  logic                                 ev_row_fetch,
@@ -82,11 +83,14 @@ module rce_counters
   end
 
   // snapshot
+  // The held copy stays still through a core reset and the initialization,
+  // because the hclk side may still read it until its status synchronizer
+  // sees the reset. It takes the cleared counters when the initialization ends.
   logic snapshot_clk;
 
   rce_clock_gate u_gate_snapshot (
     .clk        (clk),
-    .enable     (snapshot_take | !rst_n | init_busy),
+    .enable     (snapshot_take | init_end),
     .test_enable(scan_en),
     .gated_clk  (snapshot_clk)
   );

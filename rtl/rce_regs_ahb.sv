@@ -43,7 +43,8 @@ module rce_regs_ahb
   localparam logic [31:0] ID_VALUE = 32'h5243_4501;
 
   // crossings from the core
-  // the acknowledges are not reset, so after hresetn a new request waits for the core's real acknowledge
+  // Neither synchronizer is reset by hresetn, so that after it a new request
+  // waits for the core's real acknowledge and the status shows the core as it is.
   logic cfg_ack_sync;
   logic snapshot_ack_sync;
   logic bist_ack_sync;
@@ -67,7 +68,7 @@ module rce_regs_ahb
     .WIDTH(6)
   ) u_status_sync (
     .clk  (hclk),
-    .rst_n(ahb_rst_n),
+    .rst_n(1'b1),
     .d    ({core_running, core_ready, cfg_loaded, bist_busy, bist_done, bist_fail}),
     .q    ({core_running_sync, core_ready_sync, cfg_loaded_sync, bist_busy_sync, bist_done_sync, bist_fail_sync})
   );

@@ -60,7 +60,7 @@ module rce_top
     .rst_n_out(core_rst_n)
   );
 
-  rce_reset_sync u_ahb_reset_sync (
+  rce_reset_reg u_ahb_reset_reg (
     .clk      (hclk),
     .rst_n_in (hresetn),
     .test_mode(test_mode),
@@ -232,10 +232,12 @@ module rce_top
   logic ready_next;
   logic init_busy;
   logic init_complete;
+  logic init_end;
   logic cfg_loaded;
   logic stream_init_done;
 
   assign init_complete = (&bank_init_done) & stream_init_done;
+  assign init_end = core_rst_n & init_busy & init_complete;
   assign ready_next = init_complete & cfg_loaded & !mbist_busy;
 
   always_ff @(posedge clk) begin
@@ -592,6 +594,7 @@ module rce_top
     .core_rst_n   (core_rst_n),
     .scan_en      (scan_en),
     .init_busy    (init_busy),
+    .init_end     (init_end),
     .bank_event   (bank_event),
     .ev_train_drop(ev_train_drop),
     .ev_row_fetch (ev_row_fetch),
