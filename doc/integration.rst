@@ -204,7 +204,7 @@ core reset on its ``rst_n`` pin and registers it once more.
    * - ``rst_n``
      - Within four ``clk`` cycles every functional ready and valid is 0. Queued and in-flight work is lost, every fill entry is forgotten, and a running MBIST is abandoned. Tags, PLRU state, stream table and counters return to zero, and CTRL keeps its value and is sent to the core again. The ports become ready once the zeroing (at least 256 cycles) and the configuration transfer are done. Over AHB, ID, CTRL and STATUS keep working, while BIST, SNAPSHOT and COUNT answer ERROR until the core is ready.
    * - ``hresetn``
-     - The AHB slave ignores the bus, CTRL returns to its reset value, and a snapshot in progress is abandoned. The functional ports carry on without a break, and the reset value of CTRL reaches the core a few cycles after ``hresetn`` rises.
+     - The AHB slave ignores the bus, CTRL returns to its reset value, and a snapshot in progress is abandoned. The functional ports carry on without a break, and the reset value of CTRL is sent to the core when ``hresetn`` rises.
 
 
 The exact port behaviour, including an access in the first cycle after each
@@ -321,11 +321,13 @@ From the tester, MBIST runs with ``scan_en`` and ``test_mode`` at 0 and both
 clocks at speed. Release ``rst_n`` and ``hresetn`` with ``mbist_en`` at 1, or
 raise it later, and wait for ``mbist_done``. The run starts once the
 initialization after reset is done. No fill is outstanding after a reset, so the
-quiesce ends at once and only the March itself takes time: 3,076 ``clk``
-cycles, about 3.4 us. ``mbist_fail`` is valid when ``mbist_done`` is 1. In
-system, a write of 1 to BIST.START does the same, after the quiesce described
-under `Controller`_. The bench's MBIST run passes on the final netlists in
-sign-off's gate-level simulation (route-13, 22 of 22 runs at each level).
+quiesce ends at once. From ``fill_ready`` falling at the end of the quiesce to
+``mbist_done`` rising, a run takes 3,108 ``clk`` cycles, about 3.5 us, which
+includes the gaps between March elements and the final drain. ``mbist_fail`` is
+valid when ``mbist_done`` is 1. In system, a write of 1 to BIST.START does the
+same, after the quiesce described under `Controller`_. The bench's MBIST run
+passes on the final netlists in sign-off's gate-level simulation (route-13, 22
+of 22 runs at each level).
 
 
 Power grid

@@ -630,8 +630,11 @@ unused bits read 0.
 
 
 CTRL is copied to the core after ``hresetn``, after every write to it, and whenever
-the core asks for it after a ``rst_n``. A change takes effect a few cycles after
-the write, and its order against traffic is free.
+the core asks for it after a ``rst_n``. Training events accepted from 64 ``clk``
+cycles before the write's data phase to 16 ``hclk`` cycles after it may use the
+old or the new value of each field. Earlier events use the old value and later
+ones the new. The same window applies around the rise of ``hresetn``, which sends
+the reset value.
 
 .. list-table::
    :header-rows: 1
@@ -668,7 +671,8 @@ Counters
 
 The 16 counters are 32 bits wide, wrap, and are cleared by ``rst_n``. A bank
 counter is the sum over the four banks, and an operation counts once even when it
-touches several sectors or ways.
+touches several sectors or ways. A response or speculative read is counted when
+its bank produces it, before it is transferred.
 
 .. list-table::
    :header-rows: 1
@@ -706,7 +710,7 @@ touches several sectors or ways.
      - completions dropped as strays
    * - 9
      - PROBES_ISSUED
-     - speculative reads sent
+     - speculative reads produced
    * - 10
      - PROBES_DROPPED
      - probes dropped by a bank or for a full probe queue
@@ -858,7 +862,8 @@ Resets
 * CTRL returns to ``0x00001025``. The snapshot is held on the core side and keeps
   its values, and a TAKE in progress is abandoned.
 * The functional ports carry on without a break. When ``hresetn`` rises, the
-  reset value of CTRL is sent to the core, which uses it a few cycles later.
+  reset value of CTRL is sent to the core, and training events use it as given
+  under `Registers`_.
 * An access in the first cycle after ``hresetn`` rises is served normally.
 
 When ``rst_n`` ends while ``hresetn`` is still low, the core stays not ready until
@@ -1080,7 +1085,7 @@ flops.
      - an invalidate that found its line
    * - 6
      - CANCEL
-     - an invalidate that set a cancelled bit
+     - an invalidate whose sector mask meets at least one pending sector of its line, cancelled already or not
    * - 7
      - FILL_DONE
      - a completion applied

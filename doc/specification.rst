@@ -222,8 +222,9 @@ Every way of a set has one 64-bit entry.
      - even parity over bits 61:30
 
 
-An all-zero entry is a legal empty way. A way is *present* when any of its
-sectors is valid or pending. Only four sector states occur.
+A way is *present* when any of its sectors is valid or pending, and *empty*
+otherwise. The all-zero entry that the initialization writes has good parity.
+Only four sector states occur.
 
 .. list-table::
    :header-rows: 1
@@ -715,9 +716,10 @@ Lookups accepted with train set and good parity become training events, each wit
 LA, NS and the remaining lines of the host command. Two row buffers in flops hold
 the rows of the two most recently used namespaces, so that events of those two
 namespaces are served at one per cycle. Any other namespace costs a write-back of
-a changed buffer and a row read. Events wait in a 4-entry queue, and an event
-that finds the queue full is dropped, counted (TRAIN_DROPS) and sets its
-namespace's dropped flag. Which events are dropped depends on row-fetch timing.
+a changed buffer and a row read. Both row buffers are empty after a reset and
+after MBIST. Events wait in a 4-entry queue, and an event that finds the queue
+full is dropped, counted (TRAIN_DROPS) and sets its namespace's dropped flag.
+Which events are dropped depends on row-fetch timing.
 The next event of that namespace to enter the queue clears the flag and carries a
 re-anchor mark with it. The mark is taken at entry rather than at processing,
 because an event queued before the drop must not use it up.
@@ -727,8 +729,10 @@ PF_EN are fields of the CTRL register.
 
 #. If the event carries a re-anchor mark, the re-anchor bit is set in all eight
    streams of the row.
-#. For every stream i, ``delta_i = LA - last_i`` as a signed number. A stream is
-   a candidate when it is valid and ``0 < |delta_i| <= WINDOW``, or when it is
+#. For every stream i, ``delta_i = LA - last_i`` as a signed number, the plain
+   difference of the two 34-bit addresses, without wrapping. An event at LA 0
+   therefore does not make a stream at LA 2^34 - 1 a candidate. A stream is a
+   candidate when it is valid and ``0 < |delta_i| <= WINDOW``, or when it is
    valid with a non-zero stride and ``delta_i == stride_i``. The chosen stream is
    the lowest-index stream with a non-zero stride, re-anchor clear and
    ``delta_i == stride_i``, or else the lowest-index candidate.
@@ -1129,12 +1133,16 @@ one address and, below address 64, the PLRU row. It compares every bit with the
 expected all-0 or all-1 word in B3 and writes the next value at B4. The two
 stream macros are tested in parallel, one row per step.
 
-BIST ops pass through the same hazard check as other ops. This matters where an
-up element turns into a down element and back (up(r1,w0) to down(r0,w1), and
-down(r1,w0) to up(r0)), because one address is then read in two consecutive steps
-and the second read must wait for the first step's write. One step takes two
-cycles, so a run takes 6 x 256 x 2 + 4 = 3,076 cycles, about 3.4 us, after the
-quiesce.
+BIST ops pass through the same hazard check as other ops. Where an up element
+turns into a down element and back (up(r1,w0) to down(r0,w1), and down(r1,w0) to
+up(r0)), one address is read in two consecutive steps, and the second read must
+come after the first step's write. The controller therefore leaves a gap of three
+cycles before each element after the first, and after the last step it waits 16
+cycles for the pipelines to drain before it reports done. One step takes two
+cycles. A run takes 3,108 cycles, about 3.5 us, from ``fill_ready`` falling at
+the end of the quiesce to ``mbist_done`` rising, which includes the gaps between
+elements and the final drain. The figure is the same for every run, started by
+register or by pin, with or without traffic before it.
 
 A start first quiesces the block. Host ops and prefetch stop, the probe queues are
 flushed, queued host ops are still served, and fill completions are accepted
