@@ -91,8 +91,8 @@ arrived there at that mean.
      - at most one ``clk`` period to the synchronizer
      - driver BUFx4_ASAP7_75t_R
    * - ``hresetn``
-     - asynchronous
-     - at most one ``hclk`` period to the synchronizer
+     - ``hclk``
+     - asserted at any time, released synchronously to ``hclk`` and timed as an ``hclk`` input into one register
      - driver BUFx4_ASAP7_75t_R
 
 
@@ -187,13 +187,17 @@ clean edge at the ``clk`` and ``hclk`` pins, with the insertion delay above.
 Resets
 ======
 
-``rst_n`` and ``hresetn`` are active low and asynchronous at the pins. Each goes
-through a two-flop synchronizer, and every flop behind it is reset synchronously,
-so the clock of the domain must run while its reset is low. Hold each reset low
-for at least four cycles of its own clock. The two resets may be asserted and
-released in any order. The core becomes ready only after both have been released
-and the configuration has crossed over. Each bank takes the top's synchronized
-core reset on its ``rst_n`` pin and registers it once more.
+Both resets are active low. ``rst_n`` is asynchronous at its pin and goes
+through a two-flop synchronizer. ``hresetn`` may be asserted asynchronously, but
+it must be released synchronously to ``hclk``, as AHB-Lite requires, because it
+passes through a single ``hclk`` register so that an access in the first
+``hclk`` cycle after its release is served. Every flop behind either reset is
+reset synchronously, so the clock of the domain must run while its reset is low.
+Hold each reset low for at least four cycles of its own clock. The two resets
+may be asserted and released in any order. The core becomes ready only after
+both have been released and the configuration has crossed over. Each bank takes
+the top's synchronized core reset on its ``rst_n`` pin and registers it once
+more.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +215,7 @@ The exact port behaviour, including an access in the first cycle after each
 reset, is given in the Falsterbo-RCE interface, section Resets.
 
 ``test_mode`` must be 0 in functional operation, because it bypasses the reset
-synchronizers.
+synchronizer of ``rst_n`` and the reset register of ``hresetn``.
 
 
 Controller
@@ -252,7 +256,7 @@ Test access
    * - ``scan_en``
      - 1 while shifting. It forces every clock gate open.
    * - ``test_mode``
-     - 1 in scan test. It bypasses the reset synchronizers, so that ``rst_n`` and ``hresetn`` act directly.
+     - 1 in scan test. It bypasses the reset synchronizer and register, so that ``rst_n`` and ``hresetn`` act directly.
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - 20 chains, four in each bank and four in the top, one of which holds the ``hclk`` domain. No chain mixes clock domains.
    * - ``mbist_en``

@@ -45,9 +45,9 @@ Ports
    * - ``hresetn``
      - in
      - 1
-     - async
+     - ``hclk``
      - north
-     - AHB reset, active low
+     - AHB reset, active low, asserted asynchronously and released synchronously to ``hclk``
    * - ``lookup_valid``
      - in
      - 1
@@ -203,7 +203,7 @@ Ports
      - 1
      - test
      - north
-     - bypasses the reset synchronizers
+     - bypasses the reset synchronizer and register
    * - ``scan_en``
      - in
      - 1
@@ -851,8 +851,12 @@ Resets
   edge where ready is 1 and is answered normally, as a miss, since the cache is
   empty.
 * Over AHB, ID, CTRL and STATUS work throughout. BIST, SNAPSHOT and the COUNT
-  registers answer ERROR until the core is ready again. The snapshot is cleared
-  with the counters, so the COUNT registers then read 0 until the next TAKE.
+  registers answer ERROR until the core is ready again. The snapshot is held
+  through the reset and the initialization that follows it and is cleared when
+  the initialization ends, so the COUNT registers read 0 once the core is ready
+  again, until the next TAKE. A COUNT read in progress when ``rst_n`` falls
+  returns the held snapshot or 0, or ends in ERROR, which can follow OKAY wait
+  states.
 
 ``hresetn`` alone
 -----------------
@@ -865,6 +869,8 @@ Resets
   reset value of CTRL is sent to the core, and training events use it as given
   under `Registers`_.
 * An access in the first cycle after ``hresetn`` rises is served normally.
+  STATUS shows the core's state from then on, and BIST, SNAPSHOT and the COUNT
+  registers are served while the core is ready.
 
 When ``rst_n`` ends while ``hresetn`` is still low, the core stays not ready until
 ``hresetn`` has risen and the configuration has arrived.

@@ -981,9 +981,10 @@ would otherwise keep its value through it. Every gate is forced open by
 ``scan_en`` on its test enable, and all gates use the wrapper ``rce_clock_gate``
 around the kit cell ``ICGx1_ASAP7_75t_R``.
 
-Only the reset synchronizers, the crossing synchronizers, each bank's grid flop
-and the flops that make gate enables run ungated. The grid flop must run free so
-that all four banks keep the same issue phase, which MBIST relies on.
+Only the reset synchronizers, the AHB reset register, the crossing
+synchronizers, each bank's grid flop and the flops that make gate enables run
+ungated. The grid flop must run free so that all four banks keep the same issue
+phase, which MBIST relies on.
 
 Power targets
 -------------
@@ -1022,12 +1023,17 @@ Resets
 ======
 
 Each domain has one active-low reset, ``rst_n`` for ``clk`` and ``hresetn`` for
-``hclk``. The reset input goes through a two-flop synchronizer
-(``rce_reset_sync``), and every flop of the domain is reset synchronously from its
-output, because ASAP7 has no scan flop with an asynchronous reset. The clock must
-therefore run during reset. Each bank takes the top's synchronized reset on its
-``rst_n`` pin and registers it once more. With ``test_mode`` set, the synchronizer
-is bypassed so that scan controls reset.
+``hclk``. ``rst_n`` is asynchronous and goes through a two-flop synchronizer
+(``rce_reset_sync``). ``hresetn`` may be asserted asynchronously but is released
+synchronously to ``hclk``, as AHB-Lite requires, and goes through one ``hclk``
+register (``u_ahb_reset_reg``). AHB-Lite releases HRESETn just after a rising
+edge of HCLK and expects the slave to be out of reset at the next edge, which a
+two-flop synchronizer would miss. The flops of a domain are reset synchronously
+from the synchronizer or the register, because ASAP7 has no scan flop with an
+asynchronous reset, so the clock must run during reset. Each bank takes the
+top's synchronized reset on its ``rst_n`` pin and registers it once more. With
+``test_mode`` set, the synchronizer and the register are bypassed so that scan
+controls reset.
 
 A ``rst_n`` alone clears the pipelines, the queues, the PFT, the stream state and
 the counters, and reruns the zeroing of tag, PLRU and stream macros. The AHB
@@ -1067,15 +1073,21 @@ Clock-domain crossings
    * - ``mbist_en``
      - pin to ``clk``
      - ``rce_sync``, rising edge taken after it
-   * - ``rst_n``, ``hresetn``
-     - pin to own domain
+   * - ``rst_n``
+     - pin to ``clk``
      - ``rce_reset_sync``
+   * - ``hresetn``
+     - pin to ``hclk``
+     - none, released synchronously to ``hclk`` and taken through one register (``u_ahb_reset_reg``)
 
 
 Every multi-bit value crosses as held data behind a synchronized request. Only the
 STATUS bits cross one by one, and each of them is a level that means something on
-its own. Each crossing path is bounded to one ``clk`` period by a maximum delay
-that ignores clock latency, and its hold check is removed.
+its own. On the ``hclk`` side the synchronizers of the acknowledges and of the
+STATUS bits are not reset by ``hresetn``, so right after a ``hresetn`` alone
+they already show the core's real state. Each crossing path is bounded to one
+``clk`` period by a maximum delay that ignores clock latency, and its hold check
+is removed.
 
 
 Test
