@@ -91,8 +91,8 @@ arrived there at that mean.
      - at most one ``clk`` period to the synchronizer
      - driver BUFx4_ASAP7_75t_R
    * - ``hresetn``
-     - asynchronous
-     - at most one ``hclk`` period to the synchronizer
+     - ``hclk``
+     - asserted at any time, released synchronously to ``hclk`` and timed as an ``hclk`` input into one register
      - driver BUFx4_ASAP7_75t_R
 
 
@@ -187,13 +187,17 @@ clean edge at the ``clk`` and ``hclk`` pins, with the insertion delay above.
 Resets
 ======
 
-``rst_n`` and ``hresetn`` are active low and asynchronous at the pins. Each goes
-through a two-flop synchronizer, and every flop behind it is reset synchronously,
-so the clock of the domain must run while its reset is low. Hold each reset low
-for at least four cycles of its own clock. The two resets may be asserted and
-released in any order. The core becomes ready only after both have been released
-and the configuration has crossed over. Each bank takes the top's synchronized
-core reset on its ``rst_n`` pin and registers it once more.
+Both resets are active low. ``rst_n`` is asynchronous at its pin and goes
+through a two-flop synchronizer. ``hresetn`` may be asserted asynchronously, but
+it must be released synchronously to ``hclk``, as AHB-Lite requires, because it
+passes through a single ``hclk`` register so that an access in the first
+``hclk`` cycle after its release is served. Every flop behind either reset is
+reset synchronously, so the clock of the domain must run while its reset is low.
+Hold each reset low for at least four cycles of its own clock. The two resets
+may be asserted and released in any order. The core becomes ready only after
+both have been released and the configuration has crossed over. Each bank takes
+the top's synchronized core reset on its ``rst_n`` pin and registers it once
+more.
 
 .. list-table::
    :header-rows: 1
@@ -204,14 +208,14 @@ core reset on its ``rst_n`` pin and registers it once more.
    * - ``rst_n``
      - Within four ``clk`` cycles every functional ready and valid is 0. Queued and in-flight work is lost, every fill entry is forgotten, and a running MBIST is abandoned. Tags, PLRU state, stream table and counters return to zero, and CTRL keeps its value and is sent to the core again. The ports become ready once the zeroing (at least 256 cycles) and the configuration transfer are done. Over AHB, ID, CTRL and STATUS keep working, while BIST, SNAPSHOT and COUNT answer ERROR until the core is ready.
    * - ``hresetn``
-     - The AHB slave ignores the bus, CTRL returns to its reset value, and a snapshot in progress is abandoned. The functional ports carry on without a break, and the reset value of CTRL reaches the core a few cycles after ``hresetn`` rises.
+     - The AHB slave ignores the bus, CTRL returns to its reset value, and a snapshot in progress is abandoned. The functional ports carry on without a break, and the reset value of CTRL is sent to the core when ``hresetn`` rises.
 
 
 The exact port behaviour, including an access in the first cycle after each
 reset, is given in the Falsterbo-RCE interface, section Resets.
 
 ``test_mode`` must be 0 in functional operation, because it bypasses the reset
-synchronizers.
+synchronizer of ``rst_n`` and the reset register of ``hresetn``.
 
 
 Controller
@@ -252,7 +256,7 @@ Test access
    * - ``scan_en``
      - 1 while shifting. It forces every clock gate open.
    * - ``test_mode``
-     - 1 in scan test. It bypasses the reset synchronizers, so that ``rst_n`` and ``hresetn`` act directly.
+     - 1 in scan test. It bypasses the reset synchronizer and register, so that ``rst_n`` and ``hresetn`` act directly.
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - 20 chains, four in each bank and four in the top, one of which holds the ``hclk`` domain. No chain mixes clock domains.
    * - ``mbist_en``
@@ -321,11 +325,13 @@ From the tester, MBIST runs with ``scan_en`` and ``test_mode`` at 0 and both
 clocks at speed. Release ``rst_n`` and ``hresetn`` with ``mbist_en`` at 1, or
 raise it later, and wait for ``mbist_done``. The run starts once the
 initialization after reset is done. No fill is outstanding after a reset, so the
-quiesce ends at once and only the March itself takes time: 3,076 ``clk``
-cycles, about 3.4 us. ``mbist_fail`` is valid when ``mbist_done`` is 1. In
-system, a write of 1 to BIST.START does the same, after the quiesce described
-under `Controller`_. The bench's MBIST run passes on the final netlists in
-sign-off's gate-level simulation (route-13, 22 of 22 runs at each level).
+quiesce ends at once. From ``fill_ready`` falling at the end of the quiesce to
+``mbist_done`` rising, a run takes 3,108 ``clk`` cycles, about 3.5 us, which
+includes the gaps between March elements and the final drain. ``mbist_fail`` is
+valid when ``mbist_done`` is 1. In system, a write of 1 to BIST.START does the
+same, after the quiesce described under `Controller`_. The bench's MBIST run
+passes on the final netlists in sign-off's gate-level simulation (route-13, 22
+of 22 runs at each level).
 
 
 Power grid
