@@ -95,7 +95,10 @@ set_output_delay {*}$core_clock -max 555 [get_ports {fread_valid fread_data[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {fread_valid fread_data[*]}]
 
 # AHB-Lite (north)
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+# AHB-Lite releases hresetn just after a rising edge of hclk, so it is timed
+# as an AHB input into the one reset register.
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
+  hresetn}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_input_delay {*}$ahb_clock -max 1250 $ahb_inputs
 set_input_delay {*}$ahb_clock -min 0 $ahb_inputs
@@ -104,21 +107,30 @@ set_output_delay {*}$ahb_clock -min 0 $ahb_outputs
 
 # Test (north)
 # The tester's scan and MBIST pins get 40% of the core clock's period, which
-# leaves a shift path room for a repeater chain across the die.
+# leaves a shift path room for a repeater chain across the die. Chain 19 is
+# the hclk chain, so its two ends are timed against hclk.
 set test_budget [expr {0.4 * $clk_period}]
-set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
-set test_outputs [get_ports {scan_out[*] mbist_done mbist_fail}]
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set test_inputs [get_ports [concat $clk_scan_in {scan_en test_mode}]]
+set test_outputs [get_ports [concat $clk_scan_out {mbist_done mbist_fail}]]
 set_input_delay {*}$core_clock -max $test_budget $test_inputs
 set_input_delay {*}$core_clock -min 0 $test_inputs
 set_output_delay {*}$core_clock -max $test_budget $test_outputs
 set_output_delay {*}$core_clock -min 0 $test_outputs
+set_input_delay {*}$ahb_clock -max $test_budget [get_ports {scan_in[19]}]
+set_input_delay {*}$ahb_clock -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$ahb_clock -max $test_budget [get_ports {scan_out[19]}]
+set_output_delay {*}$ahb_clock -min 0 [get_ports {scan_out[19]}]
 
 # Asynchronous inputs
-# rst_n and mbist_en enter two-flop synchronizers in the clk domain, and
-# hresetn one in the hclk domain. Each is launched by the clock of its
-# synchronizer and bounded by one period of that clock.
+# rst_n and mbist_en enter two-flop synchronizers in the clk domain. Each is
+# launched by the core clock and bounded by one period of it.
 set_input_delay {*}$core_clock 0 [get_ports {rst_n mbist_en}]
-set_input_delay {*}$ahb_clock 0 [get_ports hresetn]
 # rst_n reaches only the core reset synchronizer, and in test mode the
 # registers through its bypass, within one core cycle.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
@@ -130,10 +142,6 @@ if {$::sdc_mode eq "func"} {
   # mbist_en is synchronized before use, so it has no hold requirement.
   set_false_path -hold -from [get_ports mbist_en]
 }
-# hresetn reaches only the AHB reset synchronizer, within one hclk cycle.
-set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
-# hresetn is synchronized before use, so it has no hold requirement.
-set_false_path -hold -from [get_ports hresetn]
 
 # clk and hclk crossings
 # Configuration crosses to clk through a request/acknowledge handshake with
@@ -147,18 +155,6 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # The snapshot data is held until the acknowledge returns.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-
-# The hclk chain's scan input
-# It is timed from a clk port with the port's mean-arrival input delay, which
-# carries the clk tree's latency, against the crossing's one core period with
-# the capture latency ignored. It carries data only while scan_en is 1, that
-# is while shifting, when both clocks run at 10 ns; in the functional and
-# MBIST modes (and in the flow's test-free mode, clocked as functional) the
-# path gets nine core cycles, the budget of the other test controls. Shift
-# mode keeps the crossing's one period of its 10 ns clock.
-if {$::sdc_test_free || $::sdc_mode ne "shift"} {
-  set_max_delay [expr {9 * $clk_period}] -from [get_ports {scan_in[*]}] -to [get_clocks hclk]
-}
 
 # Test controls in the implementation flow
 if {$::sdc_test_free} {

@@ -78,22 +78,25 @@ arrived there at that mean.
      - ``clk``
      - 555 ps
      - driver BUFx4_ASAP7_75t_R, load 10 fF
-   * - ``ahb_``
+   * - ``ahb_``, ``hresetn``
      - ``hclk``
      - 1,250 ps
      - driver BUFx4_ASAP7_75t_R, load 5 fF
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``mbist_done``, ``mbist_fail``
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``, ``scan_en``, ``test_mode``, ``mbist_done``, ``mbist_fail``
      - ``clk``
      - 444 ps (40% of the core period)
+     - driver BUFx4_ASAP7_75t_R, load 5 fF
+   * - ``scan_in[19]``, ``scan_out[19]`` (the ``hclk`` chain)
+     - ``hclk``
+     - 444 ps
      - driver BUFx4_ASAP7_75t_R, load 5 fF
    * - ``rst_n``, ``mbist_en``
      - asynchronous
      - at most one ``clk`` period to the synchronizer
      - driver BUFx4_ASAP7_75t_R
-   * - ``hresetn``
-     - ``hclk``
-     - asserted at any time, released synchronously to ``hclk`` and timed as an ``hclk`` input into one register
-     - driver BUFx4_ASAP7_75t_R
+
+``hresetn`` may be asserted at any time but must be released synchronously to
+``hclk``, so it is timed as an AHB input into its one reset register.
 
 
 The chip must meet the outside delay with the driver and load in the last

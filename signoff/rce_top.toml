@@ -58,12 +58,6 @@ to = ["u_core_reset_sync.meta_reg"]
 reason = "core reset, asserted asynchronously and released through two flops on clk"
 
 [[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_ahb_reset_sync.meta_reg"]
-reason = "AHB reset, asserted asynchronously and released through two flops on hclk"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["mbist_en"]
 to = ["u_mbist_en_sync.meta_reg"]
@@ -96,13 +90,7 @@ reason = "held on the AHB side while the configuration request is high; loaded o
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.count_snapshot*"]
-reason = "held on clk after the snapshot request; AHB reads them only once the synchronized acknowledge has fallen"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out*"]
-reason = "end of the hclk scan chain, on whichever hclk register the stitch by placement puts last; scan_out carries data only in shift mode, where one test clock drives both domains"
+reason = "held on clk after the snapshot request; AHB reads them only once the synchronized acknowledge has fallen, and they stay still through a core reset until the initialization ends"
 
 # AHB inputs that no register reads
 [[allow]]
