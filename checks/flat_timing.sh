@@ -36,7 +36,8 @@ for level in rce_bank rce_top; do
   fi
 done
 
-# Setup at SS, hold at SS and FF, in every mode, and skew at both corners
+# Setup at SS, hold at SS and FF, in every mode, and skew at both corners in
+# functional and shift mode
 : > "$out/timing.txt"
 for corner in SS FF; do
   suffix=${corner,,}
@@ -55,9 +56,9 @@ awk -v placed="$placed" -v limits=$limits '
     if (hold == "" || $5 < hold) hold = $5
     runs++
   }
-  /^SKEW/ { if ($5 > skew) skew = $5; skews++ }
+  /^SKEW/ { if ($6 > skew) skew = $6; skews++ }
   END {
-    if (runs != 6 || skews != 4) {
+    if (runs != 6 || skews != 8) {
       print "flat_timing: incomplete figures"
       print "CHECK flat_timing FAIL not-run " limits
       exit 1

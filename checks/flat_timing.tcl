@@ -36,6 +36,27 @@ set ::sdc_mode $mode
 set ::clock_tree_built 1
 read_sdc constraints/rce_top.sdc
 
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with
+# scan_en held in shift mode only the ungated flops would be timed. Shift
+# mode is timed with scan_en freed, and the count under the held value is
+# printed as a note.
+proc clocked_flops {} {
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]
+        && [llength [get_property $pin clocks]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+if {$mode eq "shift"} {
+  set held [clocked_flops]
+  unset_case_analysis [get_ports scan_en]
+  puts "NOTE shift: $held flops clocked with scan_en held at 1, [clocked_flops] with it free"
+}
+
 # A trial on a placed level, which has no clock tree yet, keeps the clocks ideal.
 if {$::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]
@@ -61,8 +82,8 @@ set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "TIMING %s %s %.1f %.1f" $corner $mode $setup $hold]
 
 # Skew: spread of the late clock arrival over every flop of the flat
-# design, per clock
-if {$mode eq "func"} {
+# design, per clock, in functional and shift mode
+if {$mode ne "mbist"} {
   report_clock_latency -digits 3 >> $report
   foreach clock {clk hclk} {
     set late {}
@@ -84,7 +105,7 @@ if {$mode eq "func"} {
       exit 1
     }
     set skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
-    puts [format "SKEW %s %s %d %.1f" $corner $clock [llength $late] $skew]
+    puts [format "SKEW %s %s %s %d %.1f" $corner $mode $clock [llength $late] $skew]
 
     # Earliest and latest flops, and how many lie over 50 ps from the median
     set named [lsort -real -index 0 $named]
@@ -96,8 +117,8 @@ if {$mode eq "func"} {
       }
     }
     set handle [open $report a]
-    puts $handle [format "skew %s %s: median %.1f ps, %d of %d flops over 50 ps from it" \
-      $corner $clock $median $far [llength $named]]
+    puts $handle [format "skew %s %s %s: median %.1f ps, %d of %d flops over 50 ps from it" \
+      $corner $mode $clock $median $far [llength $named]]
     foreach item [concat [lrange $named 0 9] [lrange $named end-9 end]] {
       puts $handle [format "  %8.1f  %s" {*}$item]
     }

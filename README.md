@@ -231,8 +231,9 @@ placed top, with `top-ir-grid-bad`), `make top-bumps` (the bump feed points),
 enables in idle, the peak run's activity under two seeds, Vt mix,
 utilization and channels, flat timing, scan shift; they build a missing
 placed database but never rebuild one),
-`make model` (Murphi, outside CI) and `make signoff` (every level to GDS and the
-whole sign-off). Sign-off's power and IR checks take the peak run; `-D
+`make model` (Murphi, outside CI) and `make signoff` (every level to GDS and
+its views, the whole sign-off at both levels and then `make checks`; it fails
+unless both levels give SIGNOFF PASS and every check passes). Sign-off's power and IR checks take the peak run; `-D
 workload=idle` or `quarter` selects another (for the top with `-D
 bank_report=` the bank's run of the same workload), and
 `runs/twelfth-routing.rst` has route-13's figures of all three (`runs/workload-power.rst` those of route-7). `signoff/pending` lists what sign-off still finds, each with its
