@@ -2547,6 +2547,7 @@ module rce_tb;
     ahb_write(A_SNAPSHOT, 32'd1);
     wait_cycles(40);
     ahb_expect(A_COUNT, 32'h0);
+    case_count_read_across_rst_n();
   endtask
 
   // resets
@@ -2652,6 +2653,249 @@ module rce_tb;
     train_four(region(341, 0), 6'd54);
     drain();
     if (sb.n_freads != issued + 1) sb.fail("default configuration after hresetn: expected one read at distance 2");
+    case_first_access_after_hresetn();
+    case_core_registers_after_hresetn();
+  endtask
+
+  // register slave around resets
+  function automatic string response_name(bit error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
+  // AHB-Lite takes HRESETn away just after a rising HCLK edge, so both edges of this pulse come 0.1 ns after one
+  task automatic ahb_reset_on_edge(int length);
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b0;
+    ahb_checks = 0;
+    $display("TXN reset c=%0d domain=ahb state=assert", cycle);
+    repeat (length) begin
+      @(posedge hclk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) sb.fail("AHB outputs not idle while hresetn is low");
+    end
+    #0.1;
+    hresetn = 1'b1;
+    $display("TXN reset c=%0d domain=ahb state=release", cycle);
+    sb.ahb_reset();
+    ahb_checks = 1;
+  endtask
+
+  task automatic case_first_access_after_hresetn();
+    logic [31:0] value;
+    int issued;
+    start_case("read in the first cycle after hresetn");
+    command_count = 0;
+    gen_stop = 0;
+    gen = G_RANDOM;
+    wait_cycles(100);
+    ahb_reset_on_edge(urange(4, 12));
+    @(posedge hclk);
+    u_ahb.clear();
+    u_ahb.add(0, A_ID, 32'd0);
+    u_ahb.run();
+    log_ahb(0);
+    if (u_ahb.xfers[0].error || u_ahb.xfers[0].waits != 1 || u_ahb.xfers[0].rdata != ID_VALUE)
+      sb.fail($sformatf("ID read in the first cycle after hresetn: %s after %0d wait states with %08h, expected OKAY after 1 with %08h",
+                        response_name(u_ahb.xfers[0].error), u_ahb.xfers[0].waits, u_ahb.xfers[0].rdata, ID_VALUE));
+
+    start_case("write in the first cycle after hresetn");
+    value = 32'h0000_0817;
+    wait_cycles(urange(40, 80));
+    ahb_reset_on_edge(urange(4, 12));
+    @(posedge hclk);
+    u_ahb.clear();
+    u_ahb.add(1, A_CTRL, value);
+    u_ahb.add(0, A_CTRL, 32'd0);
+    u_ahb.run();
+    for (int i = 0; i < 2; i++) log_ahb(i);
+    if (u_ahb.xfers[0].error || u_ahb.xfers[0].waits != 0)
+      sb.fail($sformatf("CTRL write in the first cycle after hresetn: %s after %0d wait states",
+                        response_name(u_ahb.xfers[0].error), u_ahb.xfers[0].waits));
+    if (u_ahb.xfers[1].rdata != value)
+      sb.fail($sformatf("CTRL write in the first cycle after hresetn lost: CTRL reads %08h, written %08h",
+                        u_ahb.xfers[1].rdata, value));
+    gen = G_NONE;
+    drain();
+
+    // the written value, not the reset value, reaches the core
+    issued = sb.n_freads;
+    @(negedge clk);
+    void'(push_lookup(region(344, 0), 6'd56, 8'hff, 1'b1, 1'b1, 2, S_ALLOC));
+    void'(push_lookup(region(344, 1), 6'd56, 8'hff, 1'b1, 1'b1, 1, S_ALLOC));
+    void'(push_lookup(region(344, 2), 6'd56, 8'hff, 1'b1, 1'b1, 0, S_ALLOC));
+    drain();
+    if (sb.n_freads != issued + 1) sb.fail("CTRL written in the first cycle after hresetn: expected one read at distance 3");
+    write_ctrl(CTRL_RESET);
+  endtask
+
+  // The core stays ready through hresetn, so the COUNT, STATUS and SNAPSHOT accesses right after it are served
+  // as before it. Two orders: the first shows a refused COUNT read, the second a STATUS read in the same window.
+  task automatic case_core_registers_after_hresetn();
+    logic [31:0] held;
+    logic [31:0] status;
+    logic [31:0] rdata;
+    int count_index;
+    int status_index;
+    int guard;
+    start_case("core registers right after hresetn");
+
+    // a finished MBIST, so that BIST_DONE is set going into the reset
+    drain();
+    bist_active = 1;
+    sb.mbist_start();
+    $display("TXN mbist c=%0d event=start", cycle);
+    ahb_write(A_BIST, 32'd1);
+    guard = 0;
+    while (!(mbist_done === 1'b1 && lookup_ready === 1'b1) && guard < 20000) begin
+      @(posedge clk);
+      guard++;
+    end
+    @(negedge clk);
+    bist_finished();
+    if (guard >= 20000) sb.fail("MBIST before hresetn never finished");
+
+    command_count = 0;
+    gen_stop = 0;
+    gen = G_RANDOM;
+    for (int order = 0; order < 2; order++) begin
+      wait_cycles(urange(40, 80));
+      ahb_read(A_COUNT, held);
+      ahb_read(A_STATUS, status);
+      if ((status & 32'h3f) != 32'h0000_0005) sb.fail($sformatf("STATUS before hresetn reads %08h, expected 00000005", status));
+      ahb_reset_on_edge(urange(4, 12));
+      repeat (2) @(posedge hclk);
+      u_ahb.clear();
+      count_index = order;
+      status_index = 1 - order;
+      if (order == 0) begin
+        u_ahb.add(0, A_COUNT, 32'd0);
+        u_ahb.add(0, A_STATUS, 32'd0);
+      end else begin
+        u_ahb.add(0, A_STATUS, 32'd0);
+        u_ahb.add(0, A_COUNT, 32'd0);
+      end
+      u_ahb.add(1, A_SNAPSHOT, 32'd1);
+      u_ahb.run();
+      for (int i = 0; i < 3; i++) log_ahb(i);
+      if (u_ahb.xfers[count_index].error || u_ahb.xfers[count_index].rdata != held)
+        sb.fail($sformatf("COUNT_0 read from the second cycle after hresetn: %s with %0d, held snapshot %0d",
+                          response_name(u_ahb.xfers[count_index].error), u_ahb.xfers[count_index].rdata, held));
+      if (u_ahb.xfers[status_index].error || (u_ahb.xfers[status_index].rdata & 32'h1f) != (status & 32'h1f))
+        sb.fail($sformatf("STATUS right after hresetn reads %08h, before it %08h (READY, CORE_RESET, BIST bits must hold)",
+                          u_ahb.xfers[status_index].rdata, status));
+      if (u_ahb.xfers[2].error) sb.fail("SNAPSHOT write right after hresetn answered ERROR");
+
+      // the TAKE was carried out
+      guard = 0;
+      rdata = 32'h20;
+      while (rdata[5] && guard < 50) begin
+        ahb_read(A_STATUS, rdata);
+        guard++;
+      end
+      ahb_read(A_COUNT, rdata);
+      if (rdata <= held) sb.fail($sformatf("no snapshot taken by the SNAPSHOT write after hresetn: LOOKUPS %0d, before %0d", rdata, held));
+    end
+    gen = G_NONE;
+    drain();
+    check_counters("after the hresetn accesses");
+  endtask
+
+  // rst_n falls at 40 points a fifth of a clk cycle apart across a COUNT_0 read, so that the edge loading
+  // ahb_hrdata lands before, in and after the cycle where the reset reaches the counters. The read may give
+  // the held copy, 0 or ERROR, never the live count. Every step starts from an hclk edge that comes less than
+  // a quarter clk cycle after a clk edge, so the steps differ only in where rst_n falls. These reads stay out
+  // of the TXN log, because a read that began before the reset line may still return the held copy, which the
+  // log replay would take for 0.
+  realtime clk_rise_time;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  task automatic case_count_read_across_rst_n();
+    resp_t r;
+    logic [23:0] ids [$];
+    logic [31:0] held;
+    logic [31:0] rdata;
+    int guard;
+    int outcomes [4];
+    start_case("COUNT read racing rst_n");
+    foreach (outcomes[i]) outcomes[i] = 0;
+    for (int step = 0; step < 40; step++) begin
+      // snapshot of four lookups, then four more
+      for (int round = 0; round < 2; round++) begin
+        @(negedge clk);
+        ids.delete();
+        for (int i = 0; i < 4; i++) ids.push_back(push_lookup(region(345, 8 * step + 4 * round + i), 6'd57, 8'hff, 1'b0,
+                                                              1'b0, 0, S_MISS));
+        foreach (ids[i]) wait_answer(ids[i], r);
+        wait_cycles(8);
+        if (round == 0) begin
+          ahb_write(A_SNAPSHOT, 32'd1);
+          rdata = 32'h20;
+          guard = 0;
+          while (rdata[5] && guard < 50) begin
+            ahb_read(A_STATUS, rdata);
+            guard++;
+          end
+          ahb_read(A_COUNT, held);
+        end
+      end
+
+      // the race, with the bus checker off because ERROR may follow a wait state here
+      ahb_checks = 0;
+      u_ahb.clear();
+      u_ahb.add(0, A_COUNT, 32'd0);
+      do @(posedge hclk); while ($realtime - clk_rise_time >= period_ns / 4.0);
+      fork
+        begin
+          #(step * period_ns / 5.0);
+          rst_n = 1'b0;
+          core_in_reset = 1;
+          core_reset_cycles = 0;
+          core_checks = 0;
+          ready_seen = 0;
+          resp_hold = 1;
+          fread_hold = 1;
+          $display("TXN reset c=%0d domain=core state=assert", cycle);
+          sb.core_reset();
+        end
+        begin
+          @(posedge hclk);
+          u_ahb.run();
+        end
+      join
+      ahb_checks = 1;
+      rdata = u_ahb.xfers[0].rdata;
+      if (u_ahb.xfers[0].error) begin
+        outcomes[2]++;
+      end else if (u_ahb.xfers[0].waits < 1) begin
+        sb.fail($sformatf("COUNT_0 read with rst_n falling %.3f ns after its reference edge: no wait state",
+                          step * period_ns / 5.0));
+      end else if (rdata == held) begin
+        outcomes[0]++;
+      end else if (rdata == 32'd0) begin
+        outcomes[1]++;
+      end else begin
+        outcomes[3]++;
+        sb.fail($sformatf("COUNT_0 read with rst_n falling %.3f ns after its reference edge returned %0d, neither the held copy %0d nor 0 (live count %0d)",
+                          step * period_ns / 5.0, rdata, held, held + 4));
+      end
+
+      wait_cycles(4);
+      @(negedge clk);
+      rst_n = 1'b1;
+      core_in_reset = 0;
+      ready_seen = 0;
+      resp_hold = 0;
+      fread_hold = 0;
+      $display("TXN reset c=%0d domain=core state=release", cycle);
+      wait_cycles(2);
+      core_checks = 1;
+      wait_ready("rst_n across a COUNT read");
+      wait_cycles(10);
+      ahb_expect(A_COUNT, 32'h0);
+    end
+    note($sformatf("COUNT_0 across rst_n: %0d held copy, %0d zero, %0d ERROR, %0d other", outcomes[0], outcomes[1],
+                   outcomes[2], outcomes[3]));
   endtask
 
   // main
