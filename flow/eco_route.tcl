@@ -303,9 +303,18 @@ set_max_transition 320 [current_design]
 
 # Setup repair
 # The margin covers the small change that the second detailed route makes
-# to nets that repair did not touch.
+# to nets that repair did not touch. Rebuffering takes its trees from the
+# incremental global routes, and on route-13's top the third round stopped
+# there (RSZ-0074, a route to 2 of a net's 34 pins). After such a stop the
+# repair runs again without buffering, by sizing, swapping and cloning.
 if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]} {
+    if {![string match "*RSZ-0074*" $message]} {
+      error $message
+    }
+    puts "eco_route: setup repair stopped on RSZ-0074, repaired again without buffering"
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+  }
 }
 
 # Hold repair
