@@ -110,6 +110,13 @@ gds = "build/rce_bank/6_final.gds"
 lib = { slow = "build/rce_bank/rce_bank_ss.lib", typical = "build/rce_bank/rce_bank_tt.lib", fast = "build/rce_bank/rce_bank_ff.lib" }
 report = "$bank_report"
 
+# hresetn is released synchronously to hclk (AHB-Lite), so it has the AHB
+# inputs' budget (the project's own)
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "mbist"]
+input_ns = [0.0, 1.25]
+
 # test ports: 40% of the core clock's period (the project's own)
 [[timing.port]]
 name = "scan_*"
