@@ -12,8 +12,6 @@ fail() {
   exit 1
 }
 
-checks/kit_sram_model.sh "$out/fakeram_256x128.v" || fail "no model of fakeram_256x128"
-
 # RTL in the order of the design description. A bad case replaces the RTL
 # files that define the same modules.
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/rce_top.json"))["files"]))') \
@@ -27,7 +25,7 @@ fi
 
 iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb \
   checks/four_state_tb.sv checks/models/ICGx1_ASAP7_75t_R.v \
-  tb/models/*.v "$out/fakeram_256x128.v" $rtl \
+  tb/rce_tb_fault_pkg.sv tb/models/*.v $rtl \
   > "$out/compile.log" 2>&1 || { cat "$out/compile.log"; fail "Icarus could not compile the design"; }
 
 vvp -n "$out/four_state.vvp" > "$out/four_state.log" 2>&1

@@ -22,9 +22,8 @@ if [[ -n ${CHECK_CASE:-} ]]; then
   files="$CHECK_CASE $files"
 fi
 
-checks/kit_sram_model.sh "$out/fakeram_256x128.v" || fail "no model of fakeram_256x128"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j "${THREADS:-4}" \
-  --Mdir "$out/obj" -o macro_idle tb/models/*.v "$out/fakeram_256x128.v" checks/models/ICGx1_ASAP7_75t_R.v $files \
+  --Mdir "$out/obj" -o macro_idle tb/models/*.v checks/models/ICGx1_ASAP7_75t_R.v $files \
   checks/macro_idle_monitor.sv > "$out/build.log" 2>&1 || fail "Verilator could not build the bench (see $out/build.log)"
 
 "$out/obj/macro_idle" +test=idle > "$out/idle.log" 2>&1

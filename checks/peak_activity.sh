@@ -19,10 +19,9 @@ files=$(python3 -c 'import json; d = json.load(open("designs/rce_top.json")); pr
   || fail "designs/rce_top.json unreadable"
 
 # Unset variables start random, so the simulator's seed is a second source of draws.
-checks/kit_sram_model.sh "$out/fakeram_256x128.v" || fail "no model of fakeram_256x128"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j "${THREADS:-4}" \
   --x-initial unique --x-assign unique \
-  --Mdir "$out/obj" -o peak_activity tb/models/*.v "$out/fakeram_256x128.v" checks/models/ICGx1_ASAP7_75t_R.v $files \
+  --Mdir "$out/obj" -o peak_activity tb/models/*.v checks/models/ICGx1_ASAP7_75t_R.v $files \
   checks/peak_activity_monitor.sv ${CHECK_CASE:-} > "$out/build.log" 2>&1 \
   || fail "Verilator could not build the bench (see $out/build.log)"
 

@@ -26,12 +26,11 @@ NETLISTS="$out/rce_bank.v $out/rce_top.v" MODELS=$out/cells.v \
 # Bench on the netlists
 # The timer reads activity by cell pin, so the waves hold the ports of every
 # cell and macro, names with a leading underscore too.
-checks/kit_sram_model.sh "$out/fakeram_256x128.v" || fail "no model of fakeram_256x128"
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("designs/rce_top.json"))["bench"]["files"]))') \
   || fail "designs/rce_top.json unreadable"
 verilator --binary --timing --trace --trace-underscore --output-split-ctrace 2000 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j "$THREADS" -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0 \
-  --Mdir "$out/obj" -o power_bench tb/models/*.v "$out/fakeram_256x128.v" "$out/cells.v" checks/models/ICGx1_ASAP7_75t_R.v \
+  --Mdir "$out/obj" -o power_bench tb/models/*.v "$out/cells.v" checks/models/ICGx1_ASAP7_75t_R.v \
   "$out/rce_bank.v" "$out/rce_top.v" rtl/rce_pkg.sv $bench checks/power_trace.sv \
   ${CHECK_CASE:-} > "$out/build.log" 2>&1 || fail "Verilator could not build the bench on the netlists (see $out/build.log)"
 

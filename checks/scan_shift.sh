@@ -22,9 +22,8 @@ done
 NETLISTS="$out/rce_bank.v $out/rce_top.v" MODELS=$out/cells.v \
   yosys -q -l "$out/cells.log" -c checks/cell_models.tcl > /dev/null 2>&1 || fail "no cell models (see $out/cells.log)"
 
-checks/kit_sram_model.sh "$out/fakeram_256x128.v" || fail "no model of fakeram_256x128"
 iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb checks/scan_shift_tb.sv \
-  checks/models/ICGx1_ASAP7_75t_R.v tb/models/*.v "$out/fakeram_256x128.v" "$out/cells.v" "$out/rce_bank.v" "$out/rce_top.v" \
+  checks/models/ICGx1_ASAP7_75t_R.v tb/rce_tb_fault_pkg.sv tb/models/*.v "$out/cells.v" "$out/rce_bank.v" "$out/rce_top.v" \
   > "$out/compile.log" 2>&1 || fail "Icarus could not compile the netlists (see $out/compile.log)"
 
 # The longest chain plus 256 compared cycles and some margin

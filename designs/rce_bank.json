@@ -46,6 +46,7 @@
    "rtl/rce_stream.sv",
    "rtl/rce_stream_update.sv",
    "rtl/rce_top.sv",
+   "tb/rce_tb_fault_pkg.sv",
    "tb/rce_tb_model_pkg.sv",
    "tb/rce_tb_sb_pkg.sv",
    "tb/rce_tb_ahb_master.sv",

@@ -58,6 +58,7 @@
  "bench": {
   "top": "rce_tb",
   "files": [
+   "tb/rce_tb_fault_pkg.sv",
    "tb/rce_tb_model_pkg.sv",
    "tb/rce_tb_sb_pkg.sv",
    "tb/rce_tb_ahb_master.sv",

@@ -29,6 +29,7 @@ sdc = ["constraints/rce_bank.sdc"]
 # memories
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_64x28"

@@ -34,6 +34,7 @@ sdc = ["constraints/rce_top.sdc"]
 # memories and the hardened bank
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_64x28"

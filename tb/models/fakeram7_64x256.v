@@ -29,6 +29,9 @@ module fakeram7_64x256 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+      // bit stuck by the bench
+      if (rce_tb_fault_pkg::active && addr_in == rce_tb_fault_pkg::word && rce_tb_fault_pkg::selects($sformatf("%m")))
+        rd_out[rce_tb_fault_pkg::position] <= rce_tb_fault_pkg::value;
     end else begin
       rd_out <= {256{1'bx}};
     end
