@@ -1526,12 +1526,17 @@ stands, through the top. Its runs are these.
    * - peak
      - every lookup a miss with allocation and prefetch, and an invalidate every fourth cycle, from the fixed pattern below. This is the power and IR workload.
    * - mbist
-     - MBIST started through AHB and by ``mbist_en`` in mid-traffic
+     - MBIST started through AHB and by ``mbist_en`` in mid-traffic. Then, on an idle block, three MBIST runs with one bit stuck in a tag, a PLRU and a stream macro, each of which must end with ``mbist_fail`` and BIST_FAIL at 1. A tag way that reads with a parity error is looked up, invalidated and replaced. A last MBIST without a fault must end with both at 0.
    * - ahb
      - registers, reset values, errors, counter snapshot and crossings
    * - resets
      - ``rst_n`` alone and ``hresetn`` alone in mid-traffic, with an access in the first cycle after each
 
+
+A case sticks one bit of one macro word through the package
+``rce_tb_fault_pkg``, which our macro models read. The fault shows on the read
+port only, so the word holds what was written once the fault is removed, and no
+fault is set unless a case sets one.
 
 Beside the bench, a four-state Icarus run checks that no control output is
 unknown after reset, a scan shift simulation runs through every chain, and the

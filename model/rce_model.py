@@ -121,15 +121,17 @@ def events(*names):
 class Bank:
     """One tag bank: 256 sets of 8 ways, their PLRU trees and the PFT."""
 
-    def __init__(self, index, pft_entries=PFT_ENTRIES):
+    def __init__(self, index, pft_entries=PFT_ENTRIES, parity_bad=None):
         self.index = index
         self.pft_entries = pft_entries
         self.sets = [[Way() for _ in range(8)] for _ in range(256)]
         self.plru = [0] * 256
         self.pft = [PftEntry() for _ in range(pft_entries)]
+        # ways that read with a parity error, a mask by set: a fault of the macro, which a clear leaves in place
+        self.parity_bad = [0] * 256 if parity_bad is None else parity_bad
 
     def clear(self):
-        self.__init__(self.index, self.pft_entries)
+        self.__init__(self.index, self.pft_entries, self.parity_bad)
 
     # Candidate orders are tried on a copy of one set and the PFT, because an op
     # reads nothing else.
@@ -139,6 +141,7 @@ class Bank:
         other.pft_entries = self.pft_entries
         other.sets = {set_index: [replace(w) for w in self.sets[set_index]]}
         other.plru = {set_index: self.plru[set_index]}
+        other.parity_bad = {set_index: self.parity_bad[set_index]}
         other.pft = [replace(e) for e in self.pft]
         return other
 
@@ -148,9 +151,13 @@ class Bank:
             self.plru[s] = 0
         return self.sets[s]
 
+    def present(self, s, w):
+        """A way with a parity error never matches and reads as empty."""
+        return not (self.parity_bad[s] >> w) & 1 and self._ways(s)[w].present()
+
     def find(self, s, tag, ns):
         for w, way in enumerate(self._ways(s)):
-            if way.present() and way.tag == tag and way.ns == ns:
+            if self.present(s, w) and way.tag == tag and way.ns == ns:
                 return w
         return None
 
@@ -212,10 +219,10 @@ class Bank:
 
     def victim(self, s):
         ways = self._ways(s)
-        for w, way in enumerate(ways):
-            if not way.present():
+        for w in range(8):
+            if not self.present(s, w):
                 return w
-        eligible = [way.pend == 0 for way in ways]
+        eligible = [way.pend == 0 or (self.parity_bad[s] >> w) & 1 for w, way in enumerate(ways)]
         if not any(eligible):
             return None
         bits = self.plru[s]
@@ -235,6 +242,7 @@ class Bank:
         ways = self._ways(s)
         r = dict(bank=self.index, set=s)
         ev = events(LOOKUPS)
+        ev[TAG_PARITY] = int(self.parity_bad[s] != 0)
         w = self.find(s, tag, ns)
         if w is not None:
             x = ways[w]
@@ -281,10 +289,11 @@ class Bank:
 
     def inval(self, s, tag, ns, m):
         w = self.find(s, tag, ns)
+        ev = events(TAG_PARITY) if self.parity_bad[s] else events()
         if w is None:
-            return events()
+            return ev
         x = self._ways(s)[w]
-        ev = events(INVAL_HITS)
+        ev[INVAL_HITS] = 1
         # every pending sector in m gets its cancelled bit, already set or not
         if m & x.pend:
             ev[CANCELS] = 1
@@ -518,11 +527,12 @@ class Block:
         self.cfg = Config()
         self.errors = []
         self.host_settle = -1
+        self.parity_bad = [[0] * 256 for _ in range(4)]
         self.core_reset()
 
     # state
     def core_reset(self):
-        self.banks = [Bank(b, self.pft_entries) for b in range(4)]
+        self.banks = [Bank(b, self.pft_entries, self.parity_bad[b]) for b in range(4)]
         self.stream = StreamDetector()
         self.hq = [[] for _ in range(4)]
         self.fq = [[] for _ in range(4)]
@@ -843,6 +853,11 @@ class Block:
         self.tainted = set()
         self.legal_strides = {}
         self.probes_maybe = False
+
+    def tag_fault(self, b, s, w, on):
+        """Way w of set s in bank b reads with a parity error from now on, or no longer does."""
+        bad = self.parity_bad[b]
+        bad[s] = (bad[s] | 1 << w) if on else (bad[s] & ~(1 << w))
 
     def taint(self, ns, stride):
         self.tainted.add(ns)

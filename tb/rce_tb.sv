@@ -533,7 +533,7 @@ module rce_tb;
       sb.fail("unknown value on a control output");
     if (core_checks && resp_valid && $isunknown(resp_data)) sb.fail("unknown response data");
     if (core_checks && fread_valid && $isunknown(fread_data)) sb.fail("unknown fread data");
-    if (core_checks && mbist_fail === 1'b1) sb.fail("mbist_fail is high");
+    if (core_checks && mbist_fail === 1'b1 && !bist_fail_expected) sb.fail("mbist_fail is high");
   end
 
   // drivers: inputs change on the falling edge
@@ -2392,6 +2392,168 @@ module rce_tb;
     start_case("MBIST through the mbist_en pin");
     mbist_via_pin(1, 120);
     check_counters("mbist");
+    run_macro_faults();
+  endtask
+
+  // macro faults
+  // A case sticks one bit of one macro word through rce_tb_fault_pkg. The macro models show the fault on reads
+  // only, so every word holds what was written once the fault is removed.
+  bit bist_fail_expected = 1'b0;
+
+  // tag entry fields
+  localparam int ENTRY_TAG = 0;
+  localparam int ENTRY_PREF = 38;
+
+  task automatic stick_bit(string unit, string macro, int word, int position, bit value);
+    note($sformatf("%s %s word %0d bit %0d stuck at %0d", unit, macro, word, position, value));
+    rce_tb_fault_pkg::stick(unit, macro, word, position, value);
+  endtask
+
+  // MBIST through AHB on an idle block. Both flags fall at the start, and mbist_fail ends as expected_fail.
+  task automatic mbist_idle(string label, bit expected_fail);
+    int guard;
+    drain();
+    bist_active = 1;
+    sb.mbist_start();
+    $display("TXN mbist c=%0d event=start", cycle);
+    ahb_write(A_BIST, 32'd1);
+    guard = 0;
+    while (mbist_done !== 1'b0) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 200) begin
+        sb.fail($sformatf("%s: mbist_done never fell after the start", label));
+        return;
+      end
+    end
+    if (mbist_fail !== 1'b0) sb.fail($sformatf("%s: mbist_fail still high after the start", label));
+    bist_fail_expected = expected_fail;
+    guard = 0;
+    while (!(mbist_done === 1'b1 && lookup_ready === 1'b1)) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 8000) begin
+        sb.fail($sformatf("%s: MBIST never finished", label));
+        return;
+      end
+    end
+    bist_finished();
+    if (mbist_fail !== expected_fail) sb.fail($sformatf("%s: mbist_fail is %b at the end", label, mbist_fail));
+    ahb_expect(A_STATUS, expected_fail ? 32'h0000_000d : 32'h0000_0005, 32'h0000_001f);
+  endtask
+
+  // One way reads with a parity error until parity_fault_off. Its entry bit bit_index is stuck at value, which
+  // must differ from the bit that the way holds.
+  task automatic parity_fault_on(int bank_index, int set, int way, int bit_index, bit value);
+    @(negedge clk);
+    $display("TXN fault c=%0d bank=%0d set=%0d way=%0d state=on", cycle, bank_index, set, way);
+    sb.tag_fault(bank_index, set, way, 1);
+    stick_bit($sformatf("u_bank%0d", bank_index), $sformatf("g_tag[%0d]", way / 2), set, 64 * (way % 2) + bit_index,
+              value);
+  endtask
+
+  task automatic parity_fault_off(int bank_index, int set, int way);
+    @(negedge clk);
+    $display("TXN fault c=%0d bank=%0d set=%0d way=%0d state=off", cycle, bank_index, set, way);
+    sb.tag_fault(bank_index, set, way, 0);
+    rce_tb_fault_pkg::remove();
+  endtask
+
+  task automatic count_now(int index, output logic [31:0] value);
+    logic [31:0] status;
+    int guard;
+    ahb_write(A_SNAPSHOT, 32'd1);
+    guard = 0;
+    do begin
+      ahb_read(A_STATUS, status);
+      guard++;
+    end while (status[5] && guard < 200);
+    if (status[5]) sb.fail("SNAP_BUSY never cleared");
+    ahb_read(A_COUNT + 12'(4 * index), value);
+  endtask
+
+  // Set 90 of bank 0 holds eight valid lines. Way 3 then reads with a flipped tag bit (tag bit 5 is 0 in every
+  // line of the case), and later way 5 with a flipped prefetched bit, which leaves its tag intact.
+  task automatic case_tag_parity(output logic [33:0] lines [9]);
+    resp_t r;
+    logic [31:0] parity_before;
+    logic [31:0] parity_after;
+    start_case("tag word read with a parity error");
+    flash_auto = 0;
+    for (int i = 0; i < 9; i++) lines[i] = line_in(0, 90, 24'(24'h000d00 + i), 6'd58);
+    for (int i = 0; i < 8; i++) begin
+      allocate(lines[i], 6'd58, 8'hff, r);
+      if (r.way != 3'(i)) sb.fail($sformatf("line %0d of the set allocated way %0d", i, r.way));
+    end
+    for (int i = 0; i < 8; i++) complete_line(lines[i], 6'd58);
+    settle();
+    drain();
+    count_now(C_TAG_PARITY, parity_before);
+
+    parity_fault_on(0, 90, 3, ENTRY_TAG + 5, 1'b1);
+    lookup_and_wait(lines[3], 6'd58, 8'hff, 1'b0, S_MISS, r);
+    if (r.vmask != 8'h00) sb.fail("the way with a parity error gave valid sectors");
+    lookup_and_wait(lines[2], 6'd58, 8'hff, 1'b0, S_HIT, r);
+    inval_now(lines[3], 6'd58, 8'hff);
+    // the way is empty, so it is the victim although every other way is valid
+    allocate(lines[8], 6'd58, 8'hff, r);
+    if (r.way != 3'd3) sb.fail($sformatf("allocation took way %0d, not the way with the parity error", r.way));
+    lookup_and_wait(lines[8], 6'd58, 8'hff, 1'b0, S_MISS, r);
+    drain();
+    count_now(C_TAG_PARITY, parity_after);
+    if (parity_after != parity_before + 5)
+      sb.fail($sformatf("TAG_PARITY counted %0d operations, 5 expected", parity_after - parity_before));
+    parity_fault_off(0, 90, 3);
+
+    // the allocation wrote the way, and the line that it held is gone
+    complete_line(lines[8], 6'd58);
+    settle();
+    lookup_and_wait(lines[8], 6'd58, 8'hff, 1'b0, S_HIT, r);
+    lookup_and_wait(lines[3], 6'd58, 8'hff, 1'b0, S_MISS, r);
+    lookup_and_wait(lines[2], 6'd58, 8'hff, 1'b0, S_HIT, r);
+
+    // a way whose tag still matches misses too
+    drain();
+    count_now(C_TAG_PARITY, parity_before);
+    parity_fault_on(0, 90, 5, ENTRY_PREF, 1'b1);
+    lookup_and_wait(lines[5], 6'd58, 8'hff, 1'b0, S_MISS, r);
+    if (r.vmask != 8'h00) sb.fail("the way with a parity error gave valid sectors");
+    drain();
+    count_now(C_TAG_PARITY, parity_after);
+    if (parity_after != parity_before + 1)
+      sb.fail($sformatf("TAG_PARITY counted %0d operations, 1 expected", parity_after - parity_before));
+    parity_fault_off(0, 90, 5);
+    lookup_and_wait(lines[5], 6'd58, 8'hff, 1'b0, S_HIT, r);
+    flash_defaults();
+    drain();
+  endtask
+
+  task automatic run_macro_faults();
+    resp_t r;
+    logic [33:0] lines [9];
+    start_case("MBIST with a tag macro bit stuck at 0");
+    stick_bit("u_bank0", "g_tag[2]", 165, 77, 1'b0);
+    mbist_idle("tag macro fault", 1);
+    rce_tb_fault_pkg::remove();
+
+    start_case("MBIST with a PLRU macro bit stuck at 1");
+    stick_bit("u_bank2", "u_plru_ram", 33, 17, 1'b1);
+    mbist_idle("PLRU macro fault", 1);
+    rce_tb_fault_pkg::remove();
+
+    start_case("MBIST with a stream macro bit stuck at 0");
+    stick_bit("u_stream", "u_table1", 12, 200, 1'b0);
+    mbist_idle("stream macro fault", 1);
+    rce_tb_fault_pkg::remove();
+
+    case_tag_parity(lines);
+
+    start_case("MBIST with no fault after the faulty runs");
+    mbist_idle("no fault", 0);
+    lookup_and_wait(lines[8], 6'd58, 8'hff, 1'b0, S_MISS, r);
+    lookup_and_wait(lines[2], 6'd58, 8'hff, 1'b0, S_MISS, r);
+    drain();
+    check_counters("macro faults");
   endtask
 
   // registers

@@ -131,9 +131,12 @@ package rce_tb_model_pkg;
     way_t ways [256][8];
     logic [6:0] plru [256];
     pft_t pft [PFT_ENTRIES];
+    // ways that read with a parity error, a fault of the macro and not of the stored word
+    logic [7:0] parity_bad [256];
 
     function new(int index);
       this.index = index;
+      for (int s = 0; s < 256; s++) parity_bad[s] = '0;
       clear_all();
     endfunction
 
@@ -153,11 +156,13 @@ package rce_tb_model_pkg;
     function void copy_set(rce_tb_bank from, int s);
       for (int w = 0; w < 8; w++) ways[s][w] = from.ways[s][w];
       plru[s] = from.plru[s];
+      parity_bad[s] = from.parity_bad[s];
       for (int e = 0; e < PFT_ENTRIES; e++) pft[e] = from.pft[e];
     endfunction
 
+    // a way with a parity error never matches and reads as empty
     function bit present(int s, int w);
-      return (ways[s][w].valid | ways[s][w].pend) != 0;
+      return !parity_bad[s][w] && (ways[s][w].valid | ways[s][w].pend) != 0;
     endfunction
 
     function int find(int s, logic [23:0] tag, logic [5:0] ns);
@@ -199,7 +204,7 @@ package rce_tb_model_pkg;
     endfunction
 
     function bit eligible(int s, int w);
-      return ways[s][w].pend == 0;
+      return parity_bad[s][w] || ways[s][w].pend == 0;
     endfunction
 
     function bit any_eligible(int s, int first, int count);
@@ -283,6 +288,7 @@ package rce_tb_model_pkg;
       r.set = s;
       ev = '0;
       ev[C_LOOKUPS] = 1;
+      ev[C_TAG_PARITY] = parity_bad[s] != 0;
       w = find(s, tag, ns);
       if (w >= 0) begin
         x = ways[s][w];
@@ -354,6 +360,7 @@ package rce_tb_model_pkg;
       int w;
       way_t x;
       ev = '0;
+      ev[C_TAG_PARITY] = parity_bad[s] != 0;
       w = find(s, tag, ns);
       if (w < 0) return ev;
       x = ways[s][w];

@@ -646,6 +646,11 @@ package rce_tb_sb_pkg;
       probes_maybe = 0;
     endfunction
 
+    // a way that reads with a parity error from now on, or no longer does
+    function void tag_fault(int b, int s, int w, bit on);
+      bank[b].parity_bad[s][w] = on;
+    endfunction
+
     // the stream detector state of these namespaces is unknown from here on
     function void taint(int ns, int stride);
       tainted[ns] = 1;

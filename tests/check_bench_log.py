@@ -22,6 +22,7 @@ READY_MARGIN = 40
 #   ahb      op, sel, trans, addr, size, d, resp and waits of one AHB data phase
 #   reset    domain (core, ahb or both) and state (assert or release)
 #   ready, sync, mbist (event start or done), taint (ns, stride), settle (cycles), param, case
+#   fault    bank, set, way and state (on or off) of a way that reads with a parity error
 FIELD = re.compile(r"(\w+)=(\S+)")
 
 
@@ -91,6 +92,11 @@ class Replay:
             self.block.host_settle = int(f["cycles"])
         elif kind == "taint":
             self.block.taint(int(f["ns"]), int(f["stride"]))
+        elif kind == "fault":
+            if f["state"] not in ("on", "off"):
+                raise ValueError(f"state {f['state']}")
+            self.advance(cycle)
+            self.block.tag_fault(int(f["bank"]), int(f["set"]), int(f["way"]), f["state"] == "on")
         elif kind == "mbist":
             if f["event"] == "start":
                 self.block.mbist_start()

@@ -196,6 +196,26 @@ def test_all_ways_pending_and_pft_full():
     assert (r.status, r.vmask, r.pmask) == (m.MISS, 0, 0)
 
 
+def test_way_with_parity_error_reads_as_empty():
+    bank = m.Bank(0)
+    lines = [line(0, 90, 0xD00 + t) for t in range(9)]
+    for t in range(8):
+        r = lookup(bank, lines[t], 0, 0xFF)
+        fill(bank, r, 0xFF, la=lines[t])
+    bank.parity_bad[90] = 1 << 3
+    r, ev = bank.lookup(90, lines[3] >> 10, 0, 0xFF, False, 0)
+    assert (r.status, r.vmask, ev[m.TAG_PARITY]) == (m.MISS, 0, 1)
+    r, ev = bank.lookup(90, lines[2] >> 10, 0, 0xFF, False, 0)
+    assert (r.status, r.way, ev[m.TAG_PARITY]) == (m.HIT, 2, 1)
+    ev = inval(bank, lines[3], 0, 0xFF)
+    assert (ev[m.INVAL_HITS], ev[m.TAG_PARITY]) == (0, 1)
+    r = lookup(bank, lines[8], 0, 0xFF)
+    assert (r.status, r.way) == (m.ALLOC, 3)
+    bank.parity_bad[90] = 0
+    assert lookup(bank, lines[3], 0, 0xFF, alloc=False).status == m.MISS
+    assert lookup(bank, lines[8], 0, 0xFF, alloc=False).status == m.PENDING
+
+
 def test_probe_keeps_four_entries():
     bank = m.Bank(0)
     for s in range(m.PFT_ENTRIES - 5):
