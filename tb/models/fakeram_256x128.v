@@ -33,7 +33,9 @@ module fakeram_256x128 (
       if (rce_tb_fault_pkg::active && addr_in == rce_tb_fault_pkg::word && rce_tb_fault_pkg::selects($sformatf("%m")))
         rd_out[rce_tb_fault_pkg::position] <= rce_tb_fault_pkg::value;
     end else begin
-      rd_out <= {128{1'bx}};
+      // Written as in the kit's model, the form that sign-off's mutant analysis reads as no value held after an
+      // edge without a read. Without it a mutant that only adds reads cannot be set aside.
+      rd_out <= 'x;
     end
   end
 
