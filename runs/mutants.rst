@@ -2,6 +2,87 @@
 Mutant survivors
 =================
 
+Draw with macro faults in the bench
+===================================
+
+The macro models take a stuck bit that a case selects, and the mbist run
+has MBIST cases with a fault in a tag, a PLRU and a stream macro and a case
+with a tag way that reads with a parity error (``runs/mbist-fault.rst``).
+``signoff run --only mutants -j 4`` on this bench and the unchanged RTL draws
+the same mutants as before at both levels. The bank is tested where it stands,
+through the top's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - rce_bank, before (0733656)
+     - 26 of 30 (86.7%)
+     - 16 of 20 (80%)
+   * - rce_bank, now
+     - 27 of 30 (90%, bar 85%)
+     - 17 of 20 (85%, bar 70%)
+   * - rce_top, before and now
+     - 26 of 30 (86.7%), one equivalent, one set aside
+     - 18 of 20 (90%)
+
+The two survivors that no bench could reach are caught by the mbist run: in
+the bank's draw, the parity of the tag field (bits 29:0) stuck at "good"
+(number 24) and the BIST compare of the tag and PLRU words stuck at "no
+mismatch" (number 94). The top's draw holds neither. The survivors left, each
+with why no bench run reaches it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mutant
+     - Why the bench does not see it
+   * - bank: ``u_resp_gate`` enable stuck at 1 (once in each draw)
+     - A gate that opens more often changes power only.
+   * - bank: a PFT entry's sector gate clocked from the inverted clock of a read
+       register gate
+     - The entry's flops take their new value half a cycle early in a
+       zero-delay simulation, which no output shows. A timing check would.
+   * - bank: ``plru_init`` run over all 256 addresses; top: ``u_bank1.plru_init``
+       stuck at 0
+     - A set's PLRU bits are rewritten by the accesses to all eight ways before
+       a victim is walked, since empty ways are taken lowest first. The zeroing
+       matters for four-state and gate-level starts, which the four-state
+       check and gatesim cover.
+   * - bank (control): ``u_pft.read_live`` stuck at 1
+     - A freed entry has no sectors left, so a completion for it is a stray by
+       the sector test as well.
+   * - bank (control): ``u_issue.req_reject`` stuck at 0
+     - The term only keeps the macro address register from loading for a
+       rejected lookup, so the address pins move with no chip enable, which
+       changes power, not function.
+   * - top: ``u_bank0.u_root_gate`` enable stuck at 1; ``u_regs.cfg_acknowledge``
+       stuck at 1 in the ``active`` term
+     - A gate that opens more often changes power only.
+   * - top: ``!rst_n`` stuck in the enable of ``u_prefetch.u_gate_offset``
+     - The offset registers hold data only, with no reset value that anything
+       reads, because ``offset_valid`` is reset on the free clock.
+   * - top (control): ``stream_init_done`` stuck at 1 in READY
+     - The stream macros' 64-row zeroing always ends before the banks' 256-set
+       one, so READY does not move.
+   * - top (control): ``head_lookup_valid`` stuck at 1 in the pair test
+     - An invalidate alone is held back only when its bank's host queue has
+       exactly one free place, and then only by a cycle.
+
+The top's set-aside mutant is number 28, ``u_bank1.u_issue.read_tag[2]`` stuck
+at 1, which only adds reads of tag macro 2 that its read register never takes.
+Sign-off sets such a mutant aside only when the macro's model drives X after an
+edge without a read in the form ``rd_out <= 'x``. Our first model of
+``fakeram_256x128`` wrote ``{128{1'bx}}``, and in two draws number 28 then
+stayed a survivor (its proof ran out of time) and the top fell to 25 of 30. The
+model now writes the kit's form, and the draw is back to that of the kit's
+model.
+
+Earlier draws
+=============
+
 From ``signoff run --only mutants`` at commit 17bd116, with the first draw of
 each level. The bank is tested where it stands, through the top's bench.
 
@@ -44,10 +125,11 @@ bench run reaches it. None is waived; they count against the bars above.
        zeroing matters for four-state and gate-level starts, which the
        four-state check and gatesim cover, not for function.
    * - tag parity check of the tag field stuck at "good"
-     - The bench cannot corrupt a macro word, so no parity error ever reaches
-       the compare.
+     - The bench could not corrupt a macro word, so no parity error reached
+       the compare. Caught since the macro faults, as above.
    * - BIST compare stuck at "no mismatch"
-     - The macro models never fail, so MBIST never sees a mismatch.
+     - The macro models never failed, so MBIST never saw a mismatch. Caught
+       since the macro faults, as above.
    * - ``u_pft.read_live`` stuck at 1
      - A freed entry has no sectors left, so a completion for it is a stray by
        the sector test as well.
@@ -72,7 +154,7 @@ bench run reaches it. None is waived; they count against the bars above.
        of its own, but the verdict still depends on the machine's load.
 
 Draw at the RTL freeze
-======================
+----------------------
 
 The queue gates of the freeze move the top's draw again. ``signoff run --only
 mutants`` on that RTL (scratch, 3 jobs) catches 26 of 30 in all modules
@@ -101,7 +183,7 @@ redrawn, and 17 of 20 in the control logic (85%). The survivors:
      - As in the earlier draws above.
 
 Draw with the unit gates
-========================
+------------------------
 
 At a18f2d1 the top's draw catches 25 of 30 in all modules (83.3%) and 17 of 20
 in the control logic. The survivors are those of the freeze above and
