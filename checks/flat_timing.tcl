@@ -40,21 +40,28 @@ read_sdc constraints/rce_top.sdc
 # scan_en held in shift mode only the ungated flops would be timed. Shift
 # mode is timed with scan_en freed, and the count under the held value is
 # printed as a note.
-proc clocked_flops {} {
+proc timed_flops {} {
   set count 0
   foreach pin [get_pins -hierarchical */CLK] {
-    if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]
-        && [llength [get_property $pin clocks]]} {
-      incr count
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set data [get_pins -quiet [get_full_name $cell]/D]
+    if {$data ne ""} {
+      set slack [get_property $data slack_max]
+      if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        incr count
+      }
     }
   }
   return $count
 }
 
 if {$mode eq "shift"} {
-  set held [clocked_flops]
+  set held [timed_flops]
   unset_case_analysis [get_ports scan_en]
-  puts "NOTE shift: $held flops clocked with scan_en held at 1, [clocked_flops] with it free"
+  puts "NOTE shift: $held flops timed at D with scan_en held at 1, [timed_flops] with it free"
 }
 
 # A trial on a placed level, which has no clock tree yet, keeps the clocks ideal.
