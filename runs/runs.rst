@@ -901,6 +901,28 @@ clocks are ideal, so hold figures before routing say little.
      - 0
      - n/a
      - die 81,824 um2
+   * - route-14 bank
+     - 0733656, RTL of 8416692 (sign-off 91448b9)
+     - rce_bank
+     - sign-off (SIGNOFF PASS)
+     - +0.006
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 9,521 synthesized
+     - die 14,911 um2
+   * - route-14 top
+     - 91448b9
+     - rce_top
+     - sign-off (SIGNOFF FAIL: slew on 2 pins, and route-13's setup row)
+     - +0.004
+     - 0
+     - +0.007 (FF)
+     - 0
+     - 0
+     - n/a
+     - die 81,824 um2
 
 Records:
 
@@ -955,3 +977,8 @@ Records:
   bank signs off, the top's tree with the bank feed repeaters and port gates
   of their own, the timing-model fix, the top's post-route rounds and
   sign-off.
+* thirteenth-routing: route-14, both levels from an empty build folder with
+  the register slave's reset mends and the ``hclk`` chain's port timing; the
+  bank signs off again unchanged, the top's post-route rounds and sign-off.
+* mbist-fault: MBIST and the tag parity check with a stuck macro bit, in RTL
+  and gate-level simulation.

@@ -14,31 +14,31 @@ The pictures are route-13's top and bank (`runs/twelfth-routing.rst`).
 
 ## Status and release 1.0
 
-**Route-13** is the latest build and the release build. Both levels were
-built by `make` from an empty build folder on this machine: the bank by
-`make bank-views BANK_THREADS=8` at 88a5f89 (1 h 23 min to its views), the
-top on its views by `make top-views BANK_THREADS=8 TOP_THREADS=10` at 40bae0f
-(2 h 06 min from its floorplan to its final database), with the post-route
-stage of 9d7bba5, whose third round stopped and left the second round's
-database. Figures name route-13 unless they say otherwise; the record is
-`runs/twelfth-routing.rst`.
+**Route-14** is the latest build (record `runs/thirteenth-routing.rst`). It
+lays out three mends of the AHB-Lite slave (8416692: `hresetn` released
+through one `hclk` register, the status synchronizer without reset, the
+counter snapshot held through a core reset) and the top's constraints with
+`hresetn` and the `hclk` chain's scan ports timed against `hclk` (855fdb0).
+Both levels were built by `make` from an empty build folder on this machine:
+the bank by `make bank-views BANK_THREADS=8` (1 h 23 min), the top on its
+views by `make top-views BANK_THREADS=8 TOP_THREADS=10` at 91448b9 (3 h 48
+min with its views, of which the post-route stage's third round took 1 h 40
+min because it routed every signal net again).
 
-* **`rce_bank`: SIGNOFF PASS**, 28 checks (`signoff run
-  signoff/rce_bank.toml --record` at 40bae0f, with route-12's pending row
-  taken out in 58463c0), and SIGNOFF PASS, 29 checks, under `--release`
-  (58463c0). Setup +5.6 ps at SS, hold +8.8 ps at FF, IR 0.259% at 25.22 mW,
-  die 14,911 um2 against the 14,920 um2 goal.
-* **`rce_top`: SIGNOFF OPEN**, 28 checks pass (`--record` at a6ad6fa's
-  files, sign-off run on the build of 9d7bba5); open only on slack: setup
-  -6.9 ps at SS on 1 of 18,754 endpoints (`u_bank1/resp_valid` into
-  `resp_data[29]_reg`), on its pending row. Hold +7.9 ps at FF, port skew
-  30.4 ps on `clk` (limit 55.6 ps), clock-pin slew, DRC, LVS, equivalence,
-  IR 1.97% / 1.79% at 117.7 mW, gate-level simulation, mutants, coverage
-  and the goals (81,824 um2, 999 lookups per 1,000 cycles) pass.
-  Under `--release` the top reads SIGNOFF FAIL, 29 passed, failed: slack
-  (the same path, which the release bars do not let stand open).
-* The design is therefore **not signed off**: the top misses setup by
-  6.9 ps on one path. The own checks: four-state reset, power ratios (idle 9.9%, quarter 39.4%), gated flops (99.5%), macro enables in idle, the peak run's activity, Vt mix, utilization and channels, and scan shift (20 of 20) pass; flat timing fails on setup (-12.0 ps, the same path) and on `clk` skew (112.9 ps at SS against 100 ps), with hold +7.9 ps.
+* **`rce_bank`: SIGNOFF PASS**, 28 checks (`--record` at 91448b9). The bank
+  is route-13's again, net for net: setup +5.6 ps at SS, hold +8.8 ps at FF,
+  IR 0.259% at 25.22 mW.
+* **`rce_top`: SIGNOFF FAIL**, 27 checks pass (`--record` at 91448b9).
+  Setup now passes at every corner and mode, with crossings, sdc, clocks,
+  hold, IR, LVS, equivalence, gate-level simulation, bench, coverage and
+  mutants. It fails on electrical (2 pins over the 320 ps slew limit at SS,
+  358.2 and 322.5 ps, listed on `signoff/pending`) and on slack only through
+  route-13's setup row, which nothing fails under any more and which this
+  commit takes out. A run with the new pending file was not made.
+* The top's Liberty models now pass their check at SS, TT and FF (18 arcs
+  within 5 ps).
+* The design is therefore **not signed off**. Own checks on route-14: see
+  the targets table; those not run on it are named there.
 
 **Release 1.0** is route-13, the best routed build after three recorded
 attempts at the top (route-11, route-12 and route-13), with its misses
@@ -52,7 +52,9 @@ checkout. Commit: the build's code is 9d7bba5 and its records are at the commit 
 reason from a report, a review or a failing test, named in its commit. The
 changes since (the response output stage, 80f07e6; the stream's select
 copies, 767df15 and 9ce243c; the unit clock gates, a18f2d1 and 3a4e1b0)
-each name theirs; route-13 changed no RTL.
+each name theirs; route-13 changed no RTL. Route-14's change to the
+register slave (8416692) names the bench cases that failed before it
+(ebd286b).
 
 ## Targets and results
 
@@ -67,7 +69,7 @@ estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank +5.6 ps; top -6.9 ps on 1 of 18,754 endpoints (`u_bank1/resp_valid` into `resp_data[29]_reg`, func and mbist modes); flat -12.0 ps on the same path (route-12: top -58.6 ps on 353) | bank sign-off at 40bae0f; top sign-off on the build of 9d7bba5 (files of a6ad6fa); flat `checks/flat_timing.sh` of a6ad6fa |
+| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | route-14: bank +5.6 ps, top +3.5 ps, flat +3.5 ps (route-13: top -6.9 ps on 1 of 18,754 endpoints (`u_bank1/resp_valid` into `resp_data[29]_reg`, func and mbist modes); flat -12.0 ps on the same path (route-12: top -58.6 ps on 353) | bank sign-off at 40bae0f; top sign-off on the build of 9d7bba5 (files of a6ad6fa); flat `checks/flat_timing.sh` of a6ad6fa |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank +8.8 ps at FF; top +7.9 ps at FF in every mode; flat +7.9 ps at FF | as above |
 | Port budgets, modes func/shift/mbist | as the limits files | sdc, constrained, exceptions and clocks pass at both levels; port register skew on `clk` at SS: bank 37.0 ps (0 of 390 over), top 30.4 ps (0 of 538 over; route-12 159.5 ps); top `hclk` 18.2 ps | both sign-offs, route-13 |
 | Utilization of the routed bank | 56% | 55.3%; die 14,911 um2 against the 14,920 um2 goal | `checks/utilization.sh` of a6ad6fa; bank sign-off goals |
@@ -81,14 +83,31 @@ estimate.
 | Static IR drop | 0.4% bank, 2.0% top at peak | bank 0.258% VDD, 0.259% VSS (1.81 mV) at 25.22 mW; top 1.97% VDD, 1.79% VSS (13.8 / 12.5 mV) at 117.7 mW | both sign-offs |
 | Scan | 20 chains shift with the right length | all 20 (four a bank, four in the top; longest 2,910 flops) | `checks/scan_shift.sh` |
 | Throughput, evenly hashed lookups | >= 990 per 1000 cycles | 999 (sign-off's bench goal); 991 to 1,000 over seeds 1 to 1,000 | top sign-off; seed runs of `+test=fullrate` at 6a290c2 |
-| Mutants | 85% of 30, 70% of 20 | bank 26 of 30 and 16 of 20; top 26 of 30 and 18 of 20 | both sign-offs |
+| Mutants | 85% of 30, 70% of 20 | bank 27 of 30 and 17 of 20; top 26 of 30 and 18 of 20 | `runs/mutants.rst` (draw with the macro faults) |
 | Murphi models | no failure | messages 77,336 states, pipeline 8,785,652 states, both pass | `make model` at 10f2db1 |
 | Coverage | 90% of lines and branches | bank 100% and 98.8%; top 99.7% and 99.0% | both sign-offs |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks; 29 under `--release`); top SIGNOFF OPEN, 28 pass, open slack (the setup path above) | bank at 40bae0f and 58463c0; top on the build of 9d7bba5 |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | route-14: bank SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 27 pass, failed electrical (2 slew pins) and slack (route-13's stale setup row, taken out since). Route-13: top SIGNOFF OPEN on setup | route-14 at 91448b9; route-13 as above |
 
 ## What is closed and what is open
 
 Closed:
+
+* The register slave around the resets (route-14): an access in the first
+  `hclk` cycle after `hresetn` rises is served, the core's status stays
+  visible across `hresetn` alone, and a COUNT read racing `rst_n` returns
+  the held snapshot, 0 or ERROR. Each fault has a bench case that failed
+  before the mend and passes after it (resets and ahb runs).
+* `scan_in[19]` and `scan_out[19]` are timed against `hclk`, so the hold of
+  the `hclk` chain's ends is checked; flat timing frees `scan_en` in shift
+  mode and reports shift setup, hold and skew; `make signoff` builds the
+  views and ends with `make checks`, and fails unless both levels pass.
+* MBIST and the tag parity check are seen to find a stuck macro bit: the
+  three macro models take a fault that a bench case selects, and the mbist
+  run finds one in a tag, a PLRU and a stream macro and a tag way with a
+  parity error (`runs/mbist-fault.rst`). The mutant draw now kills the two
+  survivors that no fault could reach (`runs/mutants.rst`).
+* The documents give the MBIST run length (3,108 cycles) and seven rules
+  that were missing or said two ways.
 
 * The specification (`doc/specification.rst`), the interface (`doc/interface.rst`),
   the integration notes and the review table, with the plan review's R1 to R12
@@ -129,22 +148,22 @@ Closed:
 
 Open:
 
-* Top setup, -6.9 ps at SS on one endpoint (`u_bank1/resp_valid` into
-  `resp_data[29]_reg`). The path from the north-east bank's `resp_valid`
-  crosses the block to the response output registers: 840 ps of data path
-  at SS, with two wire-loaded buffers of 141.5 and 178.7 ps. Each
-  post-route round repaired it to about +10 ps on its estimate and its
-  route took 30 and 17 ps back. The third round, which repairs to 25 ps,
-  stopped in its setup repair on RSZ-0074 (a net whose global route reached
-  2 of its 34 pins), so the stage kept the second round; that stop was not
-  read further. Flat timing reads the same path at -12.0 ps.
-* Flat clock skew on `clk`, 112.9 ps at SS against 100 ps (70.6 ps at FF;
-  route-11 212.7 ps); `hclk` 35.2 ps passes. Its cause on route-13 was not
-  read.
-* The top's Liberty models fail their check at SS, TT and FF on one arc of
-  18: `ahb_hrdata[0]`'s clock-to-output is 10.8 to 11.4 ps shorter in the
-  model than on the routed top; the cause was not read. The bank's models
-  pass at every corner.
+* Top slew on route-14: 2 pins over the 320 ps limit at SS (place5466/A
+  358.2 ps, place5724/A 322.5 ps). The post-route stage's third round
+  repaired setup to +27.6 ps on its estimate, but its route of the changed
+  nets left 2 markers in both tries, so it routed every signal net again,
+  and no later round mended the slew of the nets that this route lengthened.
+  Setup passes on route-14 (route-13: -6.9 ps on one path). The mend is a
+  slew repair after the stage's full route, not yet written.
+* The top's sign-off was not run again with the pending file of this
+  commit, and route-14 is not a release. Flat timing and scan shift on
+  route-14: flat timing fails only on `clk` skew, 102.0 ps at SS against
+  100 ps (setup +3.5 ps, hold +1.9 ps at FF, shift mode timed with `scan_en`
+  free); scan shift was started but had not ended at this commit. The other own checks (power ratios, gated flops,
+  macro enables in idle, Vt mix, utilization, four-state) were not run on
+  route-14's layout; four-state passes on its RTL.
+* Flat clock skew on `clk`, 102.0 ps at SS on route-14 (route-13: 112.9
+  ps); its cause was not read.
 * The top's abstract LEF has no M8 straps and obstructs its own M9 pins
   (`doc/integration.rst`, section Known limits).
 * The release build was made by `make bank-views` and `make top-views` from
