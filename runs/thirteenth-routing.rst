@@ -137,8 +137,7 @@ this layout)::
 
 Flat timing fails only on ``clk`` skew, 102.0 ps at SS against 100 ps
 (route-13: 112.9 ps), in functional and shift mode alike; ``hclk`` reads 91.0
-ps. Scan shift was started on route-14 but had not ended when this record
-was written, so it has no result here.
+ps. Scan shift passes on route-14: ``CHECK scan_shift PASS 20 20``.
 
 With ``scan_en`` held, flat shift timing reached 1,270 of 21,414 flops; with
 it freed, all of them.

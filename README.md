@@ -159,7 +159,7 @@ Open:
   commit, and route-14 is not a release. Flat timing and scan shift on
   route-14: flat timing fails only on `clk` skew, 102.0 ps at SS against
   100 ps (setup +3.5 ps, hold +1.9 ps at FF, shift mode timed with `scan_en`
-  free); scan shift was started but had not ended at this commit. The other own checks (power ratios, gated flops,
+  free); scan shift passes on all 20 chains (`checks/scan_shift.sh`). The other own checks (power ratios, gated flops,
   macro enables in idle, Vt mix, utilization, four-state) were not run on
   route-14's layout; four-state passes on its RTL.
 * Flat clock skew on `clk`, 102.0 ps at SS on route-14 (route-13: 112.9
