@@ -8,9 +8,9 @@ speculative flash reads, AHB-Lite registers and an MBIST controller for its 22
 SRAMs. It is built in ASAP7 at 900 MHz as four copies of one hardened partition
 (`rce_bank`) around a shared top (`rce_top`).
 
-<img src="runs/rce_top_route13.png" alt="routed top, route-13" width="240"> <img src="runs/rce_bank_route13.png" alt="routed bank, route-13" width="240">
+<img src="runs/rce_top_route14.png" alt="routed top, route-14" width="240"> <img src="runs/rce_bank_route13.png" alt="routed bank, route-13" width="240">
 
-The pictures are route-13's top and bank (`runs/twelfth-routing.rst`).
+The pictures are route-14's top (`runs/thirteenth-routing.rst`, built at 91448b9) and route-13's bank, which route-14 rebuilt identically.
 
 ## Status and release 1.0
 
@@ -70,7 +70,7 @@ estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | route-14: bank +5.6 ps, top +3.5 ps, flat +3.5 ps (route-13: top -6.9 ps on 1 of 18,754 endpoints (`u_bank1/resp_valid` into `resp_data[29]_reg`, func and mbist modes); flat -12.0 ps on the same path (route-12: top -58.6 ps on 353) | bank sign-off at 40bae0f; top sign-off on the build of 9d7bba5 (files of a6ad6fa); flat `checks/flat_timing.sh` of a6ad6fa |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank +8.8 ps at FF; top +7.9 ps at FF in every mode; flat +7.9 ps at FF | as above |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | route-14: top +6.7 ps at FF, flat +1.9 ps at FF (sign-off and `checks/flat_timing.sh` at 91448b9/3a4f10f); route-13: bank +8.8 ps at FF; top +7.9 ps at FF in every mode; flat +7.9 ps at FF | as above |
 | Port budgets, modes func/shift/mbist | as the limits files | sdc, constrained, exceptions and clocks pass at both levels; port register skew on `clk` at SS: bank 37.0 ps (0 of 390 over), top 30.4 ps (0 of 538 over; route-12 159.5 ps); top `hclk` 18.2 ps | both sign-offs, route-13 |
 | Utilization of the routed bank | 56% | 55.3%; die 14,911 um2 against the 14,920 um2 goal | `checks/utilization.sh` of a6ad6fa; bank sign-off goals |
 | Top channels | <= 10 um | 8.088 um north and south; top die 81,824 um2 against the 82,500 um2 goal | `checks/utilization.sh`; top sign-off goals |
