@@ -195,13 +195,17 @@ $(TOP)/.route.hash: INPUTS = $(TOP)/5_1_grt.odb flow/kit.tcl flow/detail_route.t
 $(TOP)/5_2_route.odb: $(TOP)/.route.hash
 	LEVEL=rce_top THREADS=$(TOP_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(TOP)/5_2_route.log
 
-# Post-route repair on extracted parasitics in up to three rounds, each
-# followed by a detailed route of the changed nets around the kept wires
-# (flow/eco.sh). The bank has a single round (flow/eco_hold.tcl).
-$(TOP)/.eco.hash: $(TOP)/5_2_route.odb
-$(TOP)/.eco.hash: INPUTS = $(TOP)/5_2_route.odb flow/kit.tcl flow/report.tcl flow/eco.sh \
+# Post-route repair on extracted parasitics in three rounds, and up to two
+# more after a round that routed every net again, each followed by a
+# detailed route of the changed nets around the kept wires (flow/eco.sh).
+# The rounds' stamp leaves out the driver, so that a round whose own inputs
+# are unchanged is kept. The bank has a single round (flow/eco_hold.tcl).
+ECO_ROUND_INPUTS := $(TOP)/5_2_route.odb flow/kit.tcl flow/report.tcl \
 	flow/eco_route.tcl flow/eco_tries.tcl flow/eco_hold_route.tcl flow/extract.tcl constraints/rce_top.sdc
-$(TOP)/5_3_eco.odb: $(TOP)/.eco.hash
+$(TOP)/.eco.hash $(TOP)/.eco_rounds.hash: $(TOP)/5_2_route.odb
+$(TOP)/.eco.hash: INPUTS = $(ECO_ROUND_INPUTS) flow/eco.sh
+$(TOP)/.eco_rounds.hash: INPUTS = $(ECO_ROUND_INPUTS)
+$(TOP)/5_3_eco.odb: $(TOP)/.eco.hash $(TOP)/.eco_rounds.hash
 	if [ "$(TOP_ECO)" = skip ]; then \
 	  cp $(TOP)/5_2_route.odb $@; \
 	  echo "eco: skipped (TOP_ECO=skip), the routed database is kept as it is" | tee $(TOP)/5_3_eco.log; \

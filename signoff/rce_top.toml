@@ -56,7 +56,7 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.meta_reg"]
-reason = "core reset, asserted asynchronously and released through two flops on clk"
+reason = "core reset: rce_reset_sync passes both its fall and its rise through two flops on clk, so the registers see either edge two clk edges later and clk must run while rst_n is low; in test mode the flops are bypassed"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -136,9 +136,64 @@ name = "test_mode"
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.4444]
 
-# shift mode: test ports at 40% of 10 ns, functional ports as in func
+# shift mode: the clocks run at 10 ns and the test ports get 40% of that
+# period; the functional ports and hresetn keep their func figures (the
+# project's own)
 [[timing.port]]
-name = "*"
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "lookup_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "resp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "winv_*"
 modes = ["shift"]
 input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "fread_*"
+modes = ["shift"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "hresetn"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
