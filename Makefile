@@ -376,14 +376,15 @@ ci-bench:
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
-# Sign-off of both levels on the final databases, the bank first
-# Sign-off of both levels on their views, then the project's own checks.
-# Every part runs after a miss, and the target fails unless both levels give
-# SIGNOFF PASS and every check passes.
+# Sign-off of both levels on their views, the bank first, then the
+# project's own checks. Every part runs after a miss, and the target fails
+# unless both levels give SIGNOFF PASS and every check passes.
+# SIGNOFF_ARGS goes to each sign-off run (for example -j 8 --record).
+SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
 	for level in rce_bank rce_top; do \
-	  signoff run signoff/$$level.toml 2>&1 | tee build/signoff_$$level.log || status=1; \
+	  signoff run $(SIGNOFF_ARGS) signoff/$$level.toml 2>&1 | tee build/signoff_$$level.log || status=1; \
 	  tail -n 1 build/signoff_$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \

@@ -7,14 +7,16 @@
 # (flow/eco_route.tcl). Writes build/LEVEL/5_3_eco.odb and
 # 5_3_eco_timing.rpt, the figures of the last database written.
 #
-# Three rounds run, and a fourth and fifth only after a round whose route
-# of the changed nets did not end clean, so that flow/eco_tries.tcl routed
+# Three rounds run, and a fourth and fifth only after a round whose routed
+# figures miss a target (setup, hold, slew or capacitance) or whose route of
+# the changed nets did not end clean, so that flow/eco_tries.tcl routed
 # every signal net again: such a route moves every wire, and no figure read
 # before it holds. On route-14's top the third round ended so, with setup
 # met and two pins over the slew limit, and nothing repaired them. A round
 # after a full route repairs slew, capacitance, setup and hold again. If the
 # fifth round also routes every net again, the stage fails, since its
-# database carries no repair after its last route.
+# database carries no repair after its last route; a fifth round that
+# misses a target once routed is kept, and says so.
 #
 # A round that has run to its end records the rounds' stamp (.eco_rounds.hash:
 # the hash of the stage's inputs other than this driver, since a round runs
@@ -80,9 +82,29 @@ for round in $(seq 1 $last_round); do
     echo "eco: round $round routed every signal net again and no round is left to repair after it" >&2
     exit 1
   fi
+  # The round's figures on its routed and extracted database
+  figures=$(grep -m 1 "^5_3_eco_r$round: setup WNS" $out/5_3_eco_r$round.log || true)
+  pattern='setup WNS (-?[0-9.]+) ns, .* hold ss (-?[0-9.]+) ns, hold ff (-?[0-9.]+) ns, ([0-9]+) slew and ([0-9]+) capacitance'
+  if ! [[ $figures =~ $pattern ]]; then
+    echo "eco: no routed figures of round $round in $out/5_3_eco_r$round.log" >&2
+    exit 1
+  fi
+  missed=""
+  for value in "${BASH_REMATCH[1]}" "${BASH_REMATCH[2]}" "${BASH_REMATCH[3]}"; do
+    [[ $value == -* ]] && missed="timing"
+  done
+  if [ "${BASH_REMATCH[4]}" != 0 ] || [ "${BASH_REMATCH[5]}" != 0 ]; then
+    missed="${missed:+$missed and }slew or capacitance"
+  fi
   if [ $full -eq 1 ]; then
     echo "eco: round $round routed every signal net again, so round $((round + 1)) repairs after it"
+  elif [ $round -ge 3 ] && [ -n "$missed" ] && [ $round -lt $last_round ]; then
+    # A round's route moves the timing of the nets that it changed (route-15's
+    # fourth round: +25.2 ps on the estimate, -6.8 ps routed), so a round
+    # whose routed figures miss a target is followed by another.
+    echo "eco: round $round misses $missed once routed ($figures), so round $((round + 1)) repairs again"
   elif [ $round -ge 3 ]; then
+    [ -z "$missed" ] || echo "eco: round $round misses $missed once routed ($figures), and no round is left"
     break
   fi
 done
