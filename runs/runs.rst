@@ -923,6 +923,28 @@ clocks are ideal, so hold figures before routing say little.
      - 0
      - n/a
      - die 81,824 um2
+   * - route-15 bank
+     - route-14's build (sign-off by make signoff at ead8678)
+     - rce_bank
+     - sign-off (SIGNOFF PASS)
+     - +0.006
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 9,521 synthesized
+     - die 14,911 um2
+   * - route-15 top
+     - route-14's build, post-route rounds 4 and 5 at 0122736 and b65348a (make signoff at ead8678)
+     - rce_top
+     - sign-off (SIGNOFF PASS)
+     - +0.009
+     - 0
+     - +0.010 (FF)
+     - 0
+     - 0
+     - n/a
+     - die 81,824 um2
 
 Records:
 
@@ -982,3 +1004,6 @@ Records:
   bank signs off again unchanged, the top's post-route rounds and sign-off.
 * mbist-fault: MBIST and the tag parity check with a stuck macro bit, in RTL
   and gate-level simulation.
+* fourteenth-routing: route-15, route-14's build with the top's post-route
+  stage carried on by rounds after its full route; both levels sign off by
+  one ``make signoff``, with the own checks of the same run.

@@ -8,37 +8,41 @@ speculative flash reads, AHB-Lite registers and an MBIST controller for its 22
 SRAMs. It is built in ASAP7 at 900 MHz as four copies of one hardened partition
 (`rce_bank`) around a shared top (`rce_top`).
 
-<img src="runs/rce_top_route14.png" alt="routed top, route-14" width="240"> <img src="runs/rce_bank_route13.png" alt="routed bank, route-13" width="240">
+<img src="runs/rce_top_route15.png" alt="routed top, route-15" width="240"> <img src="runs/rce_bank_route13.png" alt="routed bank, route-13" width="240">
 
-The pictures are route-14's top (`runs/thirteenth-routing.rst`, built at 91448b9) and route-13's bank, which route-14 rebuilt identically.
+The pictures are route-15's top (`runs/fourteenth-routing.rst`, final stage run by `make signoff` at ead8678) and route-13's bank, which route-14 rebuilt identically and route-15 keeps.
 
 ## Status and release 1.0
 
-**Route-14** is the latest build (record `runs/thirteenth-routing.rst`). It
-lays out three mends of the AHB-Lite slave (8416692: `hresetn` released
-through one `hclk` register, the status synchronizer without reset, the
-counter snapshot held through a core reset) and the top's constraints with
-`hresetn` and the `hclk` chain's scan ports timed against `hclk` (855fdb0).
-Both levels were built by `make` from an empty build folder on this machine:
-the bank by `make bank-views BANK_THREADS=8` (1 h 23 min), the top on its
-views by `make top-views BANK_THREADS=8 TOP_THREADS=10` at 91448b9 (3 h 48
-min with its views, of which the post-route stage's third round took 1 h 40
-min because it routed every signal net again).
+**Route-15** is the latest build (record `runs/fourteenth-routing.rst`):
+route-14's build of both levels (91448b9, record
+`runs/thirteenth-routing.rst`) with the top's post-route stage carried on
+by the rounds that the stage now runs after a full route or a routed miss
+(0122736, b65348a). Every figure of route-15 below comes from one run,
+`make signoff SIGNOFF_ARGS="-j 8 --record" TOP_THREADS=10 BANK_THREADS=8`
+at **ead8678**, which built the top's final stage and views, ran sign-off
+at both levels with the committed `signoff/pending`, and ran `make checks`.
 
-* **`rce_bank`: SIGNOFF PASS**, 28 checks (`--record` at 91448b9). The bank
-  is route-13's again, net for net: setup +5.6 ps at SS, hold +8.8 ps at FF,
-  IR 0.259% at 25.22 mW.
-* **`rce_top`: SIGNOFF FAIL**, 27 checks pass (`--record` at 91448b9).
-  Setup now passes at every corner and mode, with crossings, sdc, clocks,
-  hold, IR, LVS, equivalence, gate-level simulation, bench, coverage and
-  mutants. It fails on electrical (2 pins over the 320 ps slew limit at SS,
-  358.2 and 322.5 ps, listed on `signoff/pending`) and on slack only through
-  route-13's setup row, which nothing fails under any more and which this
-  commit takes out. A run with the new pending file was not made.
-* The top's Liberty models now pass their check at SS, TT and FF (18 arcs
-  within 5 ps).
-* The design is therefore **not signed off**. Own checks on route-14: see
-  the targets table; those not run on it are named there.
+* **`rce_bank`: SIGNOFF PASS**, 28 checks. Setup +5.6 ps at SS, hold +8.8
+  ps at FF, IR 0.259% at 25.22 mW (route-13's layout, rebuilt net for net
+  by route-14).
+* **`rce_top`: SIGNOFF PASS**, 29 checks. Setup +8.5 ps at SS, hold +9.6
+  ps at FF, no slew or capacitance miss (worst slew 294.3 ps at SS against
+  320), IR 1.97% at 117.8 mW. The shift mode's port entries now hold the
+  test ports to 4.0 ns and the functional ports and `hresetn` to their
+  func figures.
+* Own checks: four-state, gated flops, macro enables in idle, the peak
+  run's activity, Vt mix, utilization and channels and scan shift pass.
+  **Two miss**: flat timing on `clk` skew (104.4 ps at SS against 100 ps)
+  and power on the quarter-load ratio (40.1% against 40%). Both stand in
+  `signoff/pending` with their figures and causes.
+* `make signoff` therefore fails, and the design is **not signed off**,
+  although both levels give SIGNOFF PASS.
+* One step of route-15 was not made by `make`: the keys of the top's first
+  three post-route rounds were set by hand to the rounds' new stamp, after
+  the old stamp recomputed with route-14's driver matched the one those
+  rounds recorded (`runs/fourteenth-routing.rst`). A clean build runs every
+  round itself.
 
 **Release 1.0** is route-13, the best routed build after three recorded
 attempts at the top (route-11, route-12 and route-13), with its misses
@@ -58,40 +62,53 @@ register slave (8416692) names the bench cases that failed before it
 
 ## Targets and results
 
-Every figure in this table is from route-13 unless the row says otherwise:
-the bank built by `make bank-views BANK_THREADS=8` at 88a5f89 (inputs as at
-40bae0f) and signed off at 40bae0f/58463c0, the top built on its views by
-`make top-views BANK_THREADS=8 TOP_THREADS=10` at 40bae0f with the third
-post-route round of 9d7bba5, and the own checks (`make checks`) on those
-databases. The runs are listed in `runs/runs.rst`, with their records beside
-it. The SRAM models are typical-only, so every power and IR figure here is an
-estimate.
+Every figure in this table is route-15's, from the one run named above
+(`make signoff` at ead8678: sign-off of both levels and `make checks` on
+the same databases), unless the row says otherwise. The runs are listed in
+`runs/runs.rst`, with their records beside it. The SRAM models are
+typical-only, so every power and IR figure here is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | route-14: bank +5.6 ps, top +3.5 ps, flat +3.5 ps (route-13: top -6.9 ps on 1 of 18,754 endpoints (`u_bank1/resp_valid` into `resp_data[29]_reg`, func and mbist modes); flat -12.0 ps on the same path (route-12: top -58.6 ps on 353) | bank sign-off at 40bae0f; top sign-off on the build of 9d7bba5 (files of a6ad6fa); flat `checks/flat_timing.sh` of a6ad6fa |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | route-14: top +6.7 ps at FF, flat +1.9 ps at FF (sign-off and `checks/flat_timing.sh` at 91448b9/3a4f10f); route-13: bank +8.8 ps at FF; top +7.9 ps at FF in every mode; flat +7.9 ps at FF | as above |
-| Port budgets, modes func/shift/mbist | as the limits files | sdc, constrained, exceptions and clocks pass at both levels; port register skew on `clk` at SS: bank 37.0 ps (0 of 390 over), top 30.4 ps (0 of 538 over; route-12 159.5 ps); top `hclk` 18.2 ps | both sign-offs, route-13 |
-| Utilization of the routed bank | 56% | 55.3%; die 14,911 um2 against the 14,920 um2 goal | `checks/utilization.sh` of a6ad6fa; bank sign-off goals |
+| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank +5.6 ps, top +8.5 ps (`u_core_reset_sync` into a dispatch clock gate), flat +5.6 ps | both sign-offs; `checks/flat_timing.sh` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank +8.8 ps, top +9.6 ps, flat +4.4 ps, all at FF | as above |
+| Port budgets, modes func/shift/mbist | as the limits files; shift: test ports 4.0 ns, the rest their func figures | sdc, constrained, exceptions and clocks pass at both levels; port register skew on `clk` at SS: bank 37.0 ps (0 of 390 over), top 47.2 ps (0 of 538 over); top `hclk` 57.6 ps | both sign-offs |
+| Utilization of the routed bank | 56% | 55.3%; die 14,911 um2 against the 14,920 um2 goal | `checks/utilization.sh`; bank sign-off goals |
 | Top channels | <= 10 um | 8.088 um north and south; top die 81,824 um2 against the 82,500 um2 goal | `checks/utilization.sh`; top sign-off goals |
-| Spine global route (plan review R11) | no overflow | 0 overflow after 13 extra iterations; detailed route clean; both post-route routes clean in one try | `runs/twelfth-routing.rst` |
-| Vt mix | SLVT <= 25% of cells | 11.9% bank, 7.9% top | `checks/vt_mix.sh` |
-| Clock skew | <= 100 ps across both levels | `clk` 112.9 ps at SS and 70.6 ps at FF (fails at SS; route-11 212.7 ps), `hclk` 35.2 / 22.4 ps (passes) | `checks/flat_timing.sh` |
-| Flops behind clock gates | >= 90% | 99.7% bank, 99.3% top, 99.5% whole | `checks/gated_flops.sh` |
-| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | 9.9% / 39.4% (passes; peak 24.18 mW of standard cells) | `checks/power.sh` |
+| Spine global route (plan review R11) | no overflow | 0 overflow (route-14's global route, which route-15 keeps); every post-route route of changed nets clean in one try except route-14's third round | `runs/thirteenth-routing.rst`, `runs/fourteenth-routing.rst` |
+| Vt mix | SLVT <= 25% of cells | 11.9% bank, 8.3% top | `checks/vt_mix.sh` |
+| Clock skew | <= 100 ps across both levels | **fails**: `clk` 104.4 ps at SS and 77.0 ps at FF; `hclk` 91.3 / 70.2 ps (passes) | `checks/flat_timing.sh` |
+| Flops behind clock gates | >= 90% | 99.7% bank, 99.4% top, 99.5% whole | `checks/gated_flops.sh` |
+| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | **fails**: 10.7% / 40.1% (peak 24.29 mW of standard cells; route-13: 9.9% / 39.4%) | `checks/power.sh` |
 | No macro enabled in an idle cycle | none | none of the 22 | `checks/macro_idle.sh` |
-| Static IR drop | 0.4% bank, 2.0% top at peak | bank 0.258% VDD, 0.259% VSS (1.81 mV) at 25.22 mW; top 1.97% VDD, 1.79% VSS (13.8 / 12.5 mV) at 117.7 mW | both sign-offs |
+| Static IR drop | 0.4% bank, 2.0% top at peak | bank 0.258% VDD, 0.259% VSS (1.81 mV) at 25.22 mW; top 1.97% VDD, 1.79% VSS (13.8 / 12.5 mV) at 117.8 mW | both sign-offs |
 | Scan | 20 chains shift with the right length | all 20 (four a bank, four in the top; longest 2,910 flops) | `checks/scan_shift.sh` |
-| Throughput, evenly hashed lookups | >= 990 per 1000 cycles | 999 (sign-off's bench goal); 991 to 1,000 over seeds 1 to 1,000 | top sign-off; seed runs of `+test=fullrate` at 6a290c2 |
-| Mutants | 85% of 30, 70% of 20 | bank 27 of 30 and 17 of 20; top 26 of 30 and 18 of 20 | `runs/mutants.rst` (draw with the macro faults) |
+| Throughput, evenly hashed lookups | >= 990 per 1000 cycles | 999 (sign-off's bench goal); 991 to 1,000 over seeds 1 to 1,000 (seed runs of `+test=fullrate` at 6a290c2) | top sign-off |
+| Mutants | 85% of 30, 70% of 20 | bank 27 of 30 and 17 of 20; top 26 of 30 and 18 of 20 | both sign-offs |
 | Murphi models | no failure | messages 77,336 states, pipeline 8,785,652 states, both pass | `make model` at 10f2db1 |
-| Coverage | 90% of lines and branches | bank 100% and 98.8%; top 99.7% and 99.0% | both sign-offs |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | route-14: bank SIGNOFF PASS (28 checks); top SIGNOFF FAIL, 27 pass, failed electrical (2 slew pins) and slack (route-13's stale setup row, taken out since). Route-13: top SIGNOFF OPEN on setup | route-14 at 91448b9; route-13 as above |
+| Coverage | 90% of lines and branches | bank 100% and 98.8%; top 100% and 99.2% | both sign-offs |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | **bank SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks)** | both sign-offs |
+| `make signoff` | both levels pass and every own check passes | fails on the two own checks above | ead8678 |
 
 ## What is closed and what is open
 
 Closed:
 
+* Both levels give SIGNOFF PASS on one build (route-15, `make signoff` at
+  ead8678), the top for the first time. The top's 2 slew misses of route-14
+  are mended: the post-route stage now runs another round after any round
+  that routed every net again or whose routed figures miss a target, so a
+  full route is never its last step (`flow/eco.sh`). On route-15 the fourth
+  round repaired the slew and the fifth the setup that the fourth's route
+  had taken.
+* The shift mode's port entries in `signoff/rce_top.toml` hold the test
+  ports to 4.0 ns and the functional ports and `hresetn` to their func
+  figures, as the integration notes state; the `rst_n` crossing's reason
+  says that both edges pass through the two flops, so the clock must run
+  during reset.
+* Own checks on route-15, in the same run: four-state reset, gated flops
+  99.5%, macro enables in idle, the peak run's activity, Vt mix,
+  utilization and channels, and scan shift pass.
 * The register slave around the resets (route-14): an access in the first
   `hclk` cycle after `hresetn` rises is served, the core's status stays
   visible across `hresetn` alone, and a COUNT read racing `rst_n` returns
@@ -118,11 +135,8 @@ Closed:
   Murphi models pass (`make model` at 10f2db1).
 * RTL freeze at f6d98be, with coverage and mutants in CI.
 * The bank signs off whole, with the outline goal, on route-13 (SIGNOFF
-  PASS, 28 checks; 29 under `--release`).
-* The top's sign-off passes every check but slack on route-13: routing,
-  DRC, LVS, equivalence, electrical, clocks (port skew 30.4 ps, clock-pin
-  slew 44.9 ps at TT), hold, IR, power, gate-level simulation, bench,
-  coverage, mutants, goals and levels.
+  PASS, 28 checks; 29 under `--release`), and again on route-14 and
+  route-15, which keep its layout.
 * The top's tree stage: the bank feed's wires get a repeater every 50 um,
   each port gate of the `clk` delay line is matched on its own registers,
   and the line is matched after every slew mending (40bae0f). Port skew went
@@ -131,9 +145,6 @@ Closed:
 * The timing models take the derated check figures from the worst path to
   every endpoint (aeed812), so the top's views are written again; route-12's
   stopped on `rst_n`.
-* Own checks on route-13: four-state reset, power ratios (idle 9.9%,
-  quarter 39.4%), gated flops 99.5%, macro enables in idle, the peak run's
-  activity, Vt mix, utilization and channels pass; scan shift passes on all 20 chains. Flat timing fails (below).
 * The post-route stages route only the nets that their repair changed,
   around the other wires held as special wiring (`flow/eco_tries.tcl`): the
   bank's single round took 5 min (278 nets), the top's two rounds 40 min
@@ -148,22 +159,29 @@ Closed:
 
 Open:
 
-* Top slew on route-14: 2 pins over the 320 ps limit at SS (place5466/A
-  358.2 ps, place5724/A 322.5 ps). The post-route stage's third round
-  repaired setup to +27.6 ps on its estimate, but its route of the changed
-  nets left 2 markers in both tries, so it routed every signal net again,
-  and no later round mended the slew of the nets that this route lengthened.
-  Setup passes on route-14 (route-13: -6.9 ps on one path). The mend is a
-  slew repair after the stage's full route, not yet written.
-* The top's sign-off was not run again with the pending file of this
-  commit, and route-14 is not a release. Flat timing and scan shift on
-  route-14: flat timing fails only on `clk` skew, 102.0 ps at SS against
-  100 ps (setup +3.5 ps, hold +1.9 ps at FF, shift mode timed with `scan_en`
-  free); scan shift passes on all 20 chains (`checks/scan_shift.sh`). The other own checks (power ratios, gated flops,
-  macro enables in idle, Vt mix, utilization, four-state) were not run on
-  route-14's layout; four-state passes on its RTL.
-* Flat clock skew on `clk`, 102.0 ps at SS on route-14 (route-13: 112.9
-  ps); its cause was not read.
+* Flat clock skew on `clk`: 104.4 ps at SS against 100 ps on route-15
+  (route-14: 102.0 ps; route-13: 112.9 ps). The 20 latest flops are the
+  stream's stage-2 registers behind `eco_clock3`, a BUFx12 that the first
+  post-route round put in series on their leaf net to mend its clock slew
+  (608.9 to 610.2 ps against a median of 543.0 ps). The mend, a group
+  buffer driven beside the leaf buffer rather than after it, changes the
+  first round and so needs the post-route stage again; it was not made.
+* Quarter-load power: 40.1% of full rate against 40% on route-15 (route-13:
+  39.4%; idle 10.7% passes). The top's clock network draws 1.832 of the
+  top's 2.881 mW at quarter load; which part of the top moved since
+  route-13 was not read, as route-13's database is no longer here
+  (`runs/fourteenth-routing.rst`).
+* `make signoff` fails on those two own checks, so the design is not
+  signed off, and route-15 is not a release.
+* One step of route-15 was made by hand: the keys of the top's first three
+  post-route rounds were set to the rounds' new stamp after the old stamp
+  was shown to match (`runs/fourteenth-routing.rst`). A clean build runs
+  all five rounds itself; it was not run.
+* Route-14's third round routed every signal net again because its two
+  routes of the changed nets each left 2 metal-spacing markers against the
+  stream macro `u_stream.u_table1.u_sram`, and its second try tore up all
+  469 of that macro's nets, since a marker that names a macro names every
+  net on it (`flow/eco_tries.tcl`). The cause of the markers was not read.
 * The top's abstract LEF has no M8 straps and obstructs its own M9 pins
   (`doc/integration.rst`, section Known limits).
 * The release build was made by `make bank-views` and `make top-views` from
