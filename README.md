@@ -203,6 +203,14 @@ Open:
   bank's early launch (up to 10.7 ps at FF, route-11), so hold at the top on
   bank outputs is optimistic by that much when timed through the model;
   flat timing does not have this error.
+* Weaknesses noticed on route-15: the views, Liberty-check and timing-report
+  rules of the `Makefile` take their scripts as prerequisites by date, not
+  through a stamp, so in a new checkout `make signoff` wrote the bank's
+  views again although nothing had changed (its Liberty check read the same
+  figures); the comment in `flow/eco_route.tcl` on the 25 ps setup margin
+  names the third round only, while the fourth and fifth use it too, and it
+  was left because an edit there changes the rounds' stamp and reruns the
+  whole post-route stage.
 * Weaknesses noticed: the top's synthesis names twelve nets of the
   root-enable cone in an order that changes between runs, so its stamps can
   move while its netlist does not; the top's own logic is about 30,000
