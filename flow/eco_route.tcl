@@ -68,10 +68,11 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk
 # route touches only the changed nets. Detailed routing can push a long net
 # past the slew limit that global route left it under, and it took 36 ps of
 # setup from the top, so electrical misses start a round as well.
-# The third round, which meets the last few paths, repairs setup to 25 ps:
-# on route-13's top the routes of the first two rounds took back 30 ps and
-# 17 ps of the setup that their repair had read on the estimate (+10.6 and
-# +10.3 ps before the route, -22 and -7 ps after it).
+# The third, fourth and fifth rounds (every round from the third on), which
+# meet the last few paths, repair setup to 25 ps: on route-13's top the
+# routes of the first two rounds took back 30 ps and 17 ps of the setup that
+# their repair had read on the estimate (+10.6 and +10.3 ps before the
+# route, -22 and -7 ps after it).
 set setup_margin [expr {$round >= 3 ? 25 : 10}]
 set hold_margin 12
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -113,8 +114,46 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Clock leaf nets, grouped
+# Clock leaf nets, mended at their leaf buffer's depth
+# A buffer put in series at a group's centre adds its delay to that group
+# alone: on route-15's top the first round's BUFx12 on a stream stage-2
+# net (one group of 20 registers, 45 um east of their leaf buffer, across
+# the stream table macro) made those registers the latest of the design,
+# 66 ps after the median, and flat clk skew read 104.4 ps. The loads are
+# now driven at the leaf buffer's own depth, from the buffer's input net:
+# - the group nearest the buffer stays on it; when that group lies more
+#   than one pitch away, the buffer moves to the group's centre;
+# - every other group gets a copy of the buffer, fed from the buffer's
+#   input net, at the group's centre when that lies more than one pitch
+#   away, else beside the buffer;
+# - a single group near its buffer is split in two halves along its longer
+#   side, and a copy beside the buffer takes the second half.
+# A net that a gate or a port drives keeps a buffer in series at each
+# group's centre, since a copy of a gate would need the gate's enable too.
 set clock_buffers 0
+set clock_moved 0
+proc clock_copy {driver_inst x y} {
+  global block clock_buffers
+  incr clock_buffers
+  set copy [odb::dbInst_create $block [$driver_inst getMaster] eco_clock$clock_buffers]
+  $copy setLocation [expr {round([ord::microns_to_dbu $x])}] [expr {round([ord::microns_to_dbu $y])}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block eco_clock_net$clock_buffers]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  return $copy_net
+}
+proc clock_centre {members} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    lassign $member pin x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
 foreach {name net} $clock_nets {
   set groups [dict create]
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
@@ -124,27 +163,98 @@ foreach {name net} $clock_nets {
     set key "[expr {int($x / $clock_group_pitch)}],[expr {int($y / $clock_group_pitch)}]"
     dict lappend groups $key [list $pin $x $y]
   }
-  foreach {key members} $groups {
-    set pins {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach member $members {
-      lassign $member pin x y
-      lappend pins $pin
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+  set driver_pin [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set driver_inst ""
+  if {[llength $driver_pin] == 1} {
+    set driver_inst [[sta::sta_to_db_pin $driver_pin] getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+      set driver_inst ""
     }
-    set count [llength $pins]
-    incr clock_buffers
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
-      -buffer_name eco_clock$clock_buffers -net_name eco_clock_net$clock_buffers \
-      -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
   }
-  puts "eco_route: clock net $name split into [dict size $groups] groups"
+
+  if {$driver_inst eq ""} {
+    foreach {key members} $groups {
+      set pins {}
+      foreach member $members {
+        lappend pins [lindex $member 0]
+      }
+      incr clock_buffers
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+        -buffer_name eco_clock$clock_buffers -net_name eco_clock_net$clock_buffers \
+        -location [clock_centre $members]
+      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    }
+    puts "eco_route: clock net $name, driven by a gate or a port, a buffer in series at the centre of each of\
+[dict size $groups] groups"
+    continue
+  }
+
+  lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] ok driver_x driver_y
+  set driver_x [ord::dbu_to_microns $driver_x]
+  set driver_y [ord::dbu_to_microns $driver_y]
+  set nearest ""
+  set nearest_distance 1e9
+  foreach {key members} $groups {
+    lassign [clock_centre $members] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $key
+      set nearest_distance $distance
+    }
+  }
+  if {[dict size $groups] == 1 && $nearest_distance <= $clock_group_pitch} {
+    # One group near its buffer: the second half along the longer side
+    set members [dict get $groups $nearest]
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set members [lsort -real -index $index $members]
+    set half [expr {[llength $members] / 2}]
+    dict set groups $nearest [lrange $members 0 [expr {$half - 1}]]
+    dict set groups split [lrange $members $half end]
+  }
+  set copies 0
+  foreach {key members} $groups {
+    lassign [clock_centre $members] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$key eq $nearest} {
+      if {$distance > $clock_group_pitch} {
+        $driver_inst setLocation [expr {round([ord::microns_to_dbu $x])}] [expr {round([ord::microns_to_dbu $y])}]
+        incr clock_moved
+        puts "eco_route: clock net $name, [$driver_inst getName] moved [format %.0f $distance] um to its\
+[llength $members] loads"
+      }
+      continue
+    }
+    if {$distance <= $clock_group_pitch} {
+      set x $driver_x
+      set y $driver_y
+    }
+    set copy_net [clock_copy $driver_inst $x $y]
+    incr copies
+    foreach member $members {
+      set iterm [sta::sta_to_db_pin [lindex $member 0]]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+  }
+  puts "eco_route: clock net $name, [dict size $groups] groups, $copies copies of [$driver_inst getName]\
+on its input net"
 }
-puts "eco_route: $clock_buffers clock buffers on [dict size $clock_nets] nets with a clock pin over\
-$clock_slew_limit ps"
+puts "eco_route: $clock_buffers clock buffers added and $clock_moved leaf buffers moved on\
+[dict size $clock_nets] nets with a clock pin over $clock_slew_limit ps"
+# The copies and moves are made in the database, which the parasitics
+# estimator does not follow (EST-0104 at the next insert_buffer): the
+# parasitics are set up again as above, placement estimates first, so that
+# the new and moved clock nets carry estimates and the others their
+# extracted wires.
+if {$clock_buffers > 0 || $clock_moved > 0} {
+  estimate_parasitics -placement
+  foreach corner_name [sta::scenes] {
+    read_spef -corner $corner_name ${prefix}_in.spef
+  }
+}
 
 # Slew and capacitance repair
 # repair_design sizes from its own wire estimate, which reads these nets as
