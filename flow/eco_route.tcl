@@ -488,12 +488,15 @@ if {$moved_hold > 0} {
   }
 }
 
-# Existing cells are held in place, so only new and resized ones move.
+# Existing cells are held in place, so only new, resized and moved ones
+# move. A moved clock leaf buffer held at its unlegalized centre overlapped
+# a neighbour: the two routes of the changed nets ended with 4 markers
+# there, and the full route after them with 7.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-      && [lindex [dict get $placed $name] 0] eq [$inst getMaster]} {
+      && [dict get $placed $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
