@@ -114,36 +114,21 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Clock leaf nets, mended at their leaf buffer's depth
-# A buffer put in series at a group's centre adds its delay to that group
-# alone: on route-15's top the first round's BUFx12 on a stream stage-2
-# net (one group of 20 registers, 45 um east of their leaf buffer, across
-# the stream table macro) made those registers the latest of the design,
-# 66 ps after the median, and flat clk skew read 104.4 ps. The loads are
-# now driven at the leaf buffer's own depth, from the buffer's input net:
-# - the group nearest the buffer stays on it; when that group lies more
-#   than one pitch away, the buffer moves to the group's centre;
-# - every other group gets a copy of the buffer, fed from the buffer's
-#   input net, at the group's centre when that lies more than one pitch
-#   away, else beside the buffer;
-# - a single group near its buffer is split in two halves along its longer
-#   side, and a copy beside the buffer takes the second half.
-# A net that a gate or a port drives keeps a buffer in series at each
-# group's centre, since a copy of a gate would need the gate's enable too.
+# Clock leaf nets, grouped
+# Each group gets a buffer in series at its centre, except on a net whose
+# driver is a buffer standing over one pitch from every group: that buffer
+# moves to the nearest group's centre, so that those registers keep their
+# depth in the tree, and the other groups get their buffers in series as
+# before. On route-15's top the first round's series BUFx12 on
+# clknet_4_14_0_u_stream.stage2_clk (20 stream stage-2 registers, 45 um
+# east of their leaf buffer, across the stream table macro) left those
+# registers the latest of the design (610.2 ps at SS, median 543.0 ps), and
+# flat clk skew read 104.4 ps. Copies of a buffer fed from its input net,
+# tried on route-16's first round in place of the series buffers, had that
+# net routed again: the core gate's root net then took 150 ps to clkfix_138
+# at SS, and the counter snapshot registers came 60 ps later.
 set clock_buffers 0
 set clock_moved 0
-proc clock_copy {driver_inst x y} {
-  global block clock_buffers
-  incr clock_buffers
-  set copy [odb::dbInst_create $block [$driver_inst getMaster] eco_clock$clock_buffers]
-  $copy setLocation [expr {round([ord::microns_to_dbu $x])}] [expr {round([ord::microns_to_dbu $y])}]
-  $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
-  set copy_net [odb::dbNet_create $block eco_clock_net$clock_buffers]
-  $copy_net setSigType CLOCK
-  [$copy findITerm Y] connect $copy_net
-  return $copy_net
-}
 proc clock_centre {members} {
   set sum_x 0.0
   set sum_y 0.0
@@ -163,93 +148,55 @@ foreach {name net} $clock_nets {
     set key "[expr {int($x / $clock_group_pitch)}],[expr {int($y / $clock_group_pitch)}]"
     dict lappend groups $key [list $pin $x $y]
   }
+  # A leaf buffer far from all its loads moves to the nearest group
   set driver_pin [get_pins -quiet -of_objects $net -filter "direction==output"]
-  set driver_inst ""
+  set moved_key ""
   if {[llength $driver_pin] == 1} {
     set driver_inst [[sta::sta_to_db_pin $driver_pin] getInst]
-    if {![string match BUF* [[$driver_inst getMaster] getName]]} {
-      set driver_inst ""
-    }
-  }
-
-  if {$driver_inst eq ""} {
+    lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] ok driver_x driver_y
+    set driver_x [ord::dbu_to_microns $driver_x]
+    set driver_y [ord::dbu_to_microns $driver_y]
+    set nearest_distance 1e9
     foreach {key members} $groups {
-      set pins {}
-      foreach member $members {
-        lappend pins [lindex $member 0]
+      lassign [clock_centre $members] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $key
+        set nearest_distance $distance
       }
-      incr clock_buffers
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
-        -buffer_name eco_clock$clock_buffers -net_name eco_clock_net$clock_buffers \
-        -location [clock_centre $members]
-      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
     }
-    puts "eco_route: clock net $name, driven by a gate or a port, a buffer in series at the centre of each of\
-[dict size $groups] groups"
-    continue
-  }
-
-  lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] ok driver_x driver_y
-  set driver_x [ord::dbu_to_microns $driver_x]
-  set driver_y [ord::dbu_to_microns $driver_y]
-  set nearest ""
-  set nearest_distance 1e9
-  foreach {key members} $groups {
-    lassign [clock_centre $members] x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $key
-      set nearest_distance $distance
+    if {[string match BUF* [[$driver_inst getMaster] getName]] && $nearest_distance > $clock_group_pitch} {
+      lassign [clock_centre [dict get $groups $nearest]] x y
+      $driver_inst setLocation [expr {round([ord::microns_to_dbu $x])}] [expr {round([ord::microns_to_dbu $y])}]
+      set moved_key $nearest
+      incr clock_moved
+      puts "eco_route: clock net $name, [$driver_inst getName] moved [format %.0f $nearest_distance] um to its\
+[llength [dict get $groups $nearest]] nearest loads"
     }
   }
-  if {[dict size $groups] == 1 && $nearest_distance <= $clock_group_pitch} {
-    # One group near its buffer: the second half along the longer side
-    set members [dict get $groups $nearest]
-    set xs [lmap member $members {lindex $member 1}]
-    set ys [lmap member $members {lindex $member 2}]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set members [lsort -real -index $index $members]
-    set half [expr {[llength $members] / 2}]
-    dict set groups $nearest [lrange $members 0 [expr {$half - 1}]]
-    dict set groups split [lrange $members $half end]
-  }
-  set copies 0
   foreach {key members} $groups {
-    lassign [clock_centre $members] x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$key eq $nearest} {
-      if {$distance > $clock_group_pitch} {
-        $driver_inst setLocation [expr {round([ord::microns_to_dbu $x])}] [expr {round([ord::microns_to_dbu $y])}]
-        incr clock_moved
-        puts "eco_route: clock net $name, [$driver_inst getName] moved [format %.0f $distance] um to its\
-[llength $members] loads"
-      }
+    if {$key eq $moved_key} {
       continue
     }
-    if {$distance <= $clock_group_pitch} {
-      set x $driver_x
-      set y $driver_y
-    }
-    set copy_net [clock_copy $driver_inst $x $y]
-    incr copies
+    set pins {}
     foreach member $members {
-      set iterm [sta::sta_to_db_pin [lindex $member 0]]
-      $iterm disconnect
-      $iterm connect $copy_net
+      lappend pins [lindex $member 0]
     }
+    incr clock_buffers
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+      -buffer_name eco_clock$clock_buffers -net_name eco_clock_net$clock_buffers \
+      -location [clock_centre $members]
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
   }
-  puts "eco_route: clock net $name, [dict size $groups] groups, $copies copies of [$driver_inst getName]\
-on its input net"
+  puts "eco_route: clock net $name split into [dict size $groups] groups"
 }
-puts "eco_route: $clock_buffers clock buffers added and $clock_moved leaf buffers moved on\
-[dict size $clock_nets] nets with a clock pin over $clock_slew_limit ps"
-# The copies and moves are made in the database, which the parasitics
-# estimator does not follow (EST-0104 at the next insert_buffer): the
-# parasitics are set up again as above, placement estimates first, so that
-# the new and moved clock nets carry estimates and the others their
-# extracted wires.
-if {$clock_buffers > 0 || $clock_moved > 0} {
+puts "eco_route: $clock_buffers clock buffers and $clock_moved leaf buffers moved on [dict size $clock_nets] nets\
+with a clock pin over $clock_slew_limit ps"
+# The move is made in the database, which the parasitics estimator does not
+# follow (EST-0104 at the next insert_buffer): the parasitics are set up
+# again as above, placement estimates first, so that the moved buffer's
+# nets carry estimates and the others their extracted wires.
+if {$clock_moved > 0} {
   estimate_parasitics -placement
   foreach corner_name [sta::scenes] {
     read_spef -corner $corner_name ${prefix}_in.spef
