@@ -201,7 +201,7 @@ $(TOP)/5_2_route.odb: $(TOP)/.route.hash
 # The rounds' stamp leaves out the driver, so that a round whose own inputs
 # are unchanged is kept. The bank has a single round (flow/eco_hold.tcl).
 ECO_ROUND_INPUTS := $(TOP)/5_2_route.odb flow/kit.tcl flow/report.tcl \
-	flow/eco_route.tcl flow/eco_tries.tcl flow/eco_hold_route.tcl flow/extract.tcl constraints/rce_top.sdc
+	flow/eco_route.tcl flow/clock_slew.tcl flow/eco_tries.tcl flow/eco_hold_route.tcl flow/extract.tcl constraints/rce_top.sdc
 $(TOP)/.eco.hash $(TOP)/.eco_rounds.hash: $(TOP)/5_2_route.odb
 $(TOP)/.eco.hash: INPUTS = $(ECO_ROUND_INPUTS) flow/eco.sh
 $(TOP)/.eco_rounds.hash: INPUTS = $(ECO_ROUND_INPUTS)

@@ -48,20 +48,46 @@ report_stage 5_3_eco_r${round}_before_repair
 # Clock leaf nets that the tree builder spread too far
 # Sign-off limits the slew at clock pins (60 ps at TT). The tree builder
 # leaves some leaf nets with sinks up to 100 um apart, where the wire alone
-# breaks that limit. Each clock net with a sink over 55 ps at the slow
-# corner, which is slower than TT, gets its sinks grouped on a 25 um grid and
-# each group a buffer at its centre. Setup and hold repair below then see the
-# new clock arrivals. The 5 ps below the limit cover the second route, after
-# which route-5 E2 had 7 clock pins up to 63.1 ps at TT.
+# breaks that limit. Each clock net with a sink over 55 ps at TT gets its
+# sinks grouped on a 25 um grid and each group a buffer at its centre. Setup
+# and hold repair below then see the new clock arrivals. The 5 ps below the
+# limit cover the second route, after which route-5 E2 had 7 clock pins up
+# to 63.1 ps at TT. The slews are read at TT in a session of its own
+# (flow/clock_slew.tcl), on this round's extraction. Judged at SS, as
+# before, the limit split nets that sign-off passes: on route-16's first
+# round the leaf net of clkfix_138 read 61 ps at SS, got two BUFx12 in
+# series, and its counter snapshot registers became the latest of the
+# design (611.7 ps at SS); route-15's top read 47.1 ps at worst at TT after
+# its rounds had split every net over 55 ps at SS.
 set clock_slew_limit 55
 set clock_group_pitch 25.0
+set env(CLOCK_SLEW_SPEF) ${prefix}_in.spef
+set env(CLOCK_SLEW_LIMIT) $clock_slew_limit
+set env(CLOCK_SLEW_OUT) ${prefix}_clock_slew.txt
+file delete -force ${prefix}_clock_slew.txt
+exec env CORNER=TT openroad -no_splash -exit flow/clock_slew.tcl >& ${prefix}_clock_slew.log
 set clock_nets [dict create]
-foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
-  set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew > $clock_slew_limit} {
-    set net [get_nets -of_objects $pin]
-    dict set clock_nets [get_full_name $net] $net
+set handle [open ${prefix}_clock_slew.txt]
+set clock_pins_read -1
+while {[gets $handle line] >= 0} {
+  if {[regexp {^end ([0-9]+)$} $line -> clock_pins_read]} {
+    break
   }
+  if {![regexp {^(\S+) (\S+) ([0-9.]+)$} $line -> net_name pin_name slew]} {
+    error "eco_route: cannot parse '$line' in ${prefix}_clock_slew.txt"
+  }
+  # Bus indices in a name are escaped, since get_nets reads brackets as a
+  # pattern.
+  set net [get_nets -quiet [string map {[ \\[ ] \\]} $net_name]]
+  if {[llength $net] != 1} {
+    error "eco_route: clock net $net_name of ${prefix}_clock_slew.txt not found"
+  }
+  dict set clock_nets $net_name $net
+  puts "eco_route: clock pin $pin_name at $slew ps at TT"
+}
+close $handle
+if {$clock_pins_read <= 0} {
+  error "eco_route: ${prefix}_clock_slew.txt has no end line"
 }
 
 # A round repairs whenever the routed timing is inside a margin, since its
