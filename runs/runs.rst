@@ -945,6 +945,28 @@ clocks are ideal, so hold figures before routing say little.
      - 0
      - n/a
      - die 81,824 um2
+   * - route-16 bank
+     - make top-route at 2651e50, make signoff at 042481b
+     - rce_bank
+     - sign-off (SIGNOFF PASS)
+     - +0.006
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 9,521 synthesized
+     - die 14,911 um2
+   * - route-16 top
+     - make top-route at 2651e50, post-route stage by make signoff at 042481b (round 2 stopped, GRT-0232)
+     - rce_top
+     - sign-off (SIGNOFF FAIL: setup on 8 endpoints, slew on 2 pins)
+     - -0.035
+     - -0.100
+     - +0.003 (FF)
+     - 0
+     - 0
+     - 30,473 synthesized
+     - die 81,824 um2
 
 Records:
 
@@ -1007,3 +1029,7 @@ Records:
 * fourteenth-routing: route-15, route-14's build with the top's post-route
   stage carried on by rounds after its full route; both levels sign off by
   one ``make signoff``, with the own checks of the same run.
+* fifteenth-routing: route-16, both levels from an empty build folder by
+  make alone, with the post-route clock slew repair judged at TT; the bank
+  signs off again, the top's second post-route round stops in global route;
+  where the quarter-load power lies.

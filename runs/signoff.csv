@@ -55,16 +55,16 @@ rce_top,bench_quarter_start_ns,1503
 rce_top,bench_sequential_end_ns,7657
 rce_top,bench_sequential_start_ns,2097
 rce_top,bench_train_drops,175
-rce_top,cell_area_um2,6168.17
+rce_top,cell_area_um2,6145.48
 rce_top,core_area_um2,80584.1
 rce_top,die_area_um2,81823.5
 rce_top,excepted_endpoints,3014
 rce_top,exceptions,11
-rce_top,hold_slack_ns,0.009635
+rce_top,hold_slack_ns,0.002595
 rce_top,max_delays_ns,11.111
 rce_top,period_ns,1.111
-rce_top,power_mw,117.841
-rce_top,setup_slack_ns,0.00852
+rce_top,power_mw,117.873
+rce_top,setup_slack_ns,-0.034979
 rce_top,synth_cells,30473
 rce_top,timed_endpoints,56819
-rce_top,wire_length_um,403689
+rce_top,wire_length_um,406216

@@ -8,41 +8,46 @@ speculative flash reads, AHB-Lite registers and an MBIST controller for its 22
 SRAMs. It is built in ASAP7 at 900 MHz as four copies of one hardened partition
 (`rce_bank`) around a shared top (`rce_top`).
 
-<img src="runs/rce_top_route15.png" alt="routed top, route-15" width="240"> <img src="runs/rce_bank_route13.png" alt="routed bank, route-13" width="240">
+<img src="runs/rce_top_route16.png" alt="routed top, route-16" width="240"> <img src="runs/rce_bank_route13.png" alt="routed bank, route-13" width="240">
 
-The pictures are route-15's top (`runs/fourteenth-routing.rst`, final stage run by `make signoff` at ead8678) and route-13's bank, which route-14 rebuilt identically and route-15 keeps.
+The pictures are route-16's top (`runs/fifteenth-routing.rst`, final stage run by `make signoff` at 042481b) and route-13's bank, which route-14 and route-16 rebuilt identically.
 
 ## Status and release 1.0
 
-**Route-15** is the latest build (record `runs/fourteenth-routing.rst`):
-route-14's build of both levels (91448b9, record
-`runs/thirteenth-routing.rst`) with the top's post-route stage carried on
-by the rounds that the stage now runs after a full route or a routed miss
-(0122736, b65348a). Every figure of route-15 below comes from one run,
+**Route-16** is the latest build (record `runs/fifteenth-routing.rst`):
+both levels from an empty build folder on a new machine, every stage run
+by `make`, with the top's post-route clock slew repair judged at TT
+(042481b). `make top-route BANK_THREADS=8 TOP_THREADS=10`, started at
+2651e50, built both levels to the top's detailed route (the stages it ran
+are unchanged at 042481b), and one run of
 `make signoff SIGNOFF_ARGS="-j 8 --record" TOP_THREADS=10 BANK_THREADS=8`
-at **ead8678**, which built the top's final stage and views, ran sign-off
-at both levels with the committed `signoff/pending`, and ran `make checks`.
+at **042481b** ran the top's post-route stage from its first round, the
+final stages and views, sign-off at both levels with the committed
+`signoff/pending`, and `make checks`. Every figure of route-16 below comes
+from that run.
 
 * **`rce_bank`: SIGNOFF PASS**, 28 checks. Setup +5.6 ps at SS, hold +8.8
-  ps at FF, IR 0.259% at 25.22 mW (route-13's layout, rebuilt net for net
-  by route-14).
-* **`rce_top`: SIGNOFF PASS**, 29 checks. Setup +8.5 ps at SS, hold +9.6
-  ps at FF, no slew or capacitance miss (worst slew 294.3 ps at SS against
-  320), IR 1.97% at 117.8 mW. The shift mode's port entries now hold the
-  test ports to 4.0 ns and the functional ports and `hresetn` to their
-  func figures.
+  ps at FF, IR 0.259% at 25.22 mW: route-13's layout, rebuilt net for net.
+* **`rce_top`: SIGNOFF FAIL** on slack and electrical (27 checks pass).
+  Setup -35.0 ps at SS (8 of 18,751 endpoints, `u_stream.buffer_dirty[0]`
+  into the stream row buffers), and 2 pins over the 320 ps slew limit at
+  SS (`_37048_/D` 349.7 ps, `_36184_/B` 339.7 ps). Hold +2.6 ps at FF, IR
+  1.97% at 117.9 mW, clock-pin slew 49.1 ps at TT. The post-route stage's
+  second round stopped in its incremental global route (GRT-0232), so the
+  stage kept its first round, whose route of the changed nets took the
+  setup back from +10.3 ps on the estimate to -35.0 ps, and no round
+  repaired after it.
 * Own checks: four-state, gated flops, macro enables in idle, the peak
   run's activity, Vt mix, utilization and channels and scan shift pass.
-  **Two miss**: flat timing on `clk` skew (104.4 ps at SS against 100 ps)
-  and power on the quarter-load ratio (40.1% against 40%). Both stand in
-  `signoff/pending` with their figures and causes.
-* `make signoff` therefore fails, and the design is **not signed off**,
-  although both levels give SIGNOFF PASS.
-* One step of route-15 was not made by `make`: the keys of the top's first
-  three post-route rounds were set by hand to the rounds' new stamp, after
-  the old stamp recomputed with route-14's driver matched the one those
-  rounds recorded (`runs/fourteenth-routing.rst`). A clean build runs every
-  round itself.
+  **Two miss**: flat timing (`clk` skew 132.4 ps at SS against 100 ps, and
+  the top's setup miss) and power on the quarter-load ratio (40.3% against
+  40%). Both stand in `signoff/pending` with their figures and causes, as
+  do the top's setup and slew misses; those two rows were added after the
+  run, which read the file of 042481b and so gave FAIL, not OPEN.
+* `make signoff` fails, and the design is **not signed off**. Route-15
+  (`make signoff` at ead8678, record `runs/fourteenth-routing.rst`) is the
+  last build whose levels both gave SIGNOFF PASS; its databases are not on
+  this machine.
 
 **Release 1.0** is route-13, the best routed build after three recorded
 attempts at the top (route-11, route-12 and route-13), with its misses
@@ -62,51 +67,58 @@ register slave (8416692) names the bench cases that failed before it
 
 ## Targets and results
 
-Every figure in this table is route-15's, from the one run named above
-(`make signoff` at ead8678: sign-off of both levels and `make checks` on
-the same databases), unless the row says otherwise. The runs are listed in
+Every figure in this table is route-16's, from the one run named above
+(`make signoff` at 042481b: the top's post-route stage, sign-off of both
+levels and `make checks` on the same databases), unless the row says
+otherwise. The runs are listed in
 `runs/runs.rst`, with their records beside it. The SRAM models are
 typical-only, so every power and IR figure here is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank +5.6 ps, top +8.5 ps (`u_core_reset_sync` into a dispatch clock gate), flat +5.6 ps | both sign-offs; `checks/flat_timing.sh` |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank +8.8 ps, top +9.6 ps, flat +4.4 ps, all at FF | as above |
-| Port budgets, modes func/shift/mbist | as the limits files; shift: test ports 4.0 ns, the rest their func figures | sdc, constrained, exceptions and clocks pass at both levels; port register skew on `clk` at SS: bank 37.0 ps (0 of 390 over), top 47.2 ps (0 of 538 over); top `hclk` 57.6 ps | both sign-offs |
+| Core clock 900 MHz, setup at SS with 5% OCV and 35 ps uncertainty | slack >= 0 | bank +5.6 ps; **top -35.0 ps** (8 endpoints, `u_stream.buffer_dirty[0]` into the stream row buffers; route-15: +8.5 ps); flat -35.0 ps (the top's path) | both sign-offs; `checks/flat_timing.sh` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | bank +8.8 ps, top +2.6 ps, flat +1.9 ps, all at FF | as above |
+| Port budgets, modes func/shift/mbist | as the limits files; shift: test ports 4.0 ns, the rest their func figures | sdc, constrained, exceptions and clocks pass at both levels; port register skew on `clk` at SS: bank 37.0 ps (0 of 390 over), top 42.5 ps (0 of 538 over); top `hclk` 63.1 ps | both sign-offs |
 | Utilization of the routed bank | 56% | 55.3%; die 14,911 um2 against the 14,920 um2 goal | `checks/utilization.sh`; bank sign-off goals |
 | Top channels | <= 10 um | 8.088 um north and south; top die 81,824 um2 against the 82,500 um2 goal | `checks/utilization.sh`; top sign-off goals |
-| Spine global route (plan review R11) | no overflow | 0 overflow (route-14's global route, which route-15 keeps); every post-route route of changed nets clean in one try except route-14's third round | `runs/thirteenth-routing.rst`, `runs/fourteenth-routing.rst` |
-| Vt mix | SLVT <= 25% of cells | 11.9% bank, 8.3% top | `checks/vt_mix.sh` |
-| Clock skew | <= 100 ps across both levels | **fails**: `clk` 104.4 ps at SS and 77.0 ps at FF; `hclk` 91.3 / 70.2 ps (passes) | `checks/flat_timing.sh` |
+| Spine global route (plan review R11) | no overflow | 0 overflow at the top's global route; the first post-route round's route of its changed nets clean in one try; **the second round's incremental global route stopped on congestion (GRT-0232)** | `runs/fifteenth-routing.rst` |
+| Vt mix | SLVT <= 25% of cells | 11.9% bank, 8.1% top | `checks/vt_mix.sh` |
+| Clock skew | <= 100 ps across both levels | **fails**: `clk` 132.4 ps at SS and 96.2 ps at FF (route-15: 104.4 ps at SS); `hclk` 93.8 / 71.5 ps (passes) | `checks/flat_timing.sh` |
 | Flops behind clock gates | >= 90% | 99.7% bank, 99.4% top, 99.5% whole | `checks/gated_flops.sh` |
-| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | **fails**: 10.7% / 40.1% (peak 24.29 mW of standard cells; route-13: 9.9% / 39.4%) | `checks/power.sh` |
+| Idle / quarter-load standard-cell power | <= 15% / <= 40% of full load | **fails**: 11.0% / 40.3% (5.527 of 13.707 mW; peak 24.32 mW of standard cells; route-13: 9.9% / 39.4%) | `checks/power.sh` |
 | No macro enabled in an idle cycle | none | none of the 22 | `checks/macro_idle.sh` |
-| Static IR drop | 0.4% bank, 2.0% top at peak | bank 0.258% VDD, 0.259% VSS (1.81 mV) at 25.22 mW; top 1.97% VDD, 1.79% VSS (13.8 / 12.5 mV) at 117.8 mW | both sign-offs |
+| Static IR drop | 0.4% bank, 2.0% top at peak | bank 0.259% (1.81 mV) at 25.22 mW; top 1.97% (13.8 mV) at 117.9 mW, the worse rail of each | both sign-offs |
 | Scan | 20 chains shift with the right length | all 20 (four a bank, four in the top; longest 2,910 flops) | `checks/scan_shift.sh` |
 | Throughput, evenly hashed lookups | >= 990 per 1000 cycles | 999 (sign-off's bench goal); 991 to 1,000 over seeds 1 to 1,000 (seed runs of `+test=fullrate` at 6a290c2) | top sign-off |
 | Mutants | 85% of 30, 70% of 20 | bank 27 of 30 and 17 of 20; top 26 of 30 and 18 of 20 | both sign-offs |
 | Murphi models | no failure | messages 77,336 states, pipeline 8,785,652 states, both pass | `make model` at 10f2db1 |
 | Coverage | 90% of lines and branches | bank 100% and 98.8%; top 100% and 99.2% | both sign-offs |
-| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | **bank SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks)** | both sign-offs |
-| `make signoff` | both levels pass and every own check passes | fails on the two own checks above | ead8678 |
+| Sign-off (`signoff run`, whole) | SIGNOFF PASS at both levels | **bank SIGNOFF PASS (28 checks); top SIGNOFF FAIL on slack and electrical (27 pass)**; route-15 gave SIGNOFF PASS at both levels (ead8678) | both sign-offs |
+| `make signoff` | both levels pass and every own check passes | fails: the top's sign-off, flat timing and power | 042481b |
 
 ## What is closed and what is open
 
 Closed:
 
-* Both levels give SIGNOFF PASS on one build (route-15, `make signoff` at
-  ead8678), the top for the first time. The top's 2 slew misses of route-14
-  are mended: the post-route stage now runs another round after any round
-  that routed every net again or whose routed figures miss a target, so a
-  full route is never its last step (`flow/eco.sh`). On route-15 the fourth
-  round repaired the slew and the fifth the setup that the fourth's route
-  had taken.
+* Route-16 is built by `make` alone from an empty build folder, the top's
+  post-route stage from its first round, with sign-off of both levels and
+  every own check from one `make signoff` (042481b); no stage key was set
+  by hand.
+* The post-route clock slew repair judges clock pins at TT, the corner of
+  sign-off's clock slew limit (`flow/clock_slew.tcl`), and moves a leaf
+  buffer that stands far from all its loads to them instead of putting a
+  buffer in series (2651e50). On route-16 it left alone the leaf net of
+  `clkfix_138` (61 ps at SS), whose two series buffers made the counter
+  snapshot registers the latest of the design on the first trial.
+* Route-15 gave SIGNOFF PASS at both levels on one build (`make signoff` at
+  ead8678), the top for the first time, after the post-route stage had
+  gained its rounds after a full route or a routed miss (`flow/eco.sh`).
 * The shift mode's port entries in `signoff/rce_top.toml` hold the test
   ports to 4.0 ns and the functional ports and `hresetn` to their func
   figures, as the integration notes state; the `rst_n` crossing's reason
   says that both edges pass through the two flops, so the clock must run
   during reset.
-* Own checks on route-15, in the same run: four-state reset, gated flops
+* Own checks on route-16, in the same run: four-state reset, gated flops
   99.5%, macro enables in idle, the peak run's activity, Vt mix,
   utilization and channels, and scan shift pass.
 * The register slave around the resets (route-14): an access in the first
@@ -135,8 +147,8 @@ Closed:
   Murphi models pass (`make model` at 10f2db1).
 * RTL freeze at f6d98be, with coverage and mutants in CI.
 * The bank signs off whole, with the outline goal, on route-13 (SIGNOFF
-  PASS, 28 checks; 29 under `--release`), and again on route-14 and
-  route-15, which keep its layout.
+  PASS, 28 checks; 29 under `--release`), and again on route-14, route-15
+  and route-16, which rebuild or keep its layout.
 * The top's tree stage: the bank feed's wires get a repeater every 50 um,
   each port gate of the `clk` delay line is matched on its own registers,
   and the line is matched after every slew mending (40bae0f). Port skew went
@@ -159,24 +171,36 @@ Closed:
 
 Open:
 
-* Flat clock skew on `clk`: 104.4 ps at SS against 100 ps on route-15
-  (route-14: 102.0 ps; route-13: 112.9 ps). The 20 latest flops are the
-  stream's stage-2 registers behind `eco_clock3`, a BUFx12 that the first
-  post-route round put in series on their leaf net to mend its clock slew
-  (608.9 to 610.2 ps against a median of 543.0 ps). The mend, a group
-  buffer driven beside the leaf buffer rather than after it, changes the
-  first round and so needs the post-route stage again; it was not made.
-* Quarter-load power: 40.1% of full rate against 40% on route-15 (route-13:
-  39.4%; idle 10.7% passes). The top's clock network draws 1.832 of the
-  top's 2.881 mW at quarter load; which part of the top moved since
-  route-13 was not read, as route-13's database is no longer here
-  (`runs/fourteenth-routing.rst`).
-* `make signoff` fails on those two own checks, so the design is not
-  signed off, and route-15 is not a release.
-* One step of route-15 was made by hand: the keys of the top's first three
-  post-route rounds were set to the rounds' new stamp after the old stamp
-  was shown to match (`runs/fourteenth-routing.rst`). A clean build runs
-  all five rounds itself; it was not run.
+* The top's setup and slew on route-16: setup -35.0 ps at SS on 8
+  endpoints and 2 pins over the 320 ps slew limit at SS. The post-route
+  stage's second round stopped in its incremental global route (GRT-0232,
+  congestion too high) after its clock slew repair had put a second BUFx12
+  in series on the counter clock gates and hold repair 164 buffers, and the
+  stage kept the first round, whose route of the changed nets took its
+  setup from +10.3 ps on the estimate to -35.0 ps. The cause of the
+  congestion was not read. Both misses stand in `signoff/pending`.
+* Flat clock skew on `clk`: 132.4 ps at SS against 100 ps on route-16
+  (route-15: 104.4 ps; route-14: 102.0 ps). The latest flops are
+  `u_dispatch3.request_fread_credit_reg` (636.9 ps), behind the dispatch 3
+  gate whose leaf nets the first post-route round buffered, the stream's
+  stage-2 registers (632.3 to 633.2 ps), on no clock net that the
+  post-route repair changed, and `u_regs.count_snapshot[164]` (632.3 ps),
+  behind that round's series buffers on the counter clock gates; the
+  earliest are bank 0's tag registers (504.5 ps). Why route-16's tree puts
+  the stream's stage-2 registers later than route-15's was not read.
+* Quarter-load power: 40.3% of full rate against 40% on route-16 (5.527 of
+  13.707 mW; route-15 40.1%, route-13 39.4%; idle 11.0% passes). The
+  tree stage's clock slew repeaters (136 BUFx12 named `clkfix_*`) draw 0.744
+  mW at quarter load and 0.786 mW at full rate on route-16's detailed
+  route, 14% of the quarter-load power, since they run on nearly every
+  cycle above the clock gates; 0.055 mW less of such power reads 40.0% there
+  (`runs/fifteenth-routing.rst`). The earlier reading that the ratio moves
+  in the detailed route does not stand: it compared estimates that leave
+  the clock wires out. No mend has been tried: smaller or fewer repeaters
+  in the tree stage's slew mending change the tree and need the top built
+  again from that stage.
+* `make signoff` fails, so the design is not signed off, and route-16 is
+  not a release.
 * Route-14's third round routed every signal net again because its two
   routes of the changed nets each left 2 metal-spacing markers against the
   stream macro `u_stream.u_table1.u_sram`, and its second try tore up all
@@ -207,10 +231,15 @@ Open:
   rules of the `Makefile` take their scripts as prerequisites by date, not
   through a stamp, so in a new checkout `make signoff` wrote the bank's
   views again although nothing had changed (its Liberty check read the same
-  figures); the comment in `flow/eco_route.tcl` on the 25 ps setup margin
-  names the third round only, while the fourth and fifth use it too, and it
-  was left because an edit there changes the rounds' stamp and reruns the
-  whole post-route stage.
+  figures).
+* Weaknesses noticed on route-16: a round of the post-route stage that
+  stops leaves the round before it as the stage's result even when that
+  round's routed figures miss a target, so the stage ends with a known miss
+  (`flow/eco.sh`); a group that the clock slew repair has buffered in one
+  round can get a second buffer in series in the next, which delays those
+  registers again; the power check's figure on a database before the final
+  stage uses the placement estimate with ideal clocks, which leaves the
+  clock wires out (its verdicts read the final database, extracted).
 * Weaknesses noticed: the top's synthesis names twelve nets of the
   root-enable cone in an order that changes between runs, so its stamps can
   move while its netlist does not; the top's own logic is about 30,000
