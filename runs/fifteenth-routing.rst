@@ -117,7 +117,16 @@ put in 164 hold buffers. The incremental global route of its changed nets
 then stopped on GRT-0232 (congestion too high), as route-11's second round
 had. The stage keeps the round before a round that stops, so 5_3_eco.odb
 is round 1's, with its routed setup miss: no round repaired after the
-route that took the setup back. The cause of the congestion was not read.
+route that took the setup back.
+
+The same round was run again after the build with the congestion allowed
+(``global_route -end_incremental -allow_congestion``, at 8 threads, a probe
+that was not kept). It repaired as round 2 had, and the global router's
+markers put the overflow in 20 gcells at x 207 to 217 um and y 197.8 to
+199.5 um, on the south edge of ``u_bank1`` (y 198.18 um), where the gcells
+have no capacity (overflow 1 or 2 each; 7 horizontal, 13 vertical). Which
+of the round's new or moved cells brought nets there was not read; the
+round had moved 44 hold buffers to the centres of their loads.
 
 Sign-off
 --------

@@ -177,8 +177,13 @@ Open:
   congestion too high) after its clock slew repair had put a second BUFx12
   in series on the counter clock gates and hold repair 164 buffers, and the
   stage kept the first round, whose route of the changed nets took its
-  setup from +10.3 ps on the estimate to -35.0 ps. The cause of the
-  congestion was not read. Both misses stand in `signoff/pending`.
+  setup from +10.3 ps on the estimate to -35.0 ps. The same round run
+  again with the congestion allowed (a probe, not kept) puts the overflow
+  in 20 gcells at x 207 to 217 um and y 197.8 to 199.5 um, on the south
+  edge of `u_bank1`, where the gcells have no capacity; which of the
+  round's new or moved cells (among them 44 hold buffers moved to the
+  centres of their loads) brought nets there was not read. Both misses
+  stand in `signoff/pending`.
 * Flat clock skew on `clk`: 132.4 ps at SS against 100 ps on route-16
   (route-15: 104.4 ps; route-14: 102.0 ps). The latest flops are
   `u_dispatch3.request_fread_credit_reg` (636.9 ps), behind the dispatch 3
