@@ -160,10 +160,13 @@ Closed:
 * The post-route stages route only the nets that their repair changed,
   around the other wires held as special wiring (`flow/eco_tries.tcl`): the
   bank's single round took 5 min (278 nets), the top's two rounds 40 min
-  (4,795 and 493 nets), each clean in one try. The clean build of both
-  levels took 3 h 39 min at 8 and 10 threads: the bank 1 h 23 min with the
-  top's synthesis beside it, then the top 2 h 06 min from floorplan to final
-  database and 6 min of views.
+  (4,795 and 493 nets), each clean in one try (route-13, built at 40bae0f,
+  `runs/twelfth-routing.rst`). Route-13's clean build of both levels took
+  3 h 39 min at 8 and 10 threads: the bank 1 h 23 min with the top's
+  synthesis beside it, then the top 2 h 06 min from floorplan to final
+  database and 6 min of views. Route-16's took 3 h 18 min to the top's
+  detailed route, and its post-route stage, views, sign-offs and checks
+  2 h 01 min in one `make signoff` (`runs/fifteenth-routing.rst`).
 * Scan: four chains in each bank and four in the top; the chains keep the
   flops of one clock gate together (`runs/scan-order.rst`).
 * The channels between the banks are kept free of logic, and each side's
