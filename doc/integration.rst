@@ -329,8 +329,9 @@ clocks at speed. Release ``rst_n`` and ``hresetn`` with ``mbist_en`` at 1, or
 raise it later, and wait for ``mbist_done``. The run starts once the
 initialization after reset is done. No fill is outstanding after a reset, so the
 quiesce ends at once. From ``fill_ready`` falling at the end of the quiesce to
-``mbist_done`` rising, a run takes 3,108 ``clk`` cycles, about 3.5 us, which
-includes the gaps between March elements and the final drain. ``mbist_fail`` is
+``mbist_done`` rising, a run takes 3,108 or 3,109 ``clk`` cycles, about 3.5 us,
+as the Falsterbo-RCE specification, section MBIST, gives; this includes the gaps
+between March elements and the final drain. ``mbist_fail`` is
 valid when ``mbist_done`` is 1. In system, a write of 1 to BIST.START does the
 same, after the quiesce described under `Controller`_. The bench's MBIST run
 passes on the final netlists in sign-off's gate-level simulation (route-13, 22

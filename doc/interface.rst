@@ -599,7 +599,7 @@ unused bits read 0.
    * - ``0x100 + 4i``
      - COUNT_i
      - RO
-     - 0
+     - 0 after ``rst_n``; ``hresetn`` alone keeps the held snapshot
      - counter i in the held snapshot, for i = 0 to 15. A read while SNAP_BUSY is 1 waits until the snapshot is readable.
 
 

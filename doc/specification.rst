@@ -253,10 +253,11 @@ Only four sector states occur.
 
 
 A sector stays pending until the flash read that targets its DRAM slot has
-landed. A way with any pending sector is never chosen as a victim, so a slot is
-never given to another line while a read for it is in flight. A way whose entry
-fails its parity check is counted (event TAG_PARITY), never matches and is treated
-as empty.
+landed. A way with good parity and any pending sector is never chosen as a
+victim, so a slot is never given to another line while a read for it is in
+flight. A way whose entry fails its parity check is counted (event TAG_PARITY),
+never matches and is treated as empty: its pending bits are not used, and it is
+eligible as a victim whatever they hold.
 
 Macros
 ------
@@ -323,8 +324,9 @@ below it.
 
 
 A *touch* of way w sets every bit on w's path to point away from w. The victim
-is chosen among the *eligible* ways, which are those with no pending sector. If
-an eligible way is empty, the lowest-numbered empty eligible way is taken.
+is chosen among the *eligible* ways, which are those with no pending sector and
+those whose entry fails its parity check. If an eligible way is empty (a way with
+a parity error counts as empty), the lowest-numbered empty eligible way is taken.
 Otherwise the tree is walked from b0, taking the side that each bit points to
 unless that side has no eligible way, in which case the other side is taken.
 With no eligible way there is no victim and nothing is allocated.
@@ -1151,10 +1153,12 @@ up(r0)), one address is read in two consecutive steps, and the second read must
 come after the first step's write. The controller therefore leaves a gap of three
 cycles before each element after the first, and after the last step it waits 16
 cycles for the pipelines to drain before it reports done. One step takes two
-cycles. A run takes 3,108 cycles, about 3.5 us, from ``fill_ready`` falling at
-the end of the quiesce to ``mbist_done`` rising, which includes the gaps between
-elements and the final drain. The figure is the same for every run, started by
-register or by pin, with or without traffic before it.
+cycles. A run takes 3,108 or 3,109 cycles, about 3.5 us, from ``fill_ready``
+falling at the end of the quiesce to ``mbist_done`` rising, which includes the
+gaps between elements and the final drain. A bank's issue grid takes an op on
+every second cycle, so the first step waits one cycle more when the March starts
+on the grid's other phase. Either figure holds for a run started by register or
+by pin, with or without traffic before it.
 
 A start first quiesces the block. Host ops and prefetch stop, the probe queues are
 flushed, queued host ops are still served, and fill completions are accepted

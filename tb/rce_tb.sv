@@ -973,23 +973,24 @@ module rce_tb;
     wait_cycles(60);
   endtask
 
+  // polls STATUS until SNAP_BUSY is 0
+  task automatic wait_snapshot();
+    logic [31:0] status;
+    int guard;
+    guard = 0;
+    do begin
+      ahb_read(A_STATUS, status);
+      guard++;
+    end while (status[5] && guard < 200);
+    if (status[5]) sb.fail("SNAP_BUSY never cleared");
+  endtask
+
   logic [31:0] snapshot_values [NUM_COUNTERS];
 
   task automatic check_counters(string label);
-    logic [31:0] rdata;
     logic [31:0] values [NUM_COUNTERS];
-    int guard;
     ahb_write(A_SNAPSHOT, 32'd1);
-    ahb_read(A_STATUS, rdata);
-    guard = 0;
-    while (rdata[5]) begin
-      ahb_read(A_STATUS, rdata);
-      guard++;
-      if (guard > 200) begin
-        sb.fail("SNAP_BUSY never cleared");
-        break;
-      end
-    end
+    wait_snapshot();
     for (int i = 0; i < NUM_COUNTERS; i++) begin
       ahb_read(A_COUNT + 12'(4 * i), values[i]);
       void'(sb.check_counter(i, values[i]));
@@ -1024,9 +1025,12 @@ module rce_tb;
     wait_cycles(20);
     @(negedge clk);
     rst_n = 1'b1;
-    hresetn = 1'b1;
     core_in_reset = 0;
-    $display("TXN reset c=%0d domain=both state=release", cycle);
+    $display("TXN reset c=%0d domain=core state=release", cycle);
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    $display("TXN reset c=%0d domain=ahb state=release", cycle);
     sb.core_reset();
     sb.ahb_reset();
     wait_cycles(3);
@@ -1067,8 +1071,15 @@ module rce_tb;
     core_checks = 1;
   endtask
 
-  task automatic ahb_reset_pulse(int length);
-    @(negedge hclk);
+  // hresetn alone, asserted on a falling hclk edge, or 0.1 ns after a rising one with on_edge. AHB-Lite takes
+  // HRESETn away just after a rising HCLK edge, so the release always comes 0.1 ns after one.
+  task automatic ahb_reset_pulse(int length, bit on_edge = 0);
+    if (on_edge) begin
+      @(posedge hclk);
+      #0.1;
+    end else begin
+      @(negedge hclk);
+    end
     hresetn = 1'b0;
     ahb_checks = 0;
     $display("TXN reset c=%0d domain=ahb state=assert", cycle);
@@ -1076,7 +1087,7 @@ module rce_tb;
       @(posedge hclk);
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) sb.fail("AHB outputs not idle while hresetn is low");
     end
-    @(negedge hclk);
+    #0.1;
     hresetn = 1'b1;
     $display("TXN reset c=%0d domain=ahb state=release", cycle);
     sb.ahb_reset();
@@ -2284,6 +2295,37 @@ module rce_tb;
     if (bist_active && lookup_ready === 1'b0 && winv_ready === 1'b0) bist_quiesced <= 1'b1;
   end
 
+  // A run takes 3,108 cycles from fill_ready falling at the end of the quiesce to mbist_done rising, or one more
+  // when the March starts on the other phase of the banks' issue grid (the specification's MBIST section). Every
+  // run in which fill_ready falls after its start is timed, from the last fall before mbist_done rises;
+  // mbist_timed counts them.
+  localparam longint MBIST_RUN_CYCLES = 3108;
+  longint bist_fill_fall = -1;
+  int mbist_timed = 0;
+  int mbist_started = 0;
+  bit bist_active_before;
+  logic fill_ready_before;
+  logic mbist_done_before;
+
+  always @(posedge clk) begin
+    if (bist_active && !bist_active_before) mbist_started <= mbist_started + 1;
+    bist_active_before <= bist_active;
+    if (!bist_active) begin
+      bist_fill_fall <= -1;
+    end else begin
+      if (fill_ready_before === 1'b1 && fill_ready === 1'b0) bist_fill_fall <= cycle;
+      if (mbist_done_before === 1'b0 && mbist_done === 1'b1 && bist_fill_fall >= 0) begin
+        mbist_timed <= mbist_timed + 1;
+        $display("MBIST run c=%0d cycles=%0d", cycle, cycle - bist_fill_fall);
+        if (cycle - bist_fill_fall != MBIST_RUN_CYCLES && cycle - bist_fill_fall != MBIST_RUN_CYCLES + 1)
+          sb.fail($sformatf("MBIST run took %0d cycles from fill_ready falling to mbist_done rising, expected %0d or %0d",
+                            cycle - bist_fill_fall, MBIST_RUN_CYCLES, MBIST_RUN_CYCLES + 1));
+      end
+    end
+    fill_ready_before <= fill_ready;
+    mbist_done_before <= mbist_done;
+  end
+
   function automatic void bist_finished();
     if (!bist_active) return;
     bist_active = 0;
@@ -2393,6 +2435,10 @@ module rce_tb;
     mbist_via_pin(1, 120);
     check_counters("mbist");
     run_macro_faults();
+    @(posedge clk);
+    $display("MBIST runs timed %0d of %0d", mbist_timed, mbist_started);
+    if (mbist_started == 0 || mbist_timed != mbist_started)
+      sb.fail($sformatf("%0d of %0d MBIST runs timed from fill_ready falling", mbist_timed, mbist_started));
   endtask
 
   // macro faults
@@ -2460,15 +2506,8 @@ module rce_tb;
   endtask
 
   task automatic count_now(int index, output logic [31:0] value);
-    logic [31:0] status;
-    int guard;
     ahb_write(A_SNAPSHOT, 32'd1);
-    guard = 0;
-    do begin
-      ahb_read(A_STATUS, status);
-      guard++;
-    end while (status[5] && guard < 200);
-    if (status[5]) sb.fail("SNAP_BUSY never cleared");
+    wait_snapshot();
     ahb_read(A_COUNT + 12'(4 * index), value);
   endtask
 
@@ -2557,6 +2596,51 @@ module rce_tb;
   endtask
 
   // registers
+  // The same 96 misses, spread over the four banks, start on the same clk and hclk phase, and 20 cycles later one
+  // TAKE (twice = 0) or two in consecutive transfers (twice = 1) is written as they flow. The second TAKE's data
+  // phase starts as the first one's ends, so it is written while SNAP_BUSY is 1. counted is the held LOOKUPS less
+  // the count before.
+  task automatic take_in_traffic(bit twice, output logic [31:0] counted);
+    logic [31:0] count_before;
+    drain();
+    count_now(0, count_before);
+    // 2,500 clk cycles are a whole number of hclk periods
+    while (cycle % 2500 != 0) @(posedge clk);
+    @(negedge clk);
+    for (int i = 0; i < 96; i++)
+      void'(push_lookup(line_in(i % 4, 160 + i / 4, 24'h00_0d00 + 24'(i), 6'd59), 6'd59, 8'hff, 1'b0, 1'b0, 0,
+                        S_MISS));
+    wait_cycles(20);
+    u_ahb.clear();
+    u_ahb.add(1, A_SNAPSHOT, 32'd1);
+    if (twice) u_ahb.add(1, A_SNAPSHOT, 32'd1);
+    u_ahb.run();
+    for (int i = 0; i < u_ahb.xfers.size(); i++) begin
+      log_ahb(i);
+      if (u_ahb.xfers[i].error) sb.fail("TAKE in traffic answered ERROR");
+    end
+    wait_snapshot();
+    ahb_read(A_COUNT, counted);
+    counted = counted - count_before;
+    drain();
+  endtask
+
+  // A TAKE while SNAP_BUSY is 1 takes one more snapshot after the current one (the interface's SNAPSHOT register).
+  // Lookups are counted on every cycle of both runs, so the copy after two TAKEs, which comes after the first copy
+  // is done, counts more of them than the copy of one TAKE taken at the same moment.
+  task automatic case_take_while_busy();
+    logic [31:0] once;
+    logic [31:0] twice;
+    start_case("TAKE while busy takes a later snapshot");
+    take_in_traffic(0, once);
+    take_in_traffic(1, twice);
+    $display("TAKE in traffic: LOOKUPS counted %0d after one TAKE, %0d after two", once, twice);
+    if (twice <= once)
+      sb.fail($sformatf("a TAKE while SNAP_BUSY is 1 took no later snapshot: %0d lookups counted after two TAKEs, %0d after one",
+                        twice, once));
+    check_counters("after the TAKE while busy");
+  endtask
+
   task automatic run_ahb();
     logic [31:0] rdata;
     logic [31:0] values [5];
@@ -2667,6 +2751,7 @@ module rce_tb;
       ahb_read(A_COUNT + 12'(4 * i), rdata);
       void'(sb.check_counter(i, rdata));
     end
+    case_take_while_busy();
 
     start_case("configuration crossing");
     write_ctrl(32'h0000_1029);
@@ -2787,7 +2872,8 @@ module rce_tb;
         break;
       end
     end
-    @(negedge hclk);
+    @(posedge hclk);
+    #0.1;
     hresetn = 1'b1;
     $display("TXN reset c=%0d domain=ahb state=release", cycle);
     sb.ahb_reset();
@@ -2824,24 +2910,6 @@ module rce_tb;
     return error ? "ERROR" : "OKAY";
   endfunction
 
-  // AHB-Lite takes HRESETn away just after a rising HCLK edge, so both edges of this pulse come 0.1 ns after one
-  task automatic ahb_reset_on_edge(int length);
-    @(posedge hclk);
-    #0.1;
-    hresetn = 1'b0;
-    ahb_checks = 0;
-    $display("TXN reset c=%0d domain=ahb state=assert", cycle);
-    repeat (length) begin
-      @(posedge hclk);
-      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) sb.fail("AHB outputs not idle while hresetn is low");
-    end
-    #0.1;
-    hresetn = 1'b1;
-    $display("TXN reset c=%0d domain=ahb state=release", cycle);
-    sb.ahb_reset();
-    ahb_checks = 1;
-  endtask
-
   task automatic case_first_access_after_hresetn();
     logic [31:0] value;
     int issued;
@@ -2850,7 +2918,7 @@ module rce_tb;
     gen_stop = 0;
     gen = G_RANDOM;
     wait_cycles(100);
-    ahb_reset_on_edge(urange(4, 12));
+    ahb_reset_pulse(urange(4, 12), 1);
     @(posedge hclk);
     u_ahb.clear();
     u_ahb.add(0, A_ID, 32'd0);
@@ -2863,7 +2931,7 @@ module rce_tb;
     start_case("write in the first cycle after hresetn");
     value = 32'h0000_0817;
     wait_cycles(urange(40, 80));
-    ahb_reset_on_edge(urange(4, 12));
+    ahb_reset_pulse(urange(4, 12), 1);
     @(posedge hclk);
     u_ahb.clear();
     u_ahb.add(1, A_CTRL, value);
@@ -2924,7 +2992,7 @@ module rce_tb;
       ahb_read(A_COUNT, held);
       ahb_read(A_STATUS, status);
       if ((status & 32'h3f) != 32'h0000_0005) sb.fail($sformatf("STATUS before hresetn reads %08h, expected 00000005", status));
-      ahb_reset_on_edge(urange(4, 12));
+      ahb_reset_pulse(urange(4, 12), 1);
       repeat (2) @(posedge hclk);
       u_ahb.clear();
       count_index = order;

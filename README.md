@@ -135,7 +135,7 @@ Closed:
   run finds one in a tag, a PLRU and a stream macro and a tag way with a
   parity error (`runs/mbist-fault.rst`). The mutant draw now kills the two
   survivors that no fault could reach (`runs/mutants.rst`).
-* The documents give the MBIST run length (3,108 cycles) and seven rules
+* The documents give the MBIST run length (3,108 or 3,109 cycles) and seven rules
   that were missing or said two ways.
 
 * The specification (`doc/specification.rst`), the interface (`doc/interface.rst`),
