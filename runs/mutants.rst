@@ -2,6 +2,70 @@
 Mutant survivors
 =================
 
+Two one-line faults that every run passed
+=========================================
+
+At 21ed347 the bench passed with either of these faults in the RTL. Each now
+fails a bench run at the ports of ``rce_top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What it does at the ports
+     - Why the bench missed it
+     - Case that now fails on it
+   * - ``rce_regs_ahb``, the pending TAKE: ``else if (!(snapshot_start))`` in
+       place of ``else if (snapshot_start)``
+     - A TAKE written while the request of the one before is still crossing
+       is dropped, so the held counters are the first copy's. The interface,
+       register SNAPSHOT, says that such a TAKE takes one more snapshot after
+       the current one.
+     - The case "snapshot read while busy" wrote its two TAKEs on an idle
+       block, so both copies held the same counts.
+     - ahb run, "TAKE while busy takes a later snapshot": the same 96 misses
+       run twice from the same ``clk`` and ``hclk`` phase, with one TAKE and
+       then with two in consecutive transfers 20 cycles after the first miss.
+       The copy after two TAKEs must count more lookups than the copy of one.
+   * - ``rce_mbist``, the done flag: ``state == BIST_DRAIN || drained`` in
+       place of ``&&``
+     - ``mbist_done`` and BIST_DONE rise as the final drain starts, 15 cycles
+       early, before the last mismatches can arrive.
+     - Every MBIST case waited for ``mbist_done`` and ``lookup_ready``
+       together, and the ports come back only after the drain.
+     - mbist run: every MBIST is timed from ``fill_ready`` falling at the end
+       of the quiesce to ``mbist_done`` rising, against the 3,108 or 3,109
+       cycles of the specification, section MBIST, and the run fails unless
+       all of its MBISTs were timed.
+
+The figures come from the bench built by Verilator with the sign-off's own
+build command, with the bench and RTL of 8f54a56, once on the unchanged RTL
+and once on a scratch copy of the RTL with each fault (seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ahb run: LOOKUPS counted after one TAKE, after two
+     - mbist run: cycles from ``fill_ready`` falling to ``mbist_done`` rising
+   * - unchanged
+     - 16, 34: BENCH PASS
+     - 3,108 in five MBISTs and 3,109 in two: BENCH PASS (the resets run's one
+       MBIST: 3,109)
+   * - pending TAKE fault
+     - 16, 16: BENCH FAIL
+     - not run
+   * - done flag fault
+     - not run
+     - 3,093 in five and 3,094 in two: BENCH FAIL on all seven
+
+The two MBISTs of 3,109 cycles are the stuck PLRU and stream bit cases, whose
+March starts on an odd cycle of the run; the other five start on even ones. A
+bank's issue grid takes an op every second cycle from the end of ``rst_n``, so
+the first step waits a cycle more on the grid's other phase. The specification
+said that every run takes 3,108 cycles; it now gives both figures.
+
+
 Draw with macro faults in the bench
 ===================================
 
