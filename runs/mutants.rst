@@ -2,18 +2,18 @@
 Mutant survivors
 =================
 
-Two one-line faults that every run passed
-=========================================
+Two one-line faults and the cases that catch them
+==================================================
 
-At 21ed347 the bench passed with either of these faults in the RTL. Each now
-fails a bench run at the ports of ``rce_top``:
+Each of these faults, one line of the RTL, fails a bench run at the ports of
+``rce_top``:
 
 .. list-table::
    :header-rows: 1
 
    * - Fault
      - What it does at the ports
-     - Why the bench missed it
+     - Other cases that pass with it
      - Case that now fails on it
    * - ``rce_regs_ahb``, the pending TAKE: ``else if (!(snapshot_start))`` in
        place of ``else if (snapshot_start)``
@@ -21,8 +21,8 @@ fails a bench run at the ports of ``rce_top``:
        is dropped, so the held counters are the first copy's. The interface,
        register SNAPSHOT, says that such a TAKE takes one more snapshot after
        the current one.
-     - The case "snapshot read while busy" wrote its two TAKEs on an idle
-       block, so both copies held the same counts.
+     - "snapshot read while busy" writes its two TAKEs on an idle block, so
+       both copies hold the same counts.
      - ahb run, "TAKE while busy takes a later snapshot": the same 96 misses
        run twice from the same ``clk`` and ``hclk`` phase, with one TAKE and
        then with two in consecutive transfers 20 cycles after the first miss.
@@ -31,7 +31,7 @@ fails a bench run at the ports of ``rce_top``:
        place of ``&&``
      - ``mbist_done`` and BIST_DONE rise as the final drain starts, 15 cycles
        early, before the last mismatches can arrive.
-     - Every MBIST case waited for ``mbist_done`` and ``lookup_ready``
+     - Every MBIST case waits for ``mbist_done`` and ``lookup_ready``
        together, and the ports come back only after the drain.
      - mbist run: every MBIST is timed from ``fill_ready`` falling at the end
        of the quiesce to ``mbist_done`` rising, against the 3,108 or 3,109
@@ -63,7 +63,14 @@ The two MBISTs of 3,109 cycles are the stuck PLRU and stream bit cases, whose
 March starts on an odd cycle of the run; the other five start on even ones. A
 bank's issue grid takes an op every second cycle from the end of ``rst_n``, so
 the first step waits a cycle more on the grid's other phase. The specification
-said that every run takes 3,108 cycles; it now gives both figures.
+gives both figures. The resets run's MBIST comes after several ``rst_n``
+pulses; its grid phase was not worked out.
+
+The sign-off draw with this bench (``make ci`` from a clean clone of 8f54a56,
+``--only lock,design,bench,coverage,mutants -j 8``) is that of the sections
+below: ``rce_bank`` 27 of 30 and 17 of 20, ``rce_top`` 26 of 30 (one proved
+equivalent, one set aside) and 18 of 20, with the same survivors. Neither
+fault above is in that draw.
 
 
 Draw with macro faults in the bench

@@ -137,10 +137,10 @@ Closed:
   survivors that no fault could reach (`runs/mutants.rst`).
 * The documents give the MBIST run length (3,108 or 3,109 cycles) and seven rules
   that were missing or said two ways.
-* The bench catches two one-line faults that every run passed at 21ed347
-  (8f54a56, `runs/mutants.rst`): a TAKE written while SNAP_BUSY is 1 that
-  is dropped (ahb run) and an `mbist_done` that rises as the drain starts
-  (mbist run, which now times every MBIST against 3,108 or 3,109 cycles).
+* The bench catches two one-line faults of the RTL (8f54a56,
+  `runs/mutants.rst`): a TAKE written while SNAP_BUSY is 1 that is dropped
+  (ahb run) and an `mbist_done` that rises as the drain starts (mbist run,
+  which times every MBIST against 3,108 or 3,109 cycles).
   The bench releases `hresetn` only just after a rising `hclk` edge. The
   register table gives COUNT_i's value through `hresetn` alone, and the
   victim rule says that a way with a parity error is eligible whatever its
