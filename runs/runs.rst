@@ -968,6 +968,26 @@ clocks are ideal, so hold figures before routing say little.
      - 30,473 synthesized
      - die 81,824 um2
 
+Bench and CI runs that decided something, with no flow stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Result
+   * - fault-bench
+     - bench and RTL of 8f54a56
+     - the bench (ahb, mbist and resets runs) on the unchanged RTL and on
+       scratch copies with the pending-TAKE fault and the done-flag fault
+     - unchanged RTL passes; each fault fails its run (record: mutants)
+   * - ci-8f54a56
+     - 8f54a56
+     - ``.ci/run`` (``make ci``) from a clean clone with an empty HOME
+     - pass in 50 min 40 s; mutants bank 27 of 30 and 17 of 20, top 26 of 30
+       and 18 of 20 (record: mutants)
+
 Records:
 
 * trial-placement: the first placement of both levels, with the bank's core
@@ -980,7 +1000,8 @@ Records:
 * ir-grid: the grid-only IR runs of the top.
 * fourth-routing: the top routed in detail, its first whole sign-off run,
   flat timing and power ratios, and the bank's PLRU macro grid.
-* mutants: the mutant survivors at both levels.
+* mutants: the mutant survivors at both levels, and the two one-line faults
+  that the bench catches since 8f54a56 (fault-bench, ci-8f54a56).
 * fifth-routing: both levels from one commit (route-5), the MBIST step,
   the top's post-route stage trials and the sign-off runs of both levels.
 * sixth-routing: the top's post-route stage run to its end (route-5 E2), the

@@ -135,8 +135,9 @@ Closed:
   run finds one in a tag, a PLRU and a stream macro and a tag way with a
   parity error (`runs/mbist-fault.rst`). The mutant draw now kills the two
   survivors that no fault could reach (`runs/mutants.rst`).
-* The documents give the MBIST run length (3,108 or 3,109 cycles) and seven rules
-  that were missing or said two ways.
+* The documents give the MBIST run length (3,108 or 3,109 cycles, as the
+  mbist run of the bench at 8f54a56 reads them, `runs/mutants.rst`) and
+  seven rules that were missing or said two ways.
 * The bench catches two one-line faults of the RTL (8f54a56,
   `runs/mutants.rst`): a TAKE written while SNAP_BUSY is 1 that is dropped
   (ahb run) and an `mbist_done` that rises as the drain starts (mbist run,
@@ -303,7 +304,9 @@ KLayout, Python 3 with pytest, and the ASAP7 platform in
 
     make ci
 
-This is what `.ci/run` calls (about 20 minutes on 15 cores beside other runs). It runs
+This is what `.ci/run` calls. It took 18 minutes at the landing of 21ed347 and
+50 min 40 s in a run from a clean clone of 8f54a56 on the present machine, most of
+it in Verilator builds (`runs/runs.rst`, ci-8f54a56). It runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 reference-model tests and the replay of every bench log through the Python
 model, the bank's flow through placement with the floorplan, scan and
