@@ -50,7 +50,7 @@ estimate_parasitics -placement
 # the 45 already read over 40 ps on the placement estimate of the tree stage,
 # so a clock net with a pin over 40 ps is mended here, before the matching
 # steps that follow, which then see its delay. A gate (an ICGx1, which
-# drove two buffers 33 um away at 116 ps) gets a BUFx12 beside it for all
+# drove two buffers 33 um away at 116 ps) gets a repeater beside it for all
 # its loads. A buffer whose loads stand in one 25 um square gets
 # a repeater every 50 um of the straight path to them when they are far,
 # else a BUFx12 in its place. A buffer with registers or gates among loads
@@ -101,6 +101,7 @@ proc clock_path {net from_x from_y to_x to_y step {name ""}} {
 }
 
 proc repair_clock_slew {block limit {skip {}}} {
+  set first $::clock_fixes
   set step [ord::microns_to_dbu 50.0]
   set grid [ord::microns_to_dbu 25.0]
   for {set round 0} {$round < 3} {incr round} {
@@ -237,6 +238,67 @@ proc repair_clock_slew {block limit {skip {}}} {
     detailed_placement
     estimate_parasitics -placement
   }
+  size_clock_repeaters $block $limit $first
+}
+
+# Repeater sizing
+# The mending's repeaters are made as BUFx12, which route-16's extraction
+# found drawing 0.744 mW of the top's 5.527 mW at quarter load: most stand
+# above the clock gates and run on every cycle, and many drive one or two
+# loads. Each repeater of the call gets the smallest of BUFx4, BUFx6f and
+# BUFx8 that keeps every pin of its own input and output nets within the
+# call's limit on the same estimate, else stays a BUFx12. A BUFx4 draws
+# about 2 uW less than a BUFx12 at 900 MHz (internal energy at TT of the
+# Liberty tables, 1.02 against 2.94 fJ a cycle at low slew).
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc size_clock_repeaters {block limit first} {
+  set large [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set sized [dict create]
+  for {set index [expr {$first + 1}]} {$index <= $::clock_fixes} {incr index} {
+    set buffer [$block findInst clkfix_$index]
+    if {$buffer eq "NULL" || [$buffer getMaster] ne $large} {
+      continue
+    }
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL"} {
+      continue
+    }
+    set kept BUFx12_ASAP7_75t_L
+    foreach name {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+      $buffer swapMaster [[ord::get_db] findMaster $name]
+      sta::worst_slack_cmd max
+      if {[net_worst_slew $output_net] <= $limit && [net_worst_slew $input_net] <= $limit} {
+        set kept $name
+        break
+      }
+    }
+    if {$kept eq "BUFx12_ASAP7_75t_L"} {
+      $buffer swapMaster $large
+    }
+    dict incr sized $kept
+  }
+  set counts {}
+  dict for {name count} $sized {
+    lappend counts "[lindex [split $name _] 0] $count"
+  }
+  puts "cts: clock slew repeaters sized: [join $counts {, }]"
 }
 repair_clock_slew $block 40
 
