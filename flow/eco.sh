@@ -24,7 +24,10 @@
 # stage is run again on the same stamp, for example after a stop during the
 # second round, a round whose key matches is kept and not run again; a round
 # that runs again clears the keys of the rounds after it. A later round that
-# stops leaves the round before it as the stage's result, and says so.
+# stops runs once more with the congestion of its global route allowed; if
+# it stops again, the stage fails in the first round, and in a later one the
+# round before it stays the stage's result only when that round met every
+# target once routed and did not route every net again.
 # Usage: LEVEL=rce_top THREADS=N flow/eco.sh
 set -euo pipefail
 out=build/$LEVEL
@@ -35,6 +38,17 @@ stamp=$(cat $out/.eco_rounds.hash)
 last_round=5
 full=0
 test -n "$stamp"
+
+missed=""
+# One round; the second argument 1 runs it with the congestion of its
+# incremental global route allowed. Fails when the round stops or writes no
+# result.
+run_round() {
+  rm -f $out/5_3_eco_r$1.none $out/5_3_eco_r$1.odb $out/5_3_eco_r${1}_placed.odb
+  ECO_ROUND=$1 ECO_IN=$input ECO_ALLOW_CONGESTION=$2 CORNERS="SS FF" $openroad flow/eco_route.tcl 2>&1 \
+    | tee $out/5_3_eco_r$1.log \
+    && { [ -f $out/5_3_eco_r$1.none ] || [ -f $out/5_3_eco_r$1.odb ]; }
+}
 
 for round in $(seq 1 $last_round); do
   key=$out/5_3_eco_r$round.key
@@ -47,23 +61,31 @@ for round in $(seq 1 $last_round); do
     done
     rm -f $out/5_3_eco_r$round.none $out/5_3_eco_r$round.odb $out/5_3_eco_r${round}_placed.odb
     echo "eco: round $round on $input"
-    if ! ECO_ROUND=$round ECO_IN=$input CORNERS="SS FF" $openroad flow/eco_route.tcl 2>&1 \
-         | tee $out/5_3_eco_r$round.log \
-       || ! { [ -f $out/5_3_eco_r$round.none ] || [ -f $out/5_3_eco_r$round.odb ]; }; then
-      # A later round that stops (route-11's second round stopped in global
-      # route, GRT-0232) leaves the earlier round's routed database, which
-      # was complete, as the stage's result; the first round must finish.
-      if [ $round -eq 1 ]; then
-        echo "eco: round 1 stopped, see $out/5_3_eco_r1.log" >&2
-        exit 1
+    if ! run_round $round 0; then
+      # A round that stops (route-11's and route-16's second rounds
+      # stopped in the incremental global route, GRT-0232) runs once more
+      # with the congestion allowed, and the detailed route of its changed
+      # nets, or of every net (flow/eco_tries.tcl), resolves the overflow.
+      # Route-16's stage kept its first round instead, and ended on that
+      # round's routed setup and slew misses with no repair after them.
+      mv $out/5_3_eco_r$round.log $out/5_3_eco_r${round}_stopped.log
+      echo "eco: round $round stopped, see $out/5_3_eco_r${round}_stopped.log; run again with the congestion allowed"
+      if ! run_round $round 1; then
+        rm -f $out/5_3_eco_r$round.odb $out/5_3_eco_r${round}_placed.odb $out/5_3_eco_r$round.none
+        # The first round must finish.
+        if [ $round -eq 1 ]; then
+          echo "eco: round 1 stopped twice, see $out/5_3_eco_r1.log" >&2
+          exit 1
+        fi
+        if [ $full -eq 1 ] || [ -n "$missed" ]; then
+          why="misses $missed once routed"
+          [ $full -eq 0 ] || why="routed every net again"
+          echo "eco: round $round stopped twice, see $out/5_3_eco_r$round.log; round $((round - 1)) $why and has no repair after it" >&2
+          exit 1
+        fi
+        echo "eco: round $round stopped twice, see $out/5_3_eco_r$round.log; round $((round - 1))'s database, which meets its targets once routed, is kept"
+        break
       fi
-      rm -f $out/5_3_eco_r$round.odb $out/5_3_eco_r${round}_placed.odb $out/5_3_eco_r$round.none
-      if [ $full -eq 1 ]; then
-        echo "eco: round $round stopped, see $out/5_3_eco_r$round.log; round $((round - 1)) routed every net again and has no repair after it" >&2
-        exit 1
-      fi
-      echo "eco: round $round stopped, see $out/5_3_eco_r$round.log; round $((round - 1))'s database is kept"
-      break
     fi
     echo "$stamp" > $key
   fi

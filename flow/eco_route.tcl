@@ -67,6 +67,7 @@ set env(CLOCK_SLEW_OUT) ${prefix}_clock_slew.txt
 file delete -force ${prefix}_clock_slew.txt
 exec env CORNER=TT openroad -no_splash -exit flow/clock_slew.tcl >& ${prefix}_clock_slew.log
 set clock_nets [dict create]
+set clock_worst [dict create]
 set handle [open ${prefix}_clock_slew.txt]
 set clock_pins_read -1
 while {[gets $handle line] >= 0} {
@@ -83,6 +84,9 @@ while {[gets $handle line] >= 0} {
     error "eco_route: clock net $net_name of ${prefix}_clock_slew.txt not found"
   }
   dict set clock_nets $net_name $net
+  if {![dict exists $clock_worst $net_name] || $slew > [dict get $clock_worst $net_name]} {
+    dict set clock_worst $net_name $slew
+  }
   puts "eco_route: clock pin $pin_name at $slew ps at TT"
 }
 close $handle
@@ -140,21 +144,71 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Clock leaf nets, grouped
-# Each group gets a buffer in series at its centre, except on a net whose
-# driver is a buffer standing over one pitch from every group: that buffer
-# moves to the nearest group's centre, so that those registers keep their
-# depth in the tree, and the other groups get their buffers in series as
-# before. On route-15's top the first round's series BUFx12 on
-# clknet_4_14_0_u_stream.stage2_clk (20 stream stage-2 registers, 45 um
-# east of their leaf buffer, across the stream table macro) left those
-# registers the latest of the design (610.2 ps at SS, median 543.0 ps), and
-# flat clk skew read 104.4 ps. Copies of a buffer fed from its input net,
-# tried on route-16's first round in place of the series buffers, had that
-# net routed again: the core gate's root net then took 150 ps to clkfix_138
-# at SS, and the counter snapshot registers came 60 ps later.
+# Clock leaf nets, mended without a level more
+# A buffer in series on a clock net adds its delay to that net's registers
+# alone: on route-16's top the first round put 5 BUFx12 in series on 3 nets
+# and the second another on the counter gates behind one of them, and the
+# counter snapshot and dispatch 3 registers came out the latest of the
+# design (632.3 and 636.9 ps at SS, flat clk skew 132.4 ps). On route-15's
+# top a series BUFx12 on clknet_4_14_0_u_stream.stage2_clk left the stream
+# stage-2 registers the latest (610.2 ps, skew 104.4 ps). So a net over the
+# limit is mended in this order, each step keeping its loads' depth in the
+# tree:
+# * a driving buffer that stands over one grid pitch from every group of its
+#   loads moves to the nearest group's centre;
+# * otherwise the driver (a buffer or a clock gate) takes the smallest
+#   stronger size of its kind whose slew at SS on the kept wires scales
+#   under the limit: the worst pin at SS must fall to the limit's share of
+#   the worst pin at TT (for 68.7 ps at TT, to 55/68.7 of its SS slew);
+# * only a net that neither mends gets, as before, a BUFx12 in series at the
+#   centre of each group but the moved driver's, and is listed as such.
+# Copies of a buffer fed from its input net, tried on route-16's first
+# round in place of the series buffers, had that net routed again: the core
+# gate's root net then took 150 ps to clkfix_138 at SS, and the counter
+# snapshot registers came 60 ps later. A stronger driver adds only its
+# larger input pin (2.4 fF for a BUFx16f or BUFx24 against 1.3 fF) to the
+# net above.
+set driver_sizes {
+  BUF {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  ICG {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+proc stronger_driver {inst net target} {
+  global driver_sizes
+  set master [[$inst getMaster] getName]
+  foreach {kind sizes} $driver_sizes {
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0} {
+      continue
+    }
+    set slew ""
+    foreach name [lrange $sizes [expr {$index + 1}] end] {
+      if {![$inst swapMaster [[ord::get_db] findMaster $name]]} {
+        break
+      }
+      set slew [clock_net_slew $net]
+      if {$slew <= $target} {
+        return [list $name $slew]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    return [list "" $slew]
+  }
+  return [list "" ""]
+}
 set clock_buffers 0
 set clock_moved 0
+set clock_resized 0
+set clock_series_nets {}
 proc clock_centre {members} {
   set sum_x 0.0
   set sum_y 0.0
@@ -165,24 +219,26 @@ proc clock_centre {members} {
   }
   return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
 }
-foreach {name net} $clock_nets {
+# Each net's load groups on the grid, its driver, and the group nearest to
+# the driver with its distance
+proc clock_groups {net pitch} {
   set groups [dict create]
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
     set x [ord::dbu_to_microns $x]
     set y [ord::dbu_to_microns $y]
-    set key "[expr {int($x / $clock_group_pitch)}],[expr {int($y / $clock_group_pitch)}]"
+    set key "[expr {int($x / $pitch)}],[expr {int($y / $pitch)}]"
     dict lappend groups $key [list $pin $x $y]
   }
-  # A leaf buffer far from all its loads moves to the nearest group
   set driver_pin [get_pins -quiet -of_objects $net -filter "direction==output"]
-  set moved_key ""
+  set driver_inst ""
+  set nearest ""
+  set nearest_distance 1e9
   if {[llength $driver_pin] == 1} {
     set driver_inst [[sta::sta_to_db_pin $driver_pin] getInst]
     lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] ok driver_x driver_y
     set driver_x [ord::dbu_to_microns $driver_x]
     set driver_y [ord::dbu_to_microns $driver_y]
-    set nearest_distance 1e9
     foreach {key members} $groups {
       lassign [clock_centre $members] x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
@@ -191,14 +247,62 @@ foreach {name net} $clock_nets {
         set nearest_distance $distance
       }
     }
-    if {[string match BUF* [[$driver_inst getMaster] getName]] && $nearest_distance > $clock_group_pitch} {
-      lassign [clock_centre [dict get $groups $nearest]] x y
-      $driver_inst setLocation [expr {round([ord::microns_to_dbu $x])}] [expr {round([ord::microns_to_dbu $y])}]
-      set moved_key $nearest
-      incr clock_moved
-      puts "eco_route: clock net $name, [$driver_inst getName] moved [format %.0f $nearest_distance] um to its\
+  }
+  return [list $groups $driver_inst $nearest $nearest_distance]
+}
+
+# First the stronger drivers, tried on every net whose driver is not to be
+# moved; a size is kept only where it mends the net.
+set clock_mended [dict create]
+set clock_tried 0
+foreach {name net} $clock_nets {
+  lassign [clock_groups $net $clock_group_pitch] groups driver_inst nearest nearest_distance
+  if {$driver_inst eq ""
+      || ([string match BUF* [[$driver_inst getMaster] getName]] && $nearest_distance > $clock_group_pitch)} {
+    continue
+  }
+  set before [clock_net_slew $net]
+  set target [expr {$before * $clock_slew_limit / [dict get $clock_worst $name]}]
+  lassign [stronger_driver $driver_inst $net $target] size after
+  incr clock_tried
+  if {$size ne ""} {
+    incr clock_resized
+    dict set clock_mended $name 1
+    puts "eco_route: clock net $name, [$driver_inst getName] made $size, worst pin [format %.1f $before] to\
+[format %.1f $after] ps at SS (target [format %.1f $target] ps)"
+  } else {
+    puts "eco_route: clock net $name, no stronger size of [[$driver_inst getMaster] getName] takes it to\
+[format %.1f $target] ps at SS (from [format %.1f $before] ps[expr {$after eq "" ? ", no sizes of its kind" : ", [format %.1f $after] ps at the strongest"}])"
+  }
+}
+# A changed master leaves the parasitics estimator out of step with the
+# network (EST-0104 at the next insert_buffer), so the parasitics are set up
+# again as above, placement estimates first, before any buffer goes in.
+if {$clock_tried > 0} {
+  estimate_parasitics -placement
+  foreach corner_name [sta::scenes] {
+    read_spef -corner $corner_name ${prefix}_in.spef
+  }
+}
+
+# Then the moves, and the series buffers where nothing else mends
+foreach {name net} $clock_nets {
+  if {[dict exists $clock_mended $name]} {
+    continue
+  }
+  lassign [clock_groups $net $clock_group_pitch] groups driver_inst nearest nearest_distance
+  set moved_key ""
+  if {$driver_inst ne "" && [string match BUF* [[$driver_inst getMaster] getName]]
+      && $nearest_distance > $clock_group_pitch} {
+    lassign [clock_centre [dict get $groups $nearest]] x y
+    $driver_inst setLocation [expr {round([ord::microns_to_dbu $x])}] [expr {round([ord::microns_to_dbu $y])}]
+    set moved_key $nearest
+    incr clock_moved
+    puts "eco_route: clock net $name, [$driver_inst getName] moved [format %.0f $nearest_distance] um to its\
 [llength [dict get $groups $nearest]] nearest loads"
-    }
+  }
+  if {[dict size $groups] > ($moved_key eq "" ? 0 : 1)} {
+    lappend clock_series_nets $name
   }
   foreach {key members} $groups {
     if {$key eq $moved_key} {
@@ -216,8 +320,9 @@ foreach {name net} $clock_nets {
   }
   puts "eco_route: clock net $name split into [dict size $groups] groups"
 }
-puts "eco_route: $clock_buffers clock buffers and $clock_moved leaf buffers moved on [dict size $clock_nets] nets\
-with a clock pin over $clock_slew_limit ps"
+puts "eco_route: $clock_moved leaf buffers moved, $clock_resized drivers made stronger and $clock_buffers clock\
+buffers in series on [llength $clock_series_nets] nets, of [dict size $clock_nets] nets with a clock pin over\
+$clock_slew_limit ps[expr {[llength $clock_series_nets] > 0 ? " (series: [join $clock_series_nets {, }])" : ""}]"
 # The move is made in the database, which the parasitics estimator does not
 # follow (EST-0104 at the next insert_buffer): the parasitics are set up
 # again as above, placement estimates first, so that the moved buffer's
@@ -474,14 +579,87 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# Cells beside the blocks and macros
+# A global-route cell (gcell) that a bank or macro covers in part has its
+# tracks in that part taken by the block's obstructions. On route-16's top
+# the second round's incremental global route stopped on GRT-0232, with the
+# overflow in 20 gcells at y 197.8 to 199.5 um along the south edge of
+# u_bank1 (y 198.18 um), which had no capacity left; the stage then kept the
+# first round, with its routed setup and slew misses. So the new, moved and
+# resized cells of a round are legalized with a hard placement blockage
+# over every block and macro grown to the gcells that it touches, and none
+# of them stands in such a gcell; the blockages are taken out again after
+# legalization. Each cell left in such a gcell is named, with the count.
+proc gcell_lines {values low high} {
+  set below [lindex $values 0]
+  set above [lindex $values end]
+  foreach value $values {
+    if {$value <= $low} {
+      set below $value
+    }
+  }
+  foreach value [lreverse $values] {
+    if {$value >= $high} {
+      set above $value
+    }
+  }
+  return [list $below $above]
+}
+set gcell_grid [$block getGCellGrid]
+if {$gcell_grid eq "NULL"} {
+  error "eco_route: the routed database has no gcell grid"
+}
+set grid_x [$gcell_grid getGridX]
+set grid_y [$gcell_grid getGridY]
+set die [$block getDieArea]
+lappend grid_x [$die xMax]
+lappend grid_y [$die yMax]
+set bands {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [gcell_lines $grid_x [$box xMin] [$box xMax]] x1 x2
+  lassign [gcell_lines $grid_y [$box yMin] [$box yMax]] y1 y2
+  lappend bands [list $x1 $y1 $x2 $y2]
+}
+proc in_band {inst bands} {
+  set box [$inst getBBox]
+  foreach band $bands {
+    lassign $band x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+set blockages {}
+foreach band $bands {
+  lappend blockages [odb::dbBlockage_create $block {*}$band]
+}
 if {$level eq "rce_top"} {
   detailed_placement -max_displacement {150 150}
 } else {
   detailed_placement
 }
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+set in_bands 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {(![dict exists $placed $name] || [dict get $placed $name] ne [list [$inst getMaster] {*}[$inst getLocation]])
+      && [in_band $inst $bands]} {
+    puts "eco_route: [$inst getName] stands in a gcell that a block or macro covers in part"
+    incr in_bands
+  }
+}
+puts "eco_route: $in_bands new, moved or resized cells in gcells that a block or macro covers in part,\
+of [llength $bands] blocks and macros"
 
 # Changed nets: those whose pins changed (new cells, buffers put in, pins
 # swapped) and those of every new, moved or resized cell. Only their wires
@@ -517,7 +695,14 @@ foreach {name net} $changed_nets {
     incr torn
   }
 }
-global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+# A round run again after a stop there (flow/eco.sh) allows the congestion,
+# and its detailed route resolves the overflow.
+if {[info exists ::env(ECO_ALLOW_CONGESTION)] && $::env(ECO_ALLOW_CONGESTION) eq "1"} {
+  puts "eco_route: round $round, incremental global route with the congestion allowed"
+  global_route -end_incremental -allow_congestion -congestion_report_file ${prefix}_congestion.rpt
+} else {
+  global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+}
 puts "eco_route: round $round, [llength $changed_cells] new, moved or resized cells,\
 [dict size $changed_nets] changed nets, $torn of them with wires removed"
 puts "eco_route: round $round after repair, setup WNS [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
