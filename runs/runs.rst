@@ -967,6 +967,28 @@ clocks are ideal, so hold figures before routing say little.
      - 0
      - 30,473 synthesized
      - die 81,824 um2
+   * - route-17 bank
+     - make top-scan at 8a08461; sign-off by hand beside the top's route (--out build/signoff/pre_rce_bank)
+     - rce_bank
+     - sign-off (SIGNOFF PASS)
+     - +0.006
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 9,521 synthesized
+     - die 14,911 um2
+   * - route-17 top
+     - make top-route at f915785; make signoff at 5b9b698 started, not ended when recorded
+     - rce_top
+     - detailed route; post-route round 1 repaired (its route not ended)
+     - -0.231 (routed, before the post-route stage)
+     - -17.177
+     - -0.113 (FF, routed)
+     - 0
+     - 0
+     - not recorded
+     - die 81,824 um2
 
 Bench and CI runs that decided something, with no flow stage:
 
@@ -987,6 +1009,11 @@ Bench and CI runs that decided something, with no flow stage:
      - ``.ci/run`` (``make ci``) from a clean clone with an empty HOME
      - pass in 50 min 40 s; mutants bank 27 of 30 and 17 of 20, top 26 of 30
        and 18 of 20 (record: mutants)
+   * - ci-f915785
+     - f915785
+     - ``.ci/run`` (``make ci``) from a clean clone with an empty HOME, beside
+       the bank's detailed route
+     - pass in 25 min 46 s
 
 Records:
 
@@ -1054,3 +1081,8 @@ Records:
   make alone, with the post-route clock slew repair judged at TT; the bank
   signs off again, the top's second post-route round stops in global route;
   where the quarter-load power lies.
+* sixteenth-routing: route-17, both levels from an empty build folder with
+  the tree stage's repeaters sized for their load and the post-route stage's
+  clock nets mended without a level more; the stages reached, where the
+  stream's stage-2 registers stand on the tree, and the post-route stage's
+  first round.

@@ -8,13 +8,33 @@ speculative flash reads, AHB-Lite registers and an MBIST controller for its 22
 SRAMs. It is built in ASAP7 at 900 MHz as four copies of one hardened partition
 (`rce_bank`) around a shared top (`rce_top`).
 
-<img src="runs/rce_top_route16.png" alt="routed top, route-16" width="240"> <img src="runs/rce_bank_route13.png" alt="routed bank, route-13" width="240">
+<img src="runs/rce_top_route16.png" alt="routed top, route-16" width="240"> <img src="runs/rce_top_route17_detail.png" alt="top after detailed route, route-17" width="240"> <img src="runs/rce_bank_route13.png" alt="routed bank, route-13" width="240">
 
-The pictures are route-16's top (`runs/fifteenth-routing.rst`, final stage run by `make signoff` at 042481b) and route-13's bank, which route-14 and route-16 rebuilt identically.
+The pictures are route-16's top (`runs/fifteenth-routing.rst`, final stage run by `make signoff` at 042481b), route-17's top after its detailed route, before the post-route stage (`runs/sixteenth-routing.rst`, `make top-route` at f915785), and route-13's bank, which route-14, route-16 and route-17 rebuilt identically.
 
 ## Status and release 1.0
 
-**Route-16** is the latest build (record `runs/fifteenth-routing.rst`):
+**Route-17 is being built and has no sign-off yet** (record
+`runs/sixteenth-routing.rst`, written while it ran). It carries the tree
+stage's clock slew repeaters sized for their load (f915785: 115 of 131
+are BUFx4 where all were BUFx12), the post-route stage's clock nets mended
+by a stronger driver before any buffer in series, its new cells kept out
+of gcells that a block covers in part, and a stopped post-route round run
+again with the congestion allowed (b2a48ff). Both levels were built from an
+empty build folder by `make top-route BANK_THREADS=8 TOP_THREADS=10`
+(f915785) to the top's detailed route, and one
+`make signoff SIGNOFF_ARGS="-j 8 --record" TOP_THREADS=10 BANK_THREADS=8`
+was started in a clean checkout of 5b9b698; when this README was written it
+was in the top's post-route stage, so route-17 has no top sign-off, no flat
+skew and no power figure. Its figures so far: the bank repeats route-16
+net for net and gives SIGNOFF PASS (a sign-off run by hand beside the
+top's route); the top's detailed route read setup -230.8 ps, hold -112.6 ps
+at FF and 57 slew misses, and the post-route stage's first round repaired
+setup and hold to +12.0 ps each on its estimate, with 0 of its 1,445 new,
+moved or resized cells beside a block and one clock net left to series
+buffers. The rest of this section and the table below are route-16's.
+
+**Route-16** is the latest build with a sign-off (record `runs/fifteenth-routing.rst`):
 both levels from an empty build folder on a new machine, every stage run
 by `make`, with the top's post-route clock slew repair judged at TT
 (042481b). `make top-route BANK_THREADS=8 TOP_THREADS=10`, started at
@@ -194,8 +214,14 @@ Open:
   in 20 gcells at x 207 to 217 um and y 197.8 to 199.5 um, on the south
   edge of `u_bank1`, where the gcells have no capacity; which of the
   round's new or moved cells (among them 44 hold buffers moved to the
-  centres of their loads) brought nets there was not read. Both misses
-  stand in `signoff/pending`.
+  centres of their loads) brought nets there was not read, and route-16's
+  databases are not on the present machine. Both misses stand in
+  `signoff/pending`. The post-route stage now runs a round that stops once
+  more with the congestion allowed, fails rather than end on a routed miss,
+  and legalizes each round's new, moved and resized cells outside the gcells
+  that a block or macro covers in part (b2a48ff); route-17's first round
+  left 0 cells there. Route-17's outcome was not known when this was
+  written.
 * Flat clock skew on `clk`: 132.4 ps at SS against 100 ps on route-16
   (route-15: 104.4 ps; route-14: 102.0 ps). The latest flops are
   `u_dispatch3.request_fread_credit_reg` (636.9 ps), behind the dispatch 3
@@ -203,8 +229,18 @@ Open:
   stage-2 registers (632.3 to 633.2 ps), on no clock net that the
   post-route repair changed, and `u_regs.count_snapshot[164]` (632.3 ps),
   behind that round's series buffers on the counter clock gates; the
-  earliest are bank 0's tag registers (504.5 ps). Why route-16's tree puts
-  the stream's stage-2 registers later than route-15's was not read.
+  earliest are bank 0's tag registers (504.5 ps). Route-15's and
+  route-16's trees could not be compared, since their databases are not on
+  the present machine. On route-17's tree the stage-2 registers are again
+  the latest flops of the top on the tree stage's own estimate (612.0 to
+  613.2 ps against a median of 566.8 ps): their clock passes two gates in
+  series and fourteen cells, among them `clkbuf_0_stream_gclk`, whose net
+  of 9 buffers the tree stage's mending leaves alone and which reads 57.1
+  ps at the stage-2 branch's repeater (`runs/sixteenth-routing.rst`). The
+  post-route clock slew repair now makes a driver stronger before it puts a
+  buffer in series (b2a48ff); route-17's first round still split the
+  stage-2 leaf net in series, since a BUFx24 took it only from 80.9 to 75.3
+  ps at SS.
 * Quarter-load power: 40.3% of full rate against 40% on route-16 (5.527 of
   13.707 mW; route-15 40.1%, route-13 39.4%; idle 11.0% passes). The
   tree stage's clock slew repeaters (136 BUFx12 named `clkfix_*`) draw 0.744
@@ -213,11 +249,14 @@ Open:
   cycle above the clock gates; 0.055 mW less of such power reads 40.0% there
   (`runs/fifteenth-routing.rst`). The earlier reading that the ratio moves
   in the detailed route does not stand: it compared estimates that leave
-  the clock wires out. No mend has been tried: smaller or fewer repeaters
-  in the tree stage's slew mending change the tree and need the top built
-  again from that stage.
-* `make signoff` fails, so the design is not signed off, and route-16 is
-  not a release.
+  the clock wires out. The mend (f915785) sizes each repeater for its load:
+  on route-17's tree 115 of the 131 repeaters are BUFx4, 9 BUFx6f, 1 BUFx8
+  and 6 BUFx12. Its effect on the ratio was not measured, since route-17
+  had not reached its final stage when this was written.
+* `make signoff` fails on route-16 and had not ended on route-17, so the
+  design is not signed off. The release is still route-13, built before the
+  register slave's reset repairs of route-14, so it is not a layout of the
+  RTL as it stands; route-16 and route-17 are not releases.
 * Route-14's third round routed every signal net again because its two
   routes of the changed nets each left 2 metal-spacing markers against the
   stream macro `u_stream.u_table1.u_sram`, and its second try tore up all
@@ -249,14 +288,21 @@ Open:
   through a stamp, so in a new checkout `make signoff` wrote the bank's
   views again although nothing had changed (its Liberty check read the same
   figures).
-* Weaknesses noticed on route-16: a round of the post-route stage that
-  stops leaves the round before it as the stage's result even when that
-  round's routed figures miss a target, so the stage ends with a known miss
-  (`flow/eco.sh`); a group that the clock slew repair has buffered in one
-  round can get a second buffer in series in the next, which delays those
-  registers again; the power check's figure on a database before the final
-  stage uses the placement estimate with ideal clocks, which leaves the
-  clock wires out (its verdicts read the final database, extracted).
+* Weaknesses noticed on route-16: the power check's figure on a database
+  before the final stage uses the placement estimate with ideal clocks,
+  which leaves the clock wires out (its verdicts read the final database,
+  extracted). A clock net whose slew lies in its wire, which a stronger
+  driver does not mend, still gets a buffer in series in each round that
+  reads it over the limit.
+* Weaknesses noticed on route-17 (`runs/sixteenth-routing.rst`): the
+  post-route stage's electrical repair puts buffers in series on clock nets
+  whose loads are buffers (9 BUFx4 on 5 nets of the `hclk` relay paths in
+  its first round), and its clock slew repair reads only the clock pins of
+  registers, gates and macros; the tree stage's mending leaves clock nets
+  whose loads are all buffers in several squares, which read up to 157.4 ps
+  on its own estimate (`clknet_0_core_gclk`); the top's global-route stage
+  ended at -284 ps after its setup repair had read +1.3 ps, with no repair
+  after its last incremental route.
 * Weaknesses noticed: the top's synthesis names twelve nets of the
   root-enable cone in an order that changes between runs, so its stamps can
   move while its netlist does not; the top's own logic is about 30,000
@@ -304,9 +350,11 @@ KLayout, Python 3 with pytest, and the ASAP7 platform in
 
     make ci
 
-This is what `.ci/run` calls. It took 18 minutes at the landing of 21ed347 and
-50 min 40 s in a run from a clean clone of 8f54a56 on the present machine, most of
-it in Verilator builds (`runs/runs.rst`, ci-8f54a56). It runs
+This is what `.ci/run` calls. It took 18 minutes at the landing of 21ed347,
+50 min 40 s in a run from a clean clone of 8f54a56 on an earlier machine of
+the same kind and 25 min 46 s from a clean clone of f915785 on the present
+one, most of it in Verilator builds (`runs/runs.rst`, ci-8f54a56 and
+ci-f915785). It runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 reference-model tests and the replay of every bench log through the Python
 model, the bank's flow through placement with the floorplan, scan and
