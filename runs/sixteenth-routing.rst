@@ -118,7 +118,7 @@ Top
    * - post-route round 1
      - +12.0 ps on its estimate
      - +12.0 ps on its estimate
-     - 1,445 cells, 2,798 changed nets; its route had not ended when this was written
+     - 1,445 cells, 2,798 changed nets; two tries of the route of the changed nets (33.9 and 37.6 min) not clean; route of every net begun
 
 Tree stage. The mending's repeaters came out as follows (each line one call
 of ``repair_clock_slew``, from the log)::
@@ -187,6 +187,26 @@ Post-route round 1, from its log:
 * ``0 new, moved or resized cells in gcells that a block or macro covers in
   part, of 6 blocks and macros``.
 * After repair, on its estimate: setup +12.0 ps, hold +12.0 ps.
+* Route of the changed nets, first try (33.9 min, 6,151 signal nets routed
+  around 30,096 kept ones): 3 metal-spacing markers on M3 against
+  ``u_stream.u_table1.u_sram``, at its south edge (y 137.22 um, nets
+  ``eco_drive_net1347671`` and ``net4496``) and its north edge (y 184.03
+  um, ``_16564_``), 1 net left without wires. A marker that names a macro
+  names every net on it, so the second try routes 472 named nets again,
+  the macro's among them.
+* Second try (37.6 min, 6,573 nets): 0 markers and 1 net without wires.
+  The route check counts such a net but does not name it, so the try named
+  0 nets and ``flow/eco_tries.tcl`` began to route every signal net again
+  at 11:01. Which net had no wires was not read: a try that fails writes no
+  database.
+
+When this record was written (11:02), that full route of round 1 had just
+begun. Route-16's full route of route-14's third round took 1 h 12 min, so
+round 1, the later rounds, the final stage, the views, both sign-offs and
+the own checks of route-17's ``make signoff`` lay beyond the time of this
+record. The flat ``clk`` skew, the quarter-load power ratio and the top's
+sign-off verdict of route-17 are therefore not known, and the items of
+route-16 that they would close stay open.
 
 Weaknesses found on this build
 ==============================
@@ -203,3 +223,8 @@ Weaknesses found on this build
   ps).
 * The top's global-route stage can end far worse than its setup repair read
   (+1.3 ps to -284 ps) with no repair after its last incremental route.
+* The route check of a post-route try counts nets without wires but does
+  not name them, so one such net sends the round to a route of every
+  signal net (round 1, second try).
+* A marker against a macro still names every net on the macro (472 nets in
+  the second try), as on route-14.

@@ -32,7 +32,11 @@ top's route); the top's detailed route read setup -230.8 ps, hold -112.6 ps
 at FF and 57 slew misses, and the post-route stage's first round repaired
 setup and hold to +12.0 ps each on its estimate, with 0 of its 1,445 new,
 moved or resized cells beside a block and one clock net left to series
-buffers. The rest of this section and the table below are route-16's.
+buffers. Its two tries of the route of the changed nets did not end clean
+(3 markers against the stream macro, then 1 net without wires), so it
+began to route every signal net again; the rounds after it, the
+final stage and the sign-offs had not run when this README was written.
+The rest of this section and the table below are route-16's.
 
 **Route-16** is the latest build with a sign-off (record `runs/fifteenth-routing.rst`):
 both levels from an empty build folder on a new machine, every stage run
@@ -302,7 +306,9 @@ Open:
   whose loads are all buffers in several squares, which read up to 157.4 ps
   on its own estimate (`clknet_0_core_gclk`); the top's global-route stage
   ended at -284 ps after its setup repair had read +1.3 ps, with no repair
-  after its last incremental route.
+  after its last incremental route; the route check of a post-route try
+  counts nets without wires but does not name them, so one such net sends
+  the round to a route of every signal net.
 * Weaknesses noticed: the top's synthesis names twelve nets of the
   root-enable cone in an order that changes between runs, so its stamps can
   move while its netlist does not; the top's own logic is about 30,000
