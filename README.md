@@ -124,6 +124,16 @@ typical-only, so every power and IR figure here is an estimate.
 
 Closed:
 
+* Flow mends for route-16's top misses, in the tree and post-route stages
+  (f915785, b2a48ff): the tree stage's clock slew repeaters are sized for
+  their load (route-17's tree: 115 of 131 BUFx4); the post-route clock
+  slew repair tries a stronger driver before any buffer in series and
+  names the nets it buffers in series; each round's new, moved and resized
+  cells are kept out of gcells that a block or macro covers in part (0 of
+  1,445 there in route-17's first round); a round that stops runs once more
+  with the congestion allowed, and the stage fails rather than end on a
+  routed miss. What they do to setup, slew, skew and power is open below:
+  route-17's `make signoff` (5b9b698) had not ended.
 * Route-16 is built by `make` alone from an empty build folder, the top's
   post-route stage from its first round, with sign-off of both levels and
   every own check from one `make signoff` (042481b); no stage key was set
